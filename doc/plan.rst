@@ -1,0 +1,445 @@
+Watrous-HFE specification
+=========================
+
+Watrous-HFE is the histogram flux estimator under one 512-pixel region of a
+stacked SPAD imager. Each photon timestamp from the sensor tier is turned into
+the interval since the same pixel's previous photon, the interval is log-binned
+into a per-pixel histogram, and at each frame end every histogram is read,
+cleared and reduced to one flux value per pixel, which is streamed to the ISP.
+
+The block is built as two levels in ASAP7. The lane partition ``hfe_lane``
+holds 64 pixels and is hardened once and placed eight times (``u_lane0`` to
+``u_lane7``). The top ``hfe_top`` holds the lanes, the flux arithmetic, four
+SRAMs and the interfaces. This document is the specification that the RTL, the
+reference model and the testbenches are written from. The ports and registers
+are listed in the interface specification.
+
+Clocks and modes
+----------------
+
+=============  =========================  ===========  ===================
+clock          source                     period       setup uncertainty
+=============  =========================  ===========  ===================
+core_clk       top pin, southwest corner  888.9 ps     26.7 ps (3%)
+evt_clk[7:0]   top north edge, per lane   2.0 ns       60 ps
+reg_clk        top south edge             10 ns        300 ps
+scan_clk       top south edge             10 ns        300 ps
+=============  =========================  ===========  ===================
+
+Hold uncertainty is 10 ps on every clock. The event clocks are asynchronous
+to core_clk, to reg_clk and to each other. Inside the lane the event clock is
+called ``evt_clk`` and the SDCs name the top's copies ``evt_clk0`` to
+``evt_clk7``.
+
+There are two modes. In ``func`` the functional clocks run. In ``shift``,
+``test_mode`` and ``scan_en`` are 1 and a clock multiplexer (``clock_mux``) at
+each clock root selects the scan clock: at the top's core and register roots
+the ``scan_clk`` pin, and at each lane's event root the lane's ``core_clk``
+input, which then carries ``scan_clk``. The lane has no scan clock port.
+
+Timing is signed off at SS (0.63 V, 100 C) for setup and at SS and FF for
+hold, with 5% OCV on cells and nets and 10% on the SRAMs, whose Liberty is
+typical only. SRAM timing figures are estimates for that reason.
+
+Event format and binning
+------------------------
+
+Each lane receives two event slots per evt_clk cycle on ``evt_data[53:0]``.
+Slot s occupies bits ``[27s+26:27s]`` as ``{valid, pixel[5:0], time[19:0]}``.
+Slot 0 is older than slot 1. ``time`` is the pixel's photon time in ticks of
+the sensor's time base, modulo 2^20.
+
+A pixel's first event after a core reset only records its time. Every later
+event of that pixel forms the interval ``t = (time - last) mod 2^20``, where
+``last`` is the time of the pixel's previous event. Intervals are binned into
+32 bins, two per octave. For ``t >= 16``, let ``m`` be the position of the
+leading one of ``t`` (4 to 19) and ``h`` the next lower bit. Then
+
+* bin ``k = 2(m - 4) + h`` for ``t >= 16``, and bin 0 for ``t < 16``;
+* a bin ``k`` has ``m = 4 + floor(k/2)`` and ``h = k mod 2``;
+* its centre is ``x_k = (5 + 2h) * 2^(m-2)`` ticks and its width ``2^(m-1)``.
+
+Bin 0 therefore holds every interval below 24 ticks. Its centre and width
+are taken from the formula like any other bin, and a fit window normally
+starts above it, past dead time and afterpulsing.
+
+Histogram banks
+---------------
+
+Each lane has four banks. A bank is a 128 x 64 1R1W register file
+(``fakeregfile_128x64`` behind the wrapper ``hist_ram``) with a 64-bit write
+mask. Pixel ``p`` lives in bank ``p[1:0]``. Bin ``k`` of pixel ``p`` is the
+counter ``k[1:0]`` (bits ``[16c+15:16c]``) of word ``{p[5:2], k[4:2]}``.
+
+A counter is 16 bits and saturates at 65,535. An update increments one
+counter. A clear (from the frame scan) reads a whole word and writes zero to
+all four counters.
+
+Each bank runs a four-stage read-modify-write pipeline. An operation reads the
+SRAM at edge E, its read data is registered at E+1, the forward-and-increment
+result is registered at E+2 (increment register), and the SRAM is written at
+E+3 from that register. The written word stays two more cycles in two history
+registers (loaded at E+3 and E+4).
+
+Forwarding works on whole 64-bit words. The increment register and both
+history registers hold the complete merged word, in which one counter is
+changed and the other three are the word's current values. An operation read
+at E+1, E+2 or E+3 to the word of an operation read at E takes all four
+counters from the newest such operation (the increment register, the first
+history register or the second history register, in that order of
+preference) and none from the SRAM. The read at E+3 meets the write on the
+same edge, so the design never depends on the SRAM's read-during-write
+behaviour, and the simulation model returns unknown data for the whole word
+there. The write itself is masked: an update writes its counter, a clear
+writes all four.
+
+The forward selects are compared a stage early, from the addresses in flight,
+so the forward-and-increment stage holds only the selected word, the counter
+select, the increment and the saturation.
+
+Lane pipeline
+-------------
+
+============  ================  ===============================================
+stage         unit              work
+============  ================  ===============================================
+E0-E1         event_capture,    capture 54 bits at the north pins (evt_clk);
+              event_fifo write  write one entry per cycle that has a valid slot
+C0            event_fifo read   8 entries, Gray pointers, one entry a read
+C1            issue_window      hold up to four events in order; issue the two
+                                oldest if their banks differ, else the oldest
+C2            timestamp_rf      read each slot's last time, write its own
+C3            interval_bin x2   subtract and bin
+C4            bank_router       route two slots to four banks; fill idle bank
+                                slots with frame-scan operations
+C5-C8         hist_bank x4      read, register, forward and increment, write
+scan          frame_scan        per fit command, read and clear the pixel's
+                                eight words and accumulate its sums
+============  ================  ===============================================
+
+The event FIFO is written in evt_clk and read in core_clk. An entry holds
+both slots. An entry arriving while the FIFO is full is dropped, and the
+number of valid slots in it is added to the lane's lost-event counter.
+
+The issue window pops one FIFO entry when at least two of its four places are
+free after this cycle's issue. Entries with one valid slot add one event. Each
+cycle it issues the two oldest events if their banks (``pixel[1:0]``) differ,
+otherwise the oldest alone. Two events of one pixel are never issued together,
+so the register file needs no same-cycle bypass.
+
+On uniform traffic the issue rule retires 2 x 3/4 + 1 x 1/4 = 1.75 events per
+busy cycle, against 1.6 required and a peak input of 2 x 500 / 1125 = 0.89
+events per core cycle.
+
+The register file (``timestamp_rf``) has 64 rows of 20 bits, two read and two
+write ports. Each row has its own clock gate (``clock_gate``, sized ICGx4)
+enabled by a write to it. A 64-bit valid vector beside it, outside the row
+gates, is cleared by core reset and marks pixels that hold a time. An event of
+a pixel whose valid bit is 0 writes its time, sets the bit and makes no
+histogram update.
+
+The bank router sends each issued event to its bank. A bank with no event in
+a cycle takes the frame scan's next operation for that bank, if any. Events
+always have priority, so the scan can never back up the FIFO, and the scan
+still advances because a bank is busy at most 0.89 of the cycles on average.
+
+Frame scan and regression sums
+------------------------------
+
+The lane accepts fit commands ``(pixel, first, last)`` into a queue of four.
+For each command the frame scan clears the pixel's eight words through the
+bank pipeline (clear operations) and receives the old words. It then
+accumulates, over the bins ``k`` with ``first <= k <= last`` and count
+``c > 0``:
+
+==========  =========  ===============  ==========================
+sum         port       width            term per bin
+==========  =========  ===============  ==========================
+Sc          sum_count  21, unsigned     c
+Sx          sum_x      41, unsigned     c x_k
+Sxx         sum_xx     62, unsigned     c x_k^2
+Sy          sum_y      36, signed       c y_k
+Sxy         sum_xy     56, signed       c x_k y_k
+==========  =========  ===============  ==========================
+
+``y`` is the log of the count density in units of 1/256:
+
+* ``e`` is the position of the leading one of ``c`` (0 to 15);
+* ``f`` is the 8 bits below that leading one, ``f = ((c << 8) >> e) mod 256``;
+* ``y = 256 (e - (m - 1)) + f``, a signed value between -4,608 and 3,327.
+
+``y`` uses the straight-line approximation of log2 between powers of two, so
+the model and the RTL agree bit for bit. Bins outside the window are cleared
+and not summed. A window with ``first > last`` gives all sums zero. ``c x y``
+is the only product of two variables (16 x 14 bits, two stages). The other
+products multiply by bin constants.
+
+Counting is rolling. An update counts in the old frame exactly when it enters
+its bank pipeline before that word's clear, and in the new frame otherwise.
+Because flux is estimated from the shape of the interval histogram, the
+jitter of a pixel's exposure does not bias it.
+
+The sums go to the top on the lane's sum port. The fit and sum channels are
+registered at the pin on both sides of the lane boundary and use credits: the
+sender starts with the receiver's depth (4 fit commands in the lane, 2 sum
+entries for each lane in the top), spends one a transfer, and the receiver
+returns a one-cycle credit pulse for each entry it frees. A sender never sends
+without a credit, and a receiver never holds more credits than its depth.
+
+After each core reset the frame scan first clears all 128 words of every bank
+through the clear operation and discards the results, since the bank SRAMs
+power up with arbitrary contents. Fit commands wait in the queue until this
+sweep has finished (about 130 cycles). Events are accepted during the sweep;
+a count that enters a word before its clear is lost with the power-up data.
+
+Slope and flux
+--------------
+
+For each pixel the top computes, at full width,
+
+* ``D = Sc Sxx - Sx^2`` (unsigned, at most 84 bits), and
+* ``N = Sc Sxy - Sx Sy`` (signed, 84 bits).
+
+``D`` is zero exactly when fewer than two bins of the window are populated,
+and the pixel then gets the no-fit code ``0xFFFFFFFF``. Otherwise the slope's
+magnitude is the quotient
+
+* ``q = 0`` when ``N >= 0`` (a rising histogram, no physical fit);
+* ``q = min(floor(-N * 2^24 / D), 2^32 - 1)`` when ``N < 0``.
+
+The flux is
+
+``flux = min(max(floor(q * FLUX_SCALE / 2^16) - dark, 0), 0xFFFFFFFE)``
+
+where ``FLUX_SCALE`` is the 16-bit register and ``dark`` is the pixel's 16-bit
+dark rate from ``cal_dark``. ``q`` is ``-slope`` in units of 2^-24 of
+y (1/256 of log2 density) per tick, so for a Poisson arrival rate of
+``r`` per tick, ``q`` is about ``256 r / ln 2 * 2^24``.
+
+The slope unit uses an iterative 64 x 16 multiplier for ``D`` and ``N`` and an
+iterative divider for ``q``, and takes at most 127 cycles a pixel.
+
+Top and frame timing
+--------------------
+
+The frame timer counts core cycles while ``CONTROL.RUN`` is 1. When it reaches
+``FRAME_PERIOD`` (at least 131,072) it raises a frame-end request and holds.
+A frame-end command (``CONTROL.FRAME_END``) raises the same request. A frame
+end is taken only when no readout runs and the writer has a free buffer. A
+request that arrives while another is waiting, or while one cannot be taken,
+is merged into it and counted in ``STATUS.OVERRUN`` (16 bits, saturating). The
+timer restarts from zero at the frame end taken.
+
+A frame end starts a readout. ``frame_control`` reads each pixel's fit window
+from ``cal_window`` and sends fit commands in pixel order to each lane as its
+credits allow. The lanes' sums come back through ``readout_arbiter`` (round
+robin over the eight lanes), ``slope_unit`` and ``flux_convert``, and
+``flux_map`` writes the results into the writer's buffer. Global pixel
+``g = 64 l + p`` is written to word ``g >> 1`` of the buffer, bits
+``[32(g mod 2)+31 : 32(g mod 2)]``. The even pixel of a word waits in a 32-bit
+register of its lane until the odd one arrives, since the SRAM has no write
+mask. A readout ends when all 512 values are written. It takes at most 66,000
+core cycles, pipeline fill included.
+
+``flux_map`` has two ``fakeram_256x64`` buffers. At the end of a readout the
+filled buffer passes to the stream if the stream has sent the previous
+frame's last beat, and the writer takes the other buffer. Otherwise the
+filled buffer waits, and the writer has no free buffer, so the next frame end
+waits too. ``flux_stream`` sends the 256 words of a buffer in address order
+on ``flux_data`` under valid/ready, with ``flux_last`` on word 255.
+
+Calibration written through the register port waits while a readout runs, so
+the calibration store is never accessed by the register port and the readout
+in one cycle, and new calibration takes effect from the next frame end.
+
+Resets
+------
+
+There are three active-low asynchronous reset pins: ``core_rst_n``,
+``evt_rst_n`` (all lanes) and ``reg_rst_n``. Each is asserted asynchronously
+and released through a ``reset_sync`` in its own domain. Every functional
+register uses a synchronous reset from that synchronizer, so that every flop
+has a scan equivalent. In ``test_mode`` the synchronizers are bypassed. The
+core reset is pipelined from ``clock_reset`` to every lane with equal depth,
+so all lanes leave reset in the same cycle. Data registers that need no
+initial value have no reset.
+
+No port accepts a transfer while the logic behind it is in reset. The
+outcome of a reset of one domain alone is:
+
+=============  ==============================================================
+reset          outcome
+=============  ==============================================================
+core_rst_n     Clears the core logic of every lane and of the top: the issue
+               window, the valid vector, the bank pipelines, the fit queue,
+               the frame scan, the frame timer and readout, the stream
+               (``flux_valid`` low) and all registers of the register map.
+               Each lane's event FIFO is flushed. Register requests not yet
+               acknowledged are held and served after the reset. Event
+               counts and lost-event counts in evt_clk are kept.
+evt_rst_n      Clears each lane's capture, FIFO write side and lost-event
+               counter, and flushes the FIFO. Events presented during the
+               reset are ignored and not counted as lost. The core logic
+               keeps running and loses only events still in the FIFO.
+reg_rst_n      Clears the register-port handshake on reg_clk. ``reg_ack`` is
+               low during the reset. A request in flight is abandoned, and
+               the core side completes it if it had started.
+=============  ==============================================================
+
+The FIFO flush is a handshake, so that a pointer never resolves apart from
+the reset that clears it. A reset on either side stops writes at once. The
+write side clears its pointer only after the read side has acknowledged that
+it is flushing (read pointer at zero, FIFO shown empty). The write side then
+holds its flush request for at least two more evt_clk cycles, so that the
+cleared write pointer has crossed before the read side sees the request end
+and leaves the flush. The copy of each reset in the other domain is a
+``sync_cell`` output, so its assertion and release are both synchronous to
+the clock it is used in.
+
+The register port keeps its acknowledge state in reg_clk, outside the core
+reset. An acknowledge already given stays high until ``reg_req`` falls. When
+the core reset (seen through a ``sync_cell`` in reg_clk) catches a request
+that is forwarded but not acknowledged, the register port withdraws the
+forwarded request, waits for the core reset to end and forwards it again.
+After a core reset the core side takes a request only after it has seen the
+forwarded request low once, so an acknowledged request is never executed
+twice. The read data register on the core side has no reset, so a core reset
+cannot change data that is being acknowledged.
+
+Minimum reset lengths (assertion time of the pin, with the clocks running):
+
+===========  ============================================================
+reset        minimum
+===========  ============================================================
+core_rst_n   3 reg_clk cycles (30 ns), that is 34 core_clk and 15 evt_clk
+             cycles, so that the register port sees it
+evt_rst_n    4 evt_clk cycles (8 ns), that is 9 core_clk cycles
+reg_rst_n    2 reg_clk cycles (20 ns)
+===========  ============================================================
+
+Register map
+------------
+
+Addresses are word addresses on ``reg_addr[11:0]``. Unmapped addresses read
+zero and ignore writes.
+
+=========  =============  ======  ============================================
+address    name           access  contents
+=========  =============  ======  ============================================
+0x000      ID             R       0x48464531
+0x001      CONTROL        R/W     bit 0 RUN (frame timer runs), reset 0;
+                                  bit 1 FRAME_END, write 1 for a frame-end
+                                  command, reads 0
+0x002      STATUS         R, W    bit 0 readout running; bit 1 stream busy;
+                                  bit 2 frame end waiting; bits 31:16
+                                  OVERRUN. A write clears OVERRUN.
+0x003      FRAME_PERIOD   R/W     frame period in core cycles, reset 131,072;
+                                  a value below 131,072 is stored as 131,072
+0x004      FLUX_SCALE     R/W     bits 15:0, reset 0x0100
+0x005      FRAME_COUNT    R       frame ends taken since core reset
+0x010+l    LOST_EVENTS l  R       bits 15:0, lane l's lost-event count
+0x400+w    CAL_WINDOW w   R/W     pixel 2w: first [4:0], last [12:8];
+                                  pixel 2w+1: first [20:16], last [28:24]
+0x800+w    CAL_DARK w     R/W     pixel 2w dark [15:0], pixel 2w+1 [31:16]
+=========  =============  ======  ============================================
+
+A read or write of the calibration store waits while a readout runs.
+
+Derived sizes and margins
+-------------------------
+
+=======================  ====================================================
+quantity                 derivation
+=======================  ====================================================
+Sc, 21 bits              32 bins x 65,535 < 2^21
+Sx, 41 bits              32 x 65,535 x 917,504 (largest centre) < 2^41
+Sxx, 62 bits             32 x 65,535 x 917,504^2 < 2^61
+Sy, 36 bits signed       32 x 65,535 x 4,608 (largest \|y\|) < 2^34
+Sxy, 56 bits signed      32 x 65,535 x 917,504 x 4,608 < 2^54
+D, N, 84 bits            Sc Sxx < 2^83; \|Sc Sxy\| and \|Sx Sy\| < 2^76
+q, 32 bits               saturates; a Poisson rate of 1/16 per tick gives
+                         about 3.9 x 10^8
+readout, 66,000 cycles   512 pixels x 127 cycles = 65,024, plus fill
+frame period, 131,072    more than twice the readout bound, so one readout
+                         ends before the next regular frame end
+event FIFO, 8 entries    peak input 0.89 events a core cycle against 1.75
+                         retired; 8 entries ride out about 15 cycles of
+                         single issue at peak input
+core setup budget        888.9 ps minus 26.7 ps uncertainty = 862.2 ps,
+                         before 5% OCV on the data and clock paths
+=======================  ====================================================
+
+Floorplan
+---------
+
+The lane is about 1:2 (width to height) and starts at 52% utilization. The
+first planning figure was about 3,100 flip-flops at 0.365 um2 and 20,900
+other cells at 0.085 um2, 2,900 um2 of cells plus four banks of
+8.36 x 33.6 um, about 62 x 124 um at 52%. The outline follows from the first
+synthesis and is fixed at RTL freeze.
+
+Banks 0 and 1 are stacked flush with the lane's west core edge in the south
+half and mirrored (MY), and banks 2 and 3 are flush with the east edge in the
+north half (R0). Every bank's pins are on its inner edge on M4 and face the
+middle, with at least 8 um of free channel at each pin edge. The staggering
+keeps the banks of two neighbouring lanes from facing each other across a
+channel, which matters because the banks draw most of a lane's current. The
+event pins are on the north edge in pixel order. Every other lane pin is on
+the south edge, with ``core_clk`` in the middle.
+
+The top is about 3:1. The eight lanes stand in one row along the north core
+edge with 8 um channels (10 um at most). The south strip, about 60 um high,
+holds the top logic. ``register_port`` and ``clock_reset`` are at the west
+corner next to their pins. ``frame_control``, ``readout_arbiter``,
+``slope_unit`` and ``flux_convert`` sit in the middle under lanes 3 and 4,
+where the sum buses meet. ``cal_window`` and ``cal_dark`` stand one on each
+side of that cluster, each mirrored to face it across an 8 um channel, and the
+two flux-map buffers stand on each side of ``flux_stream`` by its pins.
+
+Clock plan
+----------
+
+The core tree runs from the corner pin east along the south strip on M6 and
+M7 with double-width, double-space wires and LVT clock buffers, and is
+balanced to the eight lanes' ``core_clk`` pins within 20 ps. The budget at SS
+is 330 ps from the corner to a lane pin and 230 ps from the lane pin to a
+sink, 600 ps at most in total. Skew outside the scheduled offsets is planned
+at 60 ps within a lane and 80 ps through the hierarchy, against limits of 80
+and 100 ps.
+
+The SRAM clock pins (each bank's ``rclk`` and ``wclk`` and each top SRAM's
+``clk``) are clocked about 100 ps early at SS relative to the registers that
+launch into them. The SRAM read path gains that time, and the address, mask
+and write-data paths meet the macro's 50 ps hold at FF without hold buffers.
+An offset built from buffer stages shrinks to about 55% at FF, so each one is
+set against its own launching registers and checked at FF. If that fails,
+one hold buffer per SRAM input is the fallback. Registers on a loop whose
+halves have unequal slack get an offset only where the paths show a need.
+Each offset is built by tapping its sink group from a higher level of the
+tree after clock-tree synthesis and is listed in the skew schedule with the
+path it serves and its routed latency.
+
+Clock gates are sized to their load, because the clock-pin slew limit at
+typical is 60 ps: ICGx4 for each register-file row, two ICGx4 for each FIFO
+entry, and a buffered subtree under the frame-scan accumulators' gate.
+
+Power
+-----
+
+The lane has M1 and M2 rails and M5 and M6 straps, and its supply pins are
+its M6 straps. Its signals route on M1 to M6. The top has its own rails and
+straps in the south strip, routes signals on M1 to M7, and carries M8 and M9
+straps over the whole die that reach the lanes' M6 pins by via stacks. The
+supply enters on M9 at the tier's bonding points, taken as 16 um pads on a
+50 um grid for each rail. The static drop limit of 3% per rail is split
+0.5% in the lane and 2.5% at the top, with 2 mW per bank and 3 mW per top
+SRAM.
+
+Test
+----
+
+Each lane has four scan chains, three in core_clk and one in evt_clk, and the
+top has four of its own, 36 in all at the top's pins. ASAP7's scan flop has
+only an inverted output, so the chains invert. No chain ends on a
+synchronizer's first stage. Reset synchronizers are bypassed by
+``test_mode``, and every clock gate is opened by ``scan_en``.

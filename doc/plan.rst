@@ -274,9 +274,10 @@ core_rst_n     Clears the core logic of every lane and of the top: the issue
                window, the valid vector, the bank pipelines, the fit queue,
                the frame scan, the frame timer and readout, the stream
                (``flux_valid`` low) and all registers of the register map.
+               The calibration store and flux-map SRAMs keep their contents.
                Each lane's event FIFO is flushed. Register requests not yet
-               acknowledged are held and served after the reset. Event
-               counts and lost-event counts in evt_clk are kept.
+               acknowledged are held and served after the reset. Lost-event
+               counts in evt_clk are kept.
 evt_rst_n      Clears each lane's capture, FIFO write side and lost-event
                counter, and flushes the FIFO. Events presented during the
                reset are ignored and not counted as lost. The core logic
@@ -304,7 +305,12 @@ forwarded request, waits for the core reset to end and forwards it again.
 After a core reset the core side takes a request only after it has seen the
 forwarded request low once, so an acknowledged request is never executed
 twice. The read data register on the core side has no reset, so a core reset
-cannot change data that is being acknowledged.
+cannot change data that is being acknowledged. A request that the core
+completed just before a core reset can still be acknowledged during the
+first four reg_clk cycles of the reset, while the completion crosses. A
+request that is withdrawn is executed again after the reset, so a write or
+command caught after its execution but before its acknowledge takes effect
+once more after the reset, which the reset itself has undone.
 
 Minimum reset lengths (assertion time of the pin, with the clocks running):
 

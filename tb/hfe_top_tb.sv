@@ -1,0 +1,1875 @@
+// Watrous-HFE top-level testbench
+
+`timescale 1ns/1ps
+
+module hfe_top_tb;
+
+  import top_model::*;
+
+  // Register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h001;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h002;
+  localparam logic [11:0] ADDRESS_FRAME_PERIOD = 12'h003;
+  localparam logic [11:0] ADDRESS_FLUX_SCALE = 12'h004;
+  localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h005;
+  localparam logic [11:0] ADDRESS_LOST_EVENTS = 12'h010;
+  localparam logic [11:0] ADDRESS_CAL_WINDOW = 12'h400;
+  localparam logic [11:0] ADDRESS_CAL_DARK = 12'h800;
+  localparam logic [31:0] ID_VALUE = 32'h4846_4531;
+  localparam int PERIOD_MINIMUM = 131072;
+  localparam int READOUT_BOUND = 66000;
+  localparam int LANES = 8;
+  localparam int SWEEP_CYCLES = 400;
+
+  // Minimum reset lengths in ns
+  localparam real CORE_RESET_NS = 30.0;
+  localparam real EVENT_RESET_NS = 8.0;
+  localparam real REGISTER_RESET_NS = 20.0;
+
+  // Design ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  wire [7:0] evt_clk;
+  logic evt_rst_n = 1'b1;
+  wire [431:0] evt_data;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b1;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  wire flux_valid;
+  logic flux_ready = 1'b0;
+  wire flux_last;
+  wire [63:0] flux_data;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+
+  hfe_top dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .evt_clk    (evt_clk),
+    .evt_rst_n  (evt_rst_n),
+    .evt_data   (evt_data),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .flux_valid (flux_valid),
+    .flux_ready (flux_ready),
+    .flux_last  (flux_last),
+    .flux_data  (flux_data),
+    .scan_clk   (scan_clk),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // Run selection
+  string test_name = "workload";
+  longint seed = 1;
+  real core_period_ns = 0.88889;
+  int errors = 0;
+  longint core_cycle = 0;
+
+  // Random numbers (xorshift64*), independent of the simulator's generator
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic longint unsigned random_word();
+    random_state ^= random_state >> 12;
+    random_state ^= random_state << 25;
+    random_state ^= random_state >> 27;
+    return random_state * 64'h2545_F491_4F6C_DD1D;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % longint'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic real random_unit();
+    return real'(random_word() >> 11) / 9007199254740992.0;
+  endfunction
+
+  // Progress and errors
+  function automatic void note(string text);
+    $display("[%0.1f ns, cycle %0d] %s", $realtime, core_cycle, text);
+  endfunction
+
+  function automatic void error(string text);
+    errors++;
+    if (errors <= 30) begin
+      $display("ERROR [%0.1f ns, cycle %0d] %s", $realtime, core_cycle, text);
+    end
+    if (errors == 30) begin
+      $display("BENCH FAIL: too many errors, last at cycle %0d", core_cycle);
+      $finish;
+    end
+  endfunction
+
+  function automatic void fail(string text);
+    $display("ERROR [%0.1f ns, cycle %0d] %s", $realtime, core_cycle, text);
+    $display("BENCH FAIL: %s", text);
+    $finish;
+  endfunction
+
+  // Clocks
+
+  int core_high_ps = 444;
+  int core_low_ps = 445;
+  int register_period_ps = 10000;
+  int event_period_ps [LANES] = '{default: 2000};
+  int event_phase_ps [LANES] = '{61, 198, 335, 472, 609, 746, 883, 1020};
+  bit event_clock_enable [LANES] = '{default: 1'b1};
+
+  initial begin : core_clock
+    #0.2;
+    forever begin
+      core_clk = 1'b1;
+      #(real'(core_high_ps) / 1000.0);
+      core_clk = 1'b0;
+      #(real'(core_low_ps) / 1000.0);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle <= core_cycle + 1;
+  end
+
+  initial begin : register_clock
+    #3.3;
+    forever begin
+      reg_clk = 1'b1;
+      #(real'(register_period_ps / 2) / 1000.0);
+      reg_clk = 1'b0;
+      #(real'(register_period_ps - register_period_ps / 2) / 1000.0);
+    end
+  end
+
+  // Set every event clock near one period, each with its own offset and phase
+  task automatic set_event_clocks(int period_ps);
+    int offsets [LANES] = '{0, 2, -2, 4, -4, 6, -6, 8};
+    for (int lane = 0; lane < LANES; lane++) begin
+      event_period_ps[lane] = period_ps + offsets[lane] * period_ps / 1000;
+    end
+  endtask
+
+  // Pixel model
+
+  typedef enum int {
+    TRAFFIC_OFF,
+    TRAFFIC_FREE,
+    TRAFFIC_NEUTRAL,
+    TRAFFIC_CROSS,
+    TRAFFIC_UNSURE,
+    TRAFFIC_POISON,
+    TRAFFIC_PATTERN
+  } traffic_t;
+
+  typedef enum int {
+    PROFILE_EXPONENTIAL,
+    PROFILE_UNIFORM,
+    PROFILE_ONE_BIN,
+    PROFILE_TWO_BINS
+  } profile_t;
+
+  traffic_t lane_mode [LANES];
+  int lane_permille [LANES];
+  int lane_bank [LANES];
+  longint lane_sent [LANES];
+
+  bit known_valid [PIXELS];
+  bit unsure_valid [PIXELS];
+  logic [19:0] last_time [PIXELS];
+  longint unsigned counts [PIXELS][BINS];
+  bit bin0_touched [PIXELS];
+
+  profile_t profile_kind [PIXELS];
+  real profile_mean [PIXELS];
+  int profile_bin [PIXELS][2];
+  int cross_low [PIXELS];
+  int cross_high [PIXELS];
+
+  // Fixed patterns: slot s of a lane repeats its pixel with alternating intervals
+  int pattern_pixel [LANES][2];
+  int pattern_interval [LANES][2][2];
+  int pattern_step [LANES][2];
+  bit pattern_on [LANES];
+
+  // Calibration and scale now in effect
+  logic [4:0] calibration_first [PIXELS];
+  logic [4:0] calibration_last [PIXELS];
+  logic [15:0] calibration_dark [PIXELS];
+  logic [15:0] flux_scale = 16'h0100;
+  bit control_run = 1'b0;
+
+  // Split points of one frame end, with the updates whose side is open
+  class boundary;
+    int updates [PIXELS][$];
+    int feasible [PIXELS][$];
+  endclass
+
+  class frame_record;
+    int number;
+    longint unsigned base [PIXELS][BINS];
+    boundary opening;
+    boundary closing;
+    bit bin0_uncertain [PIXELS];
+    logic [4:0] first [PIXELS];
+    logic [4:0] last [PIXELS];
+    logic [15:0] dark [PIXELS];
+    logic [15:0] scale;
+    longint command_cycle;
+    bit measure_readout;
+  endclass
+
+  frame_record expected_frames [$];
+  boundary open_boundary;
+  boundary cross_target;
+  int frames_closed = 0;
+
+  // A bin 0 update of unknown count or frame; it may land in the frame last closed too
+  function automatic void touch_bin0(int pixel);
+    bin0_touched[pixel] = 1'b1;
+    if (expected_frames.size() > 0) begin
+      expected_frames[expected_frames.size() - 1].bin0_uncertain[pixel] = 1'b1;
+    end
+  endfunction
+
+  function automatic bit window_has_bin0(int pixel);
+    return calibration_first[pixel] == 0 && calibration_last[pixel] >= calibration_first[pixel];
+  endfunction
+
+  function automatic logic [19:0] random_time();
+    return 20'(random_word());
+  endfunction
+
+  // Interval drawn from a pixel's profile
+  function automatic longint profile_interval(int pixel);
+    int bin;
+    case (profile_kind[pixel])
+      PROFILE_EXPONENTIAL: begin
+        return longint'(-profile_mean[pixel] * $ln(1.0 - random_unit()));
+      end
+      PROFILE_UNIFORM: begin
+        return longint'(random_word() & 64'hF_FFFF);
+      end
+      PROFILE_ONE_BIN: begin
+        bin = profile_bin[pixel][0];
+      end
+      default: begin
+        bin = profile_bin[pixel][random_below(2)];
+      end
+    endcase
+    return interval_low(bin) + longint'(random_word() % longint'(interval_width(bin)));
+  endfunction
+
+  function automatic longint bin_interval(int bin);
+    return interval_low(bin) + longint'(random_word() % longint'(interval_width(bin)));
+  endfunction
+
+  // Resolve a pixel whose time may or may not have been taken
+  function automatic bit settle_unsure(int pixel);
+    if (unsure_valid[pixel]) begin
+      unsure_valid[pixel] = 1'b0;
+      known_valid[pixel] = 1'b1;
+      touch_bin0(pixel);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // First event of a pixel only records its time
+  function automatic bit take_first(int pixel);
+    if (!known_valid[pixel]) begin
+      known_valid[pixel] = 1'b1;
+      last_time[pixel] = random_time();
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic logic [19:0] counted_event(int pixel, longint interval);
+    logic [19:0] time_value;
+    time_value = last_time[pixel] + 20'(interval);
+    counts[pixel][bin_of(time_value - last_time[pixel])]++;
+    last_time[pixel] = time_value;
+    return time_value;
+  endfunction
+
+  function automatic logic [19:0] free_event(int pixel);
+    if (settle_unsure(pixel) || take_first(pixel)) begin
+      return last_time[pixel];
+    end
+    return counted_event(pixel, profile_interval(pixel));
+  endfunction
+
+  // Events whose frame is open land in a bin outside the pixel's window
+  function automatic logic [19:0] neutral_event(int pixel);
+    if (settle_unsure(pixel) || take_first(pixel)) begin
+      return last_time[pixel];
+    end
+    if (window_has_bin0(pixel) && calibration_last[pixel] != 31) begin
+      last_time[pixel] = last_time[pixel] + 20'(bin_interval(31));
+    end else begin
+      touch_bin0(pixel);
+    end
+    return last_time[pixel];
+  endfunction
+
+  // Crossing events stay in one word so that the frame end splits them as a prefix
+  function automatic logic [19:0] cross_event(int pixel);
+    logic [19:0] time_value;
+    int bin;
+    if (cross_low[pixel] < 0) begin
+      return neutral_event(pixel);
+    end
+    if (settle_unsure(pixel) || take_first(pixel)) begin
+      return last_time[pixel];
+    end
+    bin = random_range(cross_low[pixel], cross_high[pixel]);
+    time_value = last_time[pixel] + 20'(bin_interval(bin));
+    cross_target.updates[pixel].push_back(bin);
+    last_time[pixel] = time_value;
+    return time_value;
+  endfunction
+
+  // Events that the design may or may not take carry the pixel's own last time
+  function automatic logic [19:0] unsure_event(int pixel);
+    touch_bin0(pixel);
+    if (!known_valid[pixel] && !unsure_valid[pixel]) begin
+      unsure_valid[pixel] = 1'b1;
+      last_time[pixel] = random_time();
+    end
+    return last_time[pixel];
+  endfunction
+
+  function automatic logic [26:0] pattern_event(int lane, int slot);
+    int pixel;
+    int phase;
+    logic [19:0] time_value;
+    if (!pattern_on[lane]) begin
+      return '0;
+    end
+    pixel = pattern_pixel[lane][slot];
+    phase = pattern_step[lane][slot];
+    if (take_first(64 * lane + pixel)) begin
+      time_value = last_time[64 * lane + pixel];
+    end else begin
+      time_value = counted_event(64 * lane + pixel, longint'(pattern_interval[lane][slot][phase]));
+      pattern_step[lane][slot] = 1 - phase;
+    end
+    lane_sent[lane]++;
+    return {1'b1, 6'(pixel), time_value};
+  endfunction
+
+  function automatic int pick_pixel(int lane);
+    if (lane_bank[lane] < 0) begin
+      return random_below(64);
+    end
+    return 4 * random_below(16) + lane_bank[lane];
+  endfunction
+
+  // One event slot of a lane
+  function automatic logic [26:0] next_slot(int lane, int slot);
+    int pixel;
+    int global_pixel;
+    logic [19:0] time_value;
+    if (lane_mode[lane] == TRAFFIC_OFF) begin
+      return '0;
+    end
+    if (lane_mode[lane] == TRAFFIC_PATTERN) begin
+      return pattern_event(lane, slot);
+    end
+    if (random_below(1000) >= lane_permille[lane]) begin
+      return '0;
+    end
+    pixel = pick_pixel(lane);
+    global_pixel = 64 * lane + pixel;
+    lane_sent[lane]++;
+    case (lane_mode[lane])
+      TRAFFIC_FREE: time_value = free_event(global_pixel);
+      TRAFFIC_NEUTRAL: time_value = neutral_event(global_pixel);
+      TRAFFIC_CROSS: time_value = cross_event(global_pixel);
+      TRAFFIC_UNSURE: time_value = unsure_event(global_pixel);
+      default: time_value = last_time[global_pixel] + 20'(bin_interval(random_range(2, 31)));
+    endcase
+    return {1'b1, 6'(pixel), time_value};
+  endfunction
+
+  // Event clocks and slot data, changed on the falling edge
+  for (genvar lane = 0; lane < LANES; lane++) begin : event_lane
+    logic clock = 1'b0;
+    logic [53:0] data = '0;
+
+    assign evt_clk[lane] = clock;
+    assign evt_data[54 * lane +: 54] = data;
+
+    initial begin
+      #(real'(event_phase_ps[lane]) / 1000.0 + 0.1);
+      forever begin
+        wait (event_clock_enable[lane]);
+        clock = 1'b1;
+        #(real'(event_period_ps[lane] / 2) / 1000.0);
+        clock = 1'b0;
+        #(real'(event_period_ps[lane] - event_period_ps[lane] / 2) / 1000.0);
+      end
+    end
+
+    always @(negedge clock) begin
+      logic [26:0] older;
+      logic [26:0] newer;
+      older = next_slot(lane, 0);
+      newer = next_slot(lane, 1);
+      data <= {newer, older};
+    end
+  end
+
+  function automatic void set_traffic(traffic_t mode, int permille);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_mode[lane] = mode;
+      lane_permille[lane] = permille;
+      lane_bank[lane] = -1;
+    end
+  endfunction
+
+  function automatic void set_mode(traffic_t mode);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_mode[lane] = mode;
+    end
+  endfunction
+
+  // Draw each pixel's interval profile
+  function automatic void choose_profiles();
+    real means [8] = '{8.0, 30.0, 100.0, 400.0, 2000.0, 10000.0, 60000.0, 300000.0};
+    int choice;
+    int first;
+    int last;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      choice = random_below(100);
+      first = int'(calibration_first[pixel]);
+      last = int'(calibration_last[pixel]);
+      profile_bin[pixel][0] = random_range(0, 31);
+      profile_bin[pixel][1] = random_range(0, 31);
+      profile_mean[pixel] = means[random_below(8)];
+
+      // Most decays start inside the pixel's fit window
+      if (last > first && random_below(4) != 0) begin
+        profile_mean[pixel] = real'(center_of(random_range(first, last))) * (0.5 + random_unit());
+        profile_bin[pixel][0] = random_range(first, last);
+        profile_bin[pixel][1] = random_range(first, last);
+      end
+      if (choice < 70) begin
+        profile_kind[pixel] = PROFILE_EXPONENTIAL;
+      end else if (choice < 80) begin
+        profile_kind[pixel] = PROFILE_UNIFORM;
+      end else if (choice < 88) begin
+        profile_kind[pixel] = PROFILE_ONE_BIN;
+      end else begin
+        profile_kind[pixel] = PROFILE_TWO_BINS;
+      end
+    end
+  endfunction
+
+  // Pick for each pixel the bins of one word inside its window
+  function automatic void choose_crossing_bins();
+    int first;
+    int last;
+    int word;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      first = int'(calibration_first[pixel]);
+      last = int'(calibration_last[pixel]);
+      cross_low[pixel] = -1;
+      cross_high[pixel] = -1;
+      if (last - first >= 1) begin
+        for (int attempt = 0; attempt < 8; attempt++) begin
+          word = random_range(first / 4, last / 4);
+          if ((first > 4 * word ? first : 4 * word) < (last < 4 * word + 3 ? last : 4 * word + 3)) begin
+            cross_low[pixel] = first > 4 * word ? first : 4 * word;
+            cross_high[pixel] = last < 4 * word + 3 ? last : 4 * word + 3;
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // Frames
+
+  function automatic frame_record close_frame();
+    frame_record frame;
+    frame = new();
+    frames_closed++;
+    frame.number = frames_closed;
+    frame.base = counts;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        counts[pixel][bin] = 0;
+      end
+    end
+    frame.opening = open_boundary;
+    frame.closing = new();
+    open_boundary = frame.closing;
+    cross_target = frame.closing;
+    frame.bin0_uncertain = bin0_touched;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      bin0_touched[pixel] = 1'b0;
+    end
+    frame.first = calibration_first;
+    frame.last = calibration_last;
+    frame.dark = calibration_dark;
+    frame.scale = flux_scale;
+    frame.command_cycle = -1;
+    frame.measure_readout = 1'b0;
+    expected_frames.push_back(frame);
+    return frame;
+  endfunction
+
+  // Forget every frame that a core reset cut off
+  function automatic void discard_frames();
+    expected_frames.delete();
+    open_boundary = new();
+    cross_target = open_boundary;
+    frames_started = frames_closed;
+    frames_done = frames_closed;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      for (int bin = 0; bin < BINS; bin++) begin
+        counts[pixel][bin] = 0;
+      end
+      if (known_valid[pixel]) begin
+        known_valid[pixel] = 1'b0;
+        unsure_valid[pixel] = 1'b1;
+      end
+      bin0_touched[pixel] = 1'b0;
+    end
+  endfunction
+
+  function automatic void add_updates(ref longint unsigned total [BINS], input int updates [$], input int from, input int to);
+    for (int index = from; index < to; index++) begin
+      total[updates[index]]++;
+    end
+  endfunction
+
+  // Compare one pixel against every split of the updates around its frame ends
+  function automatic void check_pixel(frame_record frame, int pixel, logic [31:0] observed);
+    longint unsigned total [BINS];
+    int opening_splits [$];
+    int closing_count;
+    int found [$];
+    logic [31:0] predicted;
+    logic [31:0] first_prediction;
+    bit first_taken;
+
+    if (frame.bin0_uncertain[pixel] && frame.first[pixel] == 0 && frame.last[pixel] >= frame.first[pixel]) begin
+      bin0_skipped++;
+      for (int split = 0; split <= frame.closing.updates[pixel].size(); split++) begin
+        frame.closing.feasible[pixel].push_back(split);
+      end
+      return;
+    end
+    opening_splits = frame.opening.feasible[pixel];
+    if (opening_splits.size() == 0) begin
+      opening_splits.push_back(frame.opening.updates[pixel].size());
+    end
+    closing_count = frame.closing.updates[pixel].size();
+    first_taken = 1'b0;
+    foreach (opening_splits[index]) begin
+      total = frame.base[pixel];
+      add_updates(total, frame.opening.updates[pixel], opening_splits[index], frame.opening.updates[pixel].size());
+      for (int split = 0; split <= closing_count; split++) begin
+        if (split > 0) begin
+          total[frame.closing.updates[pixel][split - 1]]++;
+        end
+        predicted = flux_of(total, int'(frame.first[pixel]), int'(frame.last[pixel]), frame.dark[pixel], frame.scale);
+        if (!first_taken) begin
+          first_prediction = predicted;
+          first_taken = 1'b1;
+        end
+        if (predicted == observed) begin
+          found.push_back(split);
+        end
+      end
+    end
+    if (found.size() == 0) begin
+      error($sformatf("frame %0d pixel %0d (lane %0d pixel %0d): flux %08h, expected %08h (window %0d..%0d, dark %0d, scale %0d, %0d and %0d updates open)",
+                      frame.number, pixel, pixel / 64, pixel % 64, observed, first_prediction, frame.first[pixel], frame.last[pixel],
+                      frame.dark[pixel], frame.scale, frame.opening.updates[pixel].size() - opening_splits[0], closing_count));
+      for (int split = 0; split <= closing_count; split++) begin
+        frame.closing.feasible[pixel].push_back(split);
+      end
+    end else begin
+      frame.closing.feasible[pixel] = found.unique();
+      if (closing_count > 0) begin
+        crossing_pixels++;
+        if (frame.closing.feasible[pixel].size() == 1) begin
+          crossing_resolved++;
+        end
+        foreach (frame.closing.feasible[pixel][index]) begin
+          if (frame.closing.feasible[pixel][index] > 0 && frame.closing.feasible[pixel][index] < closing_count) begin
+            crossing_split++;
+            break;
+          end
+        end
+      end
+    end
+  endfunction
+
+  int frames_checked = 0;
+  int crossing_pixels = 0;
+  int bin0_skipped = 0;
+  int crossing_resolved = 0;
+  int crossing_split = 0;
+  int no_fit_seen = 0;
+  int zero_seen = 0;
+
+  // Check the two pixels of one streamed word against the oldest frame waiting
+  function automatic void check_word(int word, logic [63:0] data);
+    frame_record frame;
+    logic [31:0] observed;
+    int pixel;
+    if (expected_frames.size() == 0) begin
+      if (word == 0) begin
+        error("a frame was streamed that no frame end produced");
+      end
+      return;
+    end
+    frame = expected_frames[0];
+    for (int half = 0; half < 2; half++) begin
+      pixel = 2 * word + half;
+      observed = data[32 * half +: 32];
+      if (observed == NO_FIT) begin
+        no_fit_seen++;
+      end
+      if (observed == 0) begin
+        zero_seen++;
+      end
+      check_pixel(frame, pixel, observed);
+    end
+    if (word == 255) begin
+      void'(expected_frames.pop_front());
+      frames_checked++;
+      note($sformatf("frame %0d streamed and checked", frame.number));
+    end
+  endfunction
+
+  // Flux stream (sampled and driven mid-cycle)
+
+  int ready_permille = 1000;
+  bit ready_hold_low = 1'b0;
+  int beat = 0;
+  int frames_started = 0;
+  int frames_done = 0;
+  longint valid_rise_cycle = -1;
+  longint offer_cycle [$];
+  longint readout_longest = 0;
+  logic previous_valid = 1'b0;
+  logic previous_ready = 1'b0;
+  logic previous_last = 1'b0;
+  logic [63:0] previous_data = '0;
+  longint core_reset_cycle = -100;
+  bit core_in_reset = 1'b1;
+
+  always @(negedge core_clk) begin
+    logic ready_next;
+
+    // Protocol: a word offered stays until taken
+    if (!core_in_reset && core_cycle - core_reset_cycle > 4 && previous_valid && !previous_ready) begin
+      if (!flux_valid || flux_data !== previous_data || flux_last !== previous_last) begin
+        error("flux_valid, flux_data or flux_last changed while the word waited for flux_ready");
+      end
+    end
+    if (core_in_reset && core_cycle - core_reset_cycle > 4 && flux_valid) begin
+      error("flux_valid high while the core is in reset");
+    end
+
+    // Readout length from the frame end command to the first word offered
+    if (flux_valid && beat == 0 && valid_rise_cycle < 0 && !core_in_reset) begin
+      valid_rise_cycle = core_cycle;
+      offer_cycle.push_back(core_cycle);
+      if (expected_frames.size() > 0 && expected_frames[0].measure_readout) begin
+        longint length;
+        length = core_cycle - expected_frames[0].command_cycle;
+        note($sformatf("readout of frame %0d took at most %0d cycles", expected_frames[0].number, length));
+        if (length > readout_longest) begin
+          readout_longest = length;
+        end
+        if (length > READOUT_BOUND) begin
+          error($sformatf("readout of frame %0d took %0d cycles, over %0d", expected_frames[0].number, length, READOUT_BOUND));
+        end
+      end
+    end
+
+    ready_next = !ready_hold_low && (core_in_reset || core_cycle - core_reset_cycle < 3 || random_below(1000) < ready_permille);
+    if (flux_valid && ready_next && !core_in_reset) begin
+      if (flux_last !== (beat == 255)) begin
+        error($sformatf("flux_last is %0b on beat %0d", flux_last, beat));
+      end
+      if (beat == 0) begin
+        frames_started++;
+      end
+      check_word(beat, flux_data);
+      beat++;
+      if (beat == 256) begin
+        beat = 0;
+        valid_rise_cycle = -1;
+        frames_done++;
+      end
+    end
+    previous_valid = flux_valid;
+    previous_ready = ready_next;
+    previous_last = flux_last;
+    previous_data = flux_data;
+    flux_ready <= ready_next;
+  end
+
+  // Register port master (driven and sampled mid-cycle of reg_clk)
+
+  realtime acknowledge_rise_time = 0;
+  realtime request_rise_time = 0;
+  realtime last_register_sample = -1;
+  realtime core_reset_fall_time = -1000;
+  longint register_timeout_cycles = 150000;
+
+  always @(posedge reg_ack) begin
+    acknowledge_rise_time = $realtime;
+  end
+
+  // One four-phase access; completed is 0 when a register reset abandoned it
+  task automatic register_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit completed, input int hold_cycles = 0);
+    longint started;
+    completed = 1'b0;
+    read_data = '0;
+    if ($realtime != last_register_sample) begin
+      @(negedge reg_clk);
+    end
+    while (!reg_rst_n || reg_ack) begin
+      @(negedge reg_clk);
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    request_rise_time = $realtime;
+    started = core_cycle;
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack) begin
+        break;
+      end
+      if (core_cycle - started > register_timeout_cycles) begin
+        fail($sformatf("no reg_ack for the access to %03h", address));
+      end
+    end
+    read_data = reg_rdata;
+    for (int cycle = 0; cycle < hold_cycles; cycle++) begin
+      @(negedge reg_clk);
+      if (reg_ack !== 1'b1 && reg_rst_n) begin
+        break;
+      end
+    end
+    reg_req = 1'b0;
+    started = core_cycle;
+    forever begin
+      @(negedge reg_clk);
+      last_register_sample = $realtime;
+      if (!reg_ack || !reg_rst_n) begin
+        break;
+      end
+      if (core_cycle - started > 2000) begin
+        fail($sformatf("reg_ack stays high after the access to %03h", address));
+      end
+    end
+    completed = 1'b1;
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    register_access(1'b1, address, data, unused, completed);
+    if (!completed) begin
+      fail($sformatf("write to %03h was abandoned", address));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit completed;
+    register_access(1'b0, address, '0, data, completed);
+    if (!completed) begin
+      fail($sformatf("read of %03h was abandoned", address));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== expected) begin
+      error($sformatf("%s: register %03h reads %08h, expected %08h", what, address, data, expected));
+    end
+  endtask
+
+  task automatic write_control(bit run, bit frame_end);
+    control_run = run;
+    write_register(ADDRESS_CONTROL, {30'b0, frame_end, run});
+  endtask
+
+  task automatic write_flux_scale(logic [15:0] scale);
+    write_register(ADDRESS_FLUX_SCALE, {16'b0, scale});
+    flux_scale = scale;
+  endtask
+
+  // Register port monitors
+  logic previous_request = 1'b0;
+  logic previous_acknowledge = 1'b0;
+  logic previous_register_reset = 1'b0;
+  logic [31:0] previous_read_data = '0;
+
+  always @(negedge reg_clk) begin
+    if (reg_rst_n && previous_register_reset && previous_request && previous_acknowledge && reg_req && !reg_ack) begin
+      error("reg_ack withdrawn while reg_req is high");
+    end
+    if (previous_acknowledge && reg_ack && !reg_write && reg_req && reg_rst_n && reg_rdata !== previous_read_data) begin
+      error("reg_rdata changed while reg_ack was high");
+    end
+    if (!reg_rst_n && !previous_register_reset && reg_ack) begin
+      error("reg_ack high in register port reset");
+    end
+    if (!previous_acknowledge && reg_ack && !core_rst_n && $realtime - core_reset_fall_time > 40.0) begin
+      error("reg_ack rose while the core was in reset");
+    end
+    previous_request = reg_req;
+    previous_acknowledge = reg_ack;
+    previous_register_reset = reg_rst_n;
+    previous_read_data = reg_rdata;
+  end
+
+  // Resets
+
+  function automatic void on_core_reset();
+    core_in_reset = 1'b1;
+    core_reset_cycle = core_cycle;
+    core_reset_fall_time = $realtime;
+    beat = 0;
+    valid_rise_cycle = -1;
+    discard_frames();
+    flux_scale = 16'h0100;
+    control_run = 1'b0;
+  endfunction
+
+  task automatic pulse_core_reset(real length_ns);
+    core_rst_n = 1'b0;
+    on_core_reset();
+    #(length_ns);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_reset_cycle = core_cycle;
+  endtask
+
+  task automatic pulse_event_reset(real length_ns);
+    evt_rst_n = 1'b0;
+    #(length_ns);
+    evt_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_register_reset(real length_ns);
+    reg_rst_n = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  // All three resets asserted together just after time zero, each released after its minimum length.
+  // The pins fall rather than start low, so that the asynchronous assertion acts from any start state.
+  task automatic start_up();
+    #0.05;
+    core_rst_n = 1'b0;
+    evt_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    on_core_reset();
+    fork
+      begin
+        #(EVENT_RESET_NS);
+        evt_rst_n = 1'b1;
+      end
+      begin
+        #(REGISTER_RESET_NS);
+        reg_rst_n = 1'b1;
+      end
+      begin
+        #(CORE_RESET_NS);
+        core_rst_n = 1'b1;
+            core_in_reset = 1'b0;
+        core_reset_cycle = core_cycle;
+      end
+    join
+    note("resets released");
+    wait_cycles(SWEEP_CYCLES);
+  endtask
+
+  // Stop the event clocks while the lanes have nothing to take
+  task automatic events_off();
+    set_traffic(TRAFFIC_OFF, 0);
+    #10.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      event_clock_enable[lane] = 1'b0;
+    end
+  endtask
+
+  task automatic events_on();
+    for (int lane = 0; lane < LANES; lane++) begin
+      event_clock_enable[lane] = 1'b1;
+    end
+    #10.0;
+  endtask
+
+  // Reset values and unmapped addresses
+  task automatic check_reset_values();
+    expect_register(ADDRESS_ID, ID_VALUE, "ID");
+    expect_register(ADDRESS_CONTROL, 32'h0, "CONTROL after reset");
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after reset");
+    expect_register(ADDRESS_FRAME_PERIOD, PERIOD_MINIMUM, "FRAME_PERIOD after reset");
+    expect_register(ADDRESS_FLUX_SCALE, 32'h0100, "FLUX_SCALE after reset");
+    expect_register(ADDRESS_FRAME_COUNT, 32'h0, "FRAME_COUNT after reset");
+  endtask
+
+  task automatic check_unmapped();
+    write_register(12'h007, 32'hFFFF_FFFF);
+    write_register(12'h3FF, 32'hFFFF_FFFF);
+    write_register(12'hC00, 32'hFFFF_FFFF);
+    expect_register(12'h007, 32'h0, "unmapped address");
+    expect_register(12'h3FF, 32'h0, "unmapped address");
+    expect_register(12'hC00, 32'h0, "unmapped address");
+    expect_register(12'h018, 32'h0, "unmapped address");
+  endtask
+
+  // Calibration
+
+  function automatic void draw_calibration(int pixel);
+    int choice;
+    int lowest;
+    lowest = random_below(100) < 6 ? 0 : 1;
+    choice = random_below(100);
+    if (choice < 70) begin
+      calibration_first[pixel] = 5'(random_range(lowest, 10));
+      calibration_last[pixel] = 5'(random_range(int'(calibration_first[pixel]) + 3, 31));
+    end else if (choice < 78) begin
+      calibration_first[pixel] = 5'(random_range(lowest, 31));
+      calibration_last[pixel] = calibration_first[pixel];
+    end else if (choice < 83) begin
+      calibration_first[pixel] = 5'(random_range(lowest + 1, 31));
+      calibration_last[pixel] = 5'(random_range(0, int'(calibration_first[pixel]) - 1));
+    end else begin
+      calibration_first[pixel] = 5'(random_range(lowest, 31));
+      calibration_last[pixel] = 5'(random_range(int'(calibration_first[pixel]), 31));
+    end
+    choice = random_below(100);
+    if (choice < 60) begin
+      calibration_dark[pixel] = 16'(random_below(256));
+    end else if (choice < 90) begin
+      calibration_dark[pixel] = 16'(random_below(20000));
+    end else begin
+      calibration_dark[pixel] = 16'(random_word());
+    end
+  endfunction
+
+  function automatic logic [31:0] window_word(int word);
+    return {3'b0, calibration_last[2 * word + 1], 3'b0, calibration_first[2 * word + 1],
+            3'b0, calibration_last[2 * word], 3'b0, calibration_first[2 * word]};
+  endfunction
+
+  function automatic logic [31:0] dark_word(int word);
+    return {calibration_dark[2 * word + 1], calibration_dark[2 * word]};
+  endfunction
+
+  task automatic write_calibration();
+    note("writing the calibration store");
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      draw_calibration(pixel);
+    end
+    for (int word = 0; word < 256; word++) begin
+      write_register(ADDRESS_CAL_WINDOW + 12'(word), window_word(word));
+      write_register(ADDRESS_CAL_DARK + 12'(word), dark_word(word));
+    end
+    note("calibration written");
+  endtask
+
+  // Read back a sample of calibration words
+  task automatic check_calibration_sample(int samples);
+    int word;
+    for (int index = 0; index < samples; index++) begin
+      word = random_below(256);
+      expect_register(ADDRESS_CAL_WINDOW + 12'(word), window_word(word), "CAL_WINDOW read back");
+      expect_register(ADDRESS_CAL_DARK + 12'(word), dark_word(word), "CAL_DARK read back");
+    end
+  endtask
+
+  // Frame sequences
+
+  // Stop counted traffic, let it drain, and command a frame end
+  task automatic frame_end_command(output frame_record frame, input bit crossing);
+    traffic_t next_mode;
+    next_mode = crossing ? TRAFFIC_CROSS : TRAFFIC_NEUTRAL;
+    if (crossing) begin
+      choose_crossing_bins();
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_mode[lane] == TRAFFIC_FREE) begin
+        lane_mode[lane] = next_mode;
+      end
+    end
+    frame = close_frame();
+    wait_cycles(300);
+    frame.command_cycle = core_cycle;
+    frame.measure_readout = frames_done == frames_closed - 1 && beat == 0;
+    note($sformatf("frame end command for frame %0d%s", frame.number, crossing ? " with traffic across it" : ""));
+    write_control(control_run, 1'b1);
+
+    // Keep the crossing traffic 2,000 cycles into the readout
+    if (crossing) begin
+      wait_cycles(2000);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_mode[lane] == TRAFFIC_CROSS) begin
+          lane_mode[lane] = TRAFFIC_NEUTRAL;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_frames_started(int count);
+    longint started;
+    started = core_cycle;
+    while (frames_started < count) begin
+      wait_cycles(1);
+      if (core_cycle - started > 150000) begin
+        fail($sformatf("frame %0d did not start streaming", count));
+      end
+    end
+  endtask
+
+  task automatic wait_frames_done(int count);
+    longint started;
+    started = core_cycle;
+    while (frames_done < count) begin
+      wait_cycles(1);
+      if (core_cycle - started > 150000) begin
+        fail($sformatf("frame %0d was not streamed", count));
+      end
+    end
+  endtask
+
+  // Poll until the readout of the frame end with this count has finished
+  task automatic wait_readout_done(int frame_count, output longint taken_cycle);
+    logic [31:0] count;
+    logic [31:0] status;
+    longint started;
+    started = core_cycle;
+    taken_cycle = -1;
+    forever begin
+      read_register(ADDRESS_FRAME_COUNT, count);
+      if (taken_cycle < 0 && count >= frame_count) begin
+        taken_cycle = core_cycle;
+      end
+      if (count > frame_count) begin
+        break;
+      end
+      if (count == frame_count) begin
+        read_register(ADDRESS_STATUS, status);
+        if (!status[0]) begin
+          break;
+        end
+      end
+      if (core_cycle - started > 150000) begin
+        fail($sformatf("readout after frame end %0d did not finish", frame_count));
+      end
+      wait_cycles(200);
+    end
+  endtask
+
+  task automatic resume_traffic(traffic_t mode);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_mode[lane] == TRAFFIC_NEUTRAL || lane_mode[lane] == TRAFFIC_CROSS) begin
+        lane_mode[lane] = mode;
+      end
+    end
+  endtask
+
+  task automatic check_lost_events_zero();
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_register(ADDRESS_LOST_EVENTS + 12'(lane), 32'h0, $sformatf("LOST_EVENTS of lane %0d", lane));
+    end
+  endtask
+
+  task automatic finish_stream();
+    set_traffic(TRAFFIC_OFF, 0);
+    ready_hold_low = 1'b0;
+    wait_frames_done(frames_closed);
+  endtask
+
+  // Runs
+
+  // Sustained traffic at peak input, every clock at its signed-off period
+  task automatic test_workload();
+    frame_record frame;
+    longint taken;
+    start_up();
+    check_reset_values();
+    check_unmapped();
+
+    // Calibrate with the event clocks stopped; the workload starts after
+    events_off();
+    write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
+    write_calibration();
+    check_calibration_sample(2);
+    events_on();
+
+    // Frames at peak input; the first frame end has traffic across it
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    ready_permille = 900;
+    $display("FIGURE traffic_start_ns %0.1f", $realtime);
+    wait_cycles(4500);
+    frame_end_command(frame, 1'b1);
+    wait_frames_started(frame.number);
+    choose_profiles();
+    resume_traffic(TRAFFIC_FREE);
+    write_flux_scale(16'(random_word()));
+    wait (beat >= 100);
+    ready_hold_low = 1'b1;
+    note("stream held in frame 1");
+    wait_cycles(4500);
+
+    // The last frame ends while the stream is held, and is read out with the event clocks stopped
+    frame_end_command(frame, 1'b0);
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    check_lost_events_zero();
+    events_off();
+    wait_readout_done(2, taken);
+    note("stream released");
+    ready_hold_low = 1'b0;
+    finish_stream();
+    expect_register(ADDRESS_FRAME_COUNT, 2, "FRAME_COUNT after the workload");
+    $display("FIGURE readout_cycles %0d", readout_longest);
+    $display("FIGURE cycles %0d", core_cycle);
+  endtask
+
+  // Lane throughput with every slot valid at 1.25 GHz, while no readout runs
+  task automatic measure_throughput();
+    logic [31:0] lost_start [LANES];
+    logic [31:0] lost [LANES];
+    logic [31:0] again;
+    longint start_cycle;
+    longint stop_cycle;
+    real rate;
+    real least;
+    real full_fraction;
+    real most_full;
+
+    // Every pixel already holds a time, so that every event taken is an update
+    set_traffic(TRAFFIC_NEUTRAL, 300);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      if (!known_valid[pixel]) begin
+        wait_cycles(1500);
+        break;
+      end
+    end
+    set_traffic(TRAFFIC_OFF, 0);
+    wait_cycles(200);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(ADDRESS_LOST_EVENTS + 12'(lane), lost_start[lane]);
+      lane_sent[lane] = 0;
+    end
+
+    // Every slot valid; intervals of zero keep the bin fixed whatever is dropped
+    note("input at 2.22 events per core cycle on every lane");
+    set_event_clocks(800);
+    #10.0;
+    start_cycle = core_cycle;
+    set_traffic(TRAFFIC_UNSURE, 1000);
+    wait_cycles(5000);
+    set_traffic(TRAFFIC_OFF, 0);
+    stop_cycle = core_cycle;
+    #10.0;
+    set_event_clocks(2000);
+    wait_cycles(200);
+
+    // Updates retired are the events sent less those lost. The input outruns the lane within a
+    // few cycles, so its FIFO is not empty from the start of input until drops stop with the
+    // input. Up to 20 events (8 entries of two slots and the issue window) are still queued at
+    // the stop; they are left out of the count.
+    least = 1.0e9;
+    most_full = 0.0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(ADDRESS_LOST_EVENTS + 12'(lane), lost[lane]);
+      read_register(ADDRESS_LOST_EVENTS + 12'(lane), again);
+      if (again !== lost[lane]) begin
+        error($sformatf("LOST_EVENTS of lane %0d moved from %0d to %0d after the input stopped", lane, lost[lane], again));
+      end
+      if (lost[lane] <= lost_start[lane] || lost[lane] >= 65535) begin
+        error($sformatf("LOST_EVENTS of lane %0d went from %0d to %0d; the run needs drops below saturation", lane, lost_start[lane], lost[lane]));
+      end
+      lost[lane] -= lost_start[lane];
+      rate = real'(lane_sent[lane] - longint'(lost[lane]) - 20) / real'(stop_cycle - start_cycle);
+      full_fraction = real'(lost[lane]) / real'(lane_sent[lane]);
+      note($sformatf("lane %0d: %0d events sent, %0d lost, %0.4f updates per cycle, FIFO full at %0.4f of writes",
+                     lane, lane_sent[lane], lost[lane], rate, full_fraction));
+      if (rate < least) begin
+        least = rate;
+      end
+      if (full_fraction > most_full) begin
+        most_full = full_fraction;
+      end
+    end
+    $display("FIGURE updates_per_cycle %0.4f", least);
+    $display("FIGURE fifo_full_fraction %0.4f", most_full);
+  endtask
+
+  // Event reset alone at its minimum length in several phases, then a long one with events inside
+  task automatic event_resets_alone();
+    logic [31:0] lost [LANES];
+    flood_all_lanes(lost);
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_cycles(100);
+      #(real'(phase) * 0.37);
+      note("event reset");
+      pulse_event_reset(EVENT_RESET_NS);
+      wait_cycles(200);
+    end
+    check_lost_events_zero();
+    note("long event reset with events presented");
+    evt_rst_n = 1'b0;
+    #20.0;
+    set_mode(TRAFFIC_POISON);
+    #60.0;
+    set_mode(TRAFFIC_UNSURE);
+    #20.0;
+    evt_rst_n = 1'b1;
+    wait_cycles(300);
+    check_lost_events_zero();
+  endtask
+
+  // Register reset alone in several phases of an access
+  task automatic register_resets_alone();
+    logic [31:0] previous_period;
+    logic [31:0] next_period;
+    logic [31:0] data;
+    bit completed;
+    for (int phase = 0; phase < 6; phase++) begin
+      read_register(ADDRESS_FRAME_PERIOD, previous_period);
+      next_period = 32'(PERIOD_MINIMUM + random_below(100000));
+      fork
+        begin
+          register_access(1'b1, ADDRESS_FRAME_PERIOD, next_period, data, completed, 2);
+        end
+        begin
+          wait (reg_req === 1'b1);
+          #(real'(phase) * 11.3 + 2.0);
+          note("register reset");
+          pulse_register_reset(REGISTER_RESET_NS);
+        end
+      join
+      read_register(ADDRESS_FRAME_PERIOD, data);
+      if (data !== previous_period && data !== next_period) begin
+        error($sformatf("FRAME_PERIOD %0d after an abandoned write, expected %0d or %0d", data, previous_period, next_period));
+      end
+      write_register(ADDRESS_FRAME_PERIOD, PERIOD_MINIMUM);
+    end
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after the register resets");
+  endtask
+
+  // Poll FRAME_COUNT until it reaches a value
+  task automatic wait_frame_count(input int target, input int interval, output longint seen_cycle);
+    logic [31:0] count;
+    longint started;
+    started = core_cycle;
+    forever begin
+      read_register(ADDRESS_FRAME_COUNT, count);
+      if (count >= target) begin
+        break;
+      end
+      if (core_cycle - started > 200000) begin
+        fail($sformatf("FRAME_COUNT did not reach %0d", target));
+      end
+      wait_cycles(interval);
+    end
+    seen_cycle = core_cycle;
+  endtask
+
+  // Frame ends that wait, overrun, the frame timer at its minimum period, and in the
+  // timer's wait the lanes' throughput with every slot valid at 1.25 GHz
+  task automatic test_saturation();
+    frame_record frame_a;
+    frame_record frame_b;
+    frame_record frame_c;
+    logic [31:0] status;
+    logic [31:0] count;
+    longint taken;
+    longint taken_b;
+    longint waiting_cycle;
+    longint started;
+    start_up();
+    check_reset_values();
+    events_off();
+
+    // Frame period limits
+    write_register(ADDRESS_FRAME_PERIOD, 200000);
+    expect_register(ADDRESS_FRAME_PERIOD, 200000, "FRAME_PERIOD above the minimum");
+    write_register(ADDRESS_FRAME_PERIOD, PERIOD_MINIMUM - 1);
+    expect_register(ADDRESS_FRAME_PERIOD, PERIOD_MINIMUM, "FRAME_PERIOD below the minimum");
+    write_register(ADDRESS_FRAME_PERIOD, 5);
+    expect_register(ADDRESS_FRAME_PERIOD, PERIOD_MINIMUM, "FRAME_PERIOD below the minimum");
+    write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
+    write_calibration();
+    write_control(1'b1, 1'b0);
+    expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL with RUN set");
+    events_on();
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    wait_cycles(5000);
+    ready_permille = 1000;
+    ready_hold_low = 1'b1;
+
+    // Frame a by command; its updates in one word cross into frame b
+    set_mode(TRAFFIC_NEUTRAL);
+    choose_crossing_bins();
+    frame_a = close_frame();
+    wait_cycles(300);
+    note("frame end command for frame a, the stream held");
+    write_control(1'b1, 1'b1);
+    set_mode(TRAFFIC_CROSS);
+
+    // Frame b commanded during readout a waits and counts as an overrun
+    frame_b = close_frame();
+    cross_target = frame_a.closing;
+    note("frame end command for frame b during readout a");
+    write_control(1'b1, 1'b1);
+    read_register(ADDRESS_FRAME_COUNT, count);
+    read_register(ADDRESS_STATUS, status);
+    if (count != 1 || !status[0] || !status[2] || status[31:16] != 1) begin
+      error($sformatf("frame end during a readout: FRAME_COUNT %0d and STATUS %08h, expected 1 with readout, waiting and OVERRUN 1",
+                      count, status));
+    end
+    wait_cycles(1000);
+    events_off();
+    read_register(ADDRESS_FRAME_COUNT, count);
+    if (count != 1) begin
+      fail("bench assumption: readout a ended before its crossing traffic stopped");
+    end
+
+    // Frame b is taken as readout a ends
+    wait_frame_count(2, 300, taken_b);
+    read_register(ADDRESS_STATUS, status);
+    if (!status[1] || status[31:16] != 1) begin
+      error($sformatf("STATUS %08h after frame b was taken, expected stream busy and OVERRUN 1", status));
+    end
+    write_register(ADDRESS_STATUS, 0);
+    read_register(ADDRESS_STATUS, status);
+    if (status[31:16] != 0) begin
+      error($sformatf("OVERRUN is %0d after a write to STATUS", status[31:16]));
+    end
+    wait_readout_done(2, taken);
+
+    // Event resets alone while the timer runs; frame c then shows their events taken or ignored
+    events_on();
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    wait_cycles(1000);
+    event_resets_alone();
+
+    // Frame c from free traffic; the timer ends it but no buffer is free
+    set_traffic(TRAFFIC_FREE, 1000);
+    wait_cycles(3500);
+    set_mode(TRAFFIC_NEUTRAL);
+    frame_c = close_frame();
+    wait_cycles(300);
+    measure_throughput();
+    events_off();
+    register_resets_alone();
+    note("waiting for the frame timer");
+    while (core_cycle < taken_b + PERIOD_MINIMUM - 1500) begin
+      wait_cycles(1000);
+    end
+    started = core_cycle;
+    waiting_cycle = -1;
+    while (waiting_cycle < 0) begin
+      read_register(ADDRESS_STATUS, status);
+      if (status[2]) begin
+        waiting_cycle = core_cycle;
+      end else begin
+        wait_cycles(100);
+      end
+      if (core_cycle - started > PERIOD_MINIMUM) begin
+        fail("the frame timer raised no frame end");
+      end
+    end
+    note($sformatf("timer frame end seen waiting %0d cycles after frame b was seen taken", waiting_cycle - taken_b));
+    if (waiting_cycle - taken_b < PERIOD_MINIMUM - 800 || waiting_cycle - taken_b > PERIOD_MINIMUM + 800) begin
+      error($sformatf("timer frame end %0d cycles after the last frame end taken, expected %0d", waiting_cycle - taken_b, PERIOD_MINIMUM));
+    end
+    if (status[31:16] != 1) begin
+      error($sformatf("OVERRUN %0d with the timer's frame end waiting, expected 1", status[31:16]));
+    end
+    expect_register(ADDRESS_FRAME_COUNT, 2, "FRAME_COUNT with a frame end waiting");
+
+    // A command merges into the waiting frame end
+    write_control(1'b1, 1'b1);
+    read_register(ADDRESS_STATUS, status);
+    if (status[31:16] != 2 || !status[2]) begin
+      error($sformatf("STATUS %08h after a command merged into a waiting frame end, expected OVERRUN 2", status));
+    end
+    expect_register(ADDRESS_FRAME_COUNT, 2, "FRAME_COUNT after a merged frame end");
+
+    // Release the stream: a, b, then c
+    note("stream released after two frames");
+    ready_hold_low = 1'b0;
+    ready_permille = 700;
+    wait_frames_done(2);
+    wait_readout_done(3, taken);
+    write_control(1'b0, 1'b0);
+    finish_stream();
+    expect_register(ADDRESS_FRAME_COUNT, 3, "FRAME_COUNT at the end");
+    read_register(ADDRESS_STATUS, status);
+    if (status[2:0] != 0) begin
+      error($sformatf("STATUS %08h at the end, expected idle", status));
+    end
+  endtask
+
+  // Check that a calibration access waited for the readout of this frame
+  task automatic check_waited(string what, longint acknowledged, int number);
+    wait_frames_started(number);
+    if (acknowledged < offer_cycle[offer_cycle.size() - 1] - 64) begin
+      error($sformatf("%s acknowledged %0d cycles before readout %0d ended", what, offer_cycle[offer_cycle.size() - 1] - acknowledged, number));
+    end
+  endtask
+
+  // Stream stalls across two frame ends, calibration written during readouts,
+  // pixels beyond 64-bit products, and one lane slowed by a flooded bank
+  task automatic test_stream();
+    frame_record frame;
+    logic [31:0] status;
+    logic [31:0] data;
+    longint taken;
+    longint issued;
+    longint flood_end;
+    longint write_cycle;
+    bit write_done;
+    bit heavy_done;
+    int word;
+    int pixel;
+    int heavy_lanes [2] = '{2, 6};
+    start_up();
+    check_reset_values();
+    events_off();
+    write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
+    write_calibration();
+
+    // One pixel in each of two lanes takes both slots, in bins 12 and 31 of a wide window
+    foreach (heavy_lanes[index]) begin
+      int lane;
+      lane = heavy_lanes[index];
+      pattern_pixel[lane][0] = random_below(62);
+      pattern_pixel[lane][1] = pattern_pixel[lane][0];
+      for (int slot = 0; slot < 2; slot++) begin
+        pattern_interval[lane][slot][0] = 800000;
+        pattern_interval[lane][slot][1] = 1200;
+        pattern_step[lane][slot] = 0;
+      end
+      pattern_on[lane] = 1'b1;
+      pixel = 64 * lane + pattern_pixel[lane][0];
+      calibration_first[pixel] = 5'd10;
+      calibration_last[pixel] = 5'd31;
+      write_register(ADDRESS_CAL_WINDOW + 12'(pixel / 2), window_word(pixel / 2));
+      lane_mode[lane] = TRAFFIC_PATTERN;
+      event_clock_enable[lane] = 1'b1;
+    end
+    note("heavy pixels filling");
+    heavy_done = 1'b0;
+    while (!heavy_done) begin
+      wait_cycles(500);
+      heavy_done = 1'b1;
+      foreach (heavy_lanes[index]) begin
+        pixel = 64 * heavy_lanes[index] + pattern_pixel[heavy_lanes[index]][0];
+        if (counts[pixel][12] >= 6000 && counts[pixel][31] >= 6000) begin
+          pattern_on[heavy_lanes[index]] = 1'b0;
+        end else begin
+          heavy_done = 1'b0;
+        end
+      end
+    end
+    events_on();
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    wait_cycles(3000);
+
+    // Frame 1 with the stream idle; a dark-rate write in its readout waits
+    ready_permille = 700;
+    frame_end_command(frame, 1'b0);
+    events_off();
+    word = 32 * 6 + 31;
+    calibration_dark[2 * word] = 16'd7;
+    calibration_dark[2 * word + 1] = 16'd40000;
+    issued = core_cycle;
+    write_register(ADDRESS_CAL_DARK + 12'(word), dark_word(word));
+    note($sformatf("CAL_DARK write acknowledged %0d cycles after it was issued", core_cycle - issued));
+    check_waited("CAL_DARK write", core_cycle, frame.number);
+    wait (beat >= 100);
+    ready_hold_low = 1'b1;
+    note("stream held in frame 1");
+
+    // Frame 2 ends while frame 1 is held; lane 5 floods bank 0 at 1.25 GHz and a window write waits
+    events_on();
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    wait_cycles(3000);
+    frame_end_command(frame, 1'b0);
+    events_off();
+    note("lane 5 floods bank 0");
+    event_period_ps[5] = 806;
+    lane_bank[5] = 0;
+    lane_permille[5] = 1000;
+    lane_mode[5] = TRAFFIC_UNSURE;
+    event_clock_enable[5] = 1'b1;
+    word = 32 * 3 + 31;
+    calibration_first[2 * word] = 5'd2;
+    calibration_last[2 * word] = 5'd29;
+    calibration_first[2 * word + 1] = 5'd1;
+    calibration_last[2 * word + 1] = 5'd6;
+    write_done = 1'b0;
+    issued = core_cycle;
+    fork
+      begin
+        write_register(ADDRESS_CAL_WINDOW + 12'(word), window_word(word));
+        write_cycle = core_cycle;
+        write_done = 1'b1;
+      end
+    join_none
+    wait_cycles(6000);
+    flood_end = core_cycle;
+    events_off();
+    set_event_clocks(2000);
+    wait (write_done);
+    note($sformatf("CAL_WINDOW write acknowledged %0d cycles after it was issued", write_cycle - issued));
+    if (write_cycle < flood_end) begin
+      error("a CAL_WINDOW write was acknowledged while lane 5 held the readout");
+    end
+    wait_readout_done(2, taken);
+
+    // Frame 3 ends with no free buffer, the stream still held in frame 1
+    events_on();
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    wait_cycles(3000);
+    frame_end_command(frame, 1'b0);
+    read_register(ADDRESS_STATUS, status);
+    if (!status[2] || status[31:16] != 1) begin
+      error($sformatf("STATUS %08h with no free buffer, expected a waiting frame end and OVERRUN 1", status));
+    end
+    expect_register(ADDRESS_FRAME_COUNT, 2, "FRAME_COUNT while frame end 3 waits");
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(ADDRESS_LOST_EVENTS + 12'(lane), data);
+      if ((lane == 5) != (data != 0)) begin
+        error($sformatf("LOST_EVENTS of lane %0d is %0d after lane 5 alone was flooded", lane, data));
+      end
+    end
+    events_off();
+
+    // Release; a read during readout 3 waits too
+    note("stream released");
+    ready_hold_low = 1'b0;
+    ready_permille = 500;
+    wait_frame_count(3, 100, taken);
+    read_register(ADDRESS_CAL_WINDOW + 12'(word), data);
+    check_waited("CAL_WINDOW read", core_cycle, 3);
+    if (data !== window_word(word)) begin
+      error($sformatf("CAL_WINDOW %0d reads %08h, expected %08h", word, data, window_word(word)));
+    end
+    finish_stream();
+    expect_register(ADDRESS_FRAME_COUNT, 3, "FRAME_COUNT at the end");
+  endtask
+
+  // Core reset in every phase of a register read and write
+  task automatic test_register_reset();
+    logic [31:0] data;
+    logic [31:0] count;
+    logic [31:0] scale;
+    bit completed;
+    realtime request_time;
+    realtime acknowledge_time;
+    realtime fall_time;
+    realtime rise_time;
+    real offset_ns;
+    int hold;
+    int iteration;
+    int served_before;
+    int served_during;
+    int served_after;
+    start_up();
+    check_reset_values();
+    check_unmapped();
+    iteration = 0;
+    served_before = 0;
+    served_during = 0;
+    served_after = 0;
+    // Offsets are dense over forwarding and execution, sparse after the acknowledge
+    for (int step = 0; step < 20; step++) begin
+      offset_ns = step < 13 ? real'(step) * 3.1 : 40.0 + real'(step - 13) * 12.5;
+      for (int write = 1; write >= 0; write--) begin
+        iteration++;
+        hold = random_range(0, 6);
+        events_off();
+        if (write == 0) begin
+          scale = 32'(random_range(16'h0200, 16'hFFFF));
+          write_register(ADDRESS_FLUX_SCALE, scale);
+        end
+        events_on();
+        fork
+          begin
+            register_access(write == 1, write == 1 ? ADDRESS_CONTROL : ADDRESS_FLUX_SCALE, 32'h2, data, completed, hold);
+          end
+          begin
+            wait (reg_req === 1'b1);
+            #(offset_ns);
+            fall_time = $realtime;
+            pulse_core_reset(CORE_RESET_NS + (iteration % 5 == 0 ? 25.0 : 0.0));
+            rise_time = $realtime;
+          end
+        join
+        request_time = request_rise_time;
+        acknowledge_time = acknowledge_rise_time;
+        note($sformatf("%s with a core reset %0.1f ns after reg_req: reg_ack %0.1f ns after reg_req, reset released at %0.1f ns",
+                       write == 1 ? "frame end command" : "FLUX_SCALE read", fall_time - request_time, acknowledge_time - request_time,
+                       rise_time - request_time));
+        if (acknowledge_time < fall_time) begin
+          served_before++;
+        end else if (acknowledge_time < rise_time) begin
+          served_during++;
+        end else begin
+          served_after++;
+        end
+        if (!completed) begin
+          error("a register access was abandoned without a register reset");
+        end
+        wait_cycles(100);
+        events_off();
+        wait_cycles(100);
+        if (write == 1) begin
+          read_register(ADDRESS_FRAME_COUNT, count);
+          if (count !== (acknowledge_time < rise_time ? 0 : 1)) begin
+            error($sformatf("frame end command with a core reset %0.1f ns after reg_req: FRAME_COUNT %0d, reg_ack %0.1f ns after reg_req",
+                            fall_time - request_time, count, acknowledge_time - request_time));
+          end
+        end else begin
+          if (data !== (acknowledge_time < rise_time ? scale : 32'h0100)) begin
+            error($sformatf("FLUX_SCALE read with a core reset %0.1f ns after reg_req: %08h, reg_ack %0.1f ns after reg_req",
+                            fall_time - request_time, data, acknowledge_time - request_time));
+          end
+        end
+        events_on();
+      end
+    end
+    note($sformatf("%0d accesses met a core reset: %0d acknowledged before it, %0d during it, %0d after it",
+                   iteration, served_before, served_during, served_after));
+    pulse_core_reset(CORE_RESET_NS);
+    wait_cycles(SWEEP_CYCLES);
+    expect_register(ADDRESS_FRAME_COUNT, 0, "FRAME_COUNT after the last core reset");
+  endtask
+
+  // Short input at 1.25 GHz, so that every lane drops events
+  task automatic flood_all_lanes(output logic [31:0] lost [LANES]);
+    set_traffic(TRAFFIC_UNSURE, 1000);
+    set_event_clocks(800);
+    wait_cycles(1500);
+    set_event_clocks(2000);
+    wait_cycles(300);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(ADDRESS_LOST_EVENTS + 12'(lane), lost[lane]);
+      if (lost[lane] == 0) begin
+        error($sformatf("no events lost on lane %0d at 1.25 GHz", lane));
+      end
+    end
+  endtask
+
+  // All resets together in mid-stream, then the core reset alone in mid-traffic, at minimum length
+  task automatic test_resets();
+    frame_record frame;
+    logic [31:0] data;
+    logic [31:0] lost_before [LANES];
+    bit completed;
+    start_up();
+    check_reset_values();
+    events_off();
+    write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
+    write_calibration();
+    events_on();
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    wait_cycles(3000);
+
+    // Frame 1 streams; all resets hit its middle with events arriving and a write in flight
+    ready_permille = 700;
+    frame_end_command(frame, 1'b0);
+    events_off();
+    wait (beat >= 150);
+    ready_hold_low = 1'b1;
+    events_on();
+    set_traffic(TRAFFIC_UNSURE, 1000);
+    wait_cycles(100);
+    #(real'(random_below(1000)) / 1000.0);
+    note("all resets together");
+    fork
+      begin
+        register_access(1'b1, ADDRESS_FLUX_SCALE, 32'h1234, data, completed);
+      end
+      begin
+        wait (reg_req === 1'b1);
+        #(real'(random_below(40000)) / 1000.0);
+        fork
+          pulse_core_reset(CORE_RESET_NS);
+          pulse_event_reset(EVENT_RESET_NS);
+          pulse_register_reset(REGISTER_RESET_NS);
+          begin
+            #1.0;
+            ready_hold_low = 1'b0;
+          end
+        join
+      end
+    join
+    expect_register(ADDRESS_ID, ID_VALUE, "ID read in the first cycle after all resets");
+    wait_cycles(SWEEP_CYCLES);
+    check_reset_values();
+    check_lost_events_zero();
+    check_calibration_sample(4);
+    write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
+
+    // Frame 2; the core reset alone hits its readout with events arriving
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    wait_cycles(3000);
+    frame_end_command(frame, 1'b0);
+    flood_all_lanes(lost_before);
+    wait_cycles(100);
+    note("core reset");
+    fork
+      begin
+        pulse_core_reset(CORE_RESET_NS);
+      end
+      begin
+        #10.0;
+        register_access(1'b0, ADDRESS_ID, 0, data, completed);
+        if (data !== ID_VALUE) begin
+          error($sformatf("ID read across a core reset returned %08h", data));
+        end
+      end
+    join
+    read_register(ADDRESS_FRAME_COUNT, data);
+    if (data !== 0) begin
+      error($sformatf("FRAME_COUNT %0d read in the first cycle after a core reset", data));
+    end
+    wait_cycles(SWEEP_CYCLES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(ADDRESS_LOST_EVENTS + 12'(lane), data);
+      if (data < lost_before[lane]) begin
+        error($sformatf("LOST_EVENTS of lane %0d fell from %0d to %0d across a core reset", lane, lost_before[lane], data));
+      end
+    end
+    check_reset_values();
+    write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
+
+    // Frame 3 after the resets
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_profiles();
+    wait_cycles(3000);
+    frame_end_command(frame, 1'b0);
+    events_off();
+    finish_stream();
+    expect_register(ADDRESS_FRAME_COUNT, 1, "FRAME_COUNT after the resets");
+  endtask
+
+  // Main
+
+  initial begin : watchdog
+    #400_000.0;
+    fail("watchdog: the run took over 400 us of simulated time");
+  end
+
+  initial begin : main
+    string text;
+    if ($value$plusargs("test=%s", text)) begin
+      test_name = text;
+    end
+    void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_high_ps = int'(core_period_ns * 500.0);
+      core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
+    end
+    random_state ^= 64'(seed) * 64'h1000_0000_01B3;
+    void'(random_word());
+    for (int lane = 0; lane < LANES; lane++) begin
+      event_phase_ps[lane] = 137 * lane + 61;
+      lane_mode[lane] = TRAFFIC_OFF;
+      lane_permille[lane] = 0;
+      lane_bank[lane] = -1;
+      lane_sent[lane] = 0;
+      pattern_on[lane] = 1'b0;
+    end
+    set_event_clocks(2000);
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      calibration_first[pixel] = '0;
+      calibration_last[pixel] = '0;
+      calibration_dark[pixel] = '0;
+      known_valid[pixel] = 1'b0;
+      unsure_valid[pixel] = 1'b0;
+      last_time[pixel] = '0;
+    end
+    open_boundary = new();
+    cross_target = open_boundary;
+    note($sformatf("test %s, seed %0d, core_clk %0d ps", test_name, seed, core_high_ps + core_low_ps));
+
+    case (test_name)
+      "workload": test_workload();
+      "saturation": test_saturation();
+      "stream": test_stream();
+      "register_reset": test_register_reset();
+      "resets": test_resets();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_cycles(100);
+    if (expected_frames.size() != 0) begin
+      error($sformatf("%0d frames were never streamed", expected_frames.size()));
+    end
+    note($sformatf("%0d frames checked, %0d no-fit and %0d zero pixels seen; %0d pixels with bin 0 in the window left unchecked after events of unknown count",
+                   frames_checked, no_fit_seen, zero_seen, bin0_skipped));
+    if (crossing_pixels > 0) begin
+      note($sformatf("%0d pixels had updates across a frame end: %0d with one split point that fits, %0d split inside their updates",
+                     crossing_pixels, crossing_resolved, crossing_split));
+    end
+    if (errors != 0) begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -36,6 +36,7 @@
       "+test=hazard +seed=2",
       "+test=hazard +seed=3 +verilator+rand+reset+1",
       "+test=hazard +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=hazard +seed=11 +ram_read_old",
       "+test=reset_core +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=reset_evt +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",

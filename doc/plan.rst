@@ -189,8 +189,12 @@ without a credit, and a receiver never holds more credits than its depth.
 After each core reset the frame scan first clears all 128 words of every bank
 through the clear operation and discards the results, since the bank SRAMs
 power up with arbitrary contents. Fit commands wait in the queue until this
-sweep has finished (about 130 cycles). Events are accepted during the sweep;
-a count that enters a word before its clear is lost with the power-up data.
+sweep has finished (about 130 cycles without events, longer under traffic,
+since events have priority for the banks). Events are accepted during the
+sweep, and a count that enters a word before its clear is lost with the
+power-up data. The lane accepts fit commands and sum credits from the first
+cycle in which ``core_reset`` is low. A fit command for a pixel at or above
+``PIXELS`` returns zero sums.
 
 Slope and flux
 --------------
@@ -222,13 +226,17 @@ iterative divider for ``q``, and takes at most 127 cycles a pixel.
 Top and frame timing
 --------------------
 
-The frame timer counts core cycles while ``CONTROL.RUN`` is 1. When it reaches
-``FRAME_PERIOD`` (at least 131,072) it raises a frame-end request and holds.
+The frame timer counts core cycles while ``CONTROL.RUN`` is 1, and clearing
+``RUN`` pauses it without clearing it. When it reaches ``FRAME_PERIOD`` (at
+least 131,072) it raises a frame-end request and holds. The comparison is
+registered, so regular frame ends are ``FRAME_PERIOD + 2`` cycles apart.
 A frame-end command (``CONTROL.FRAME_END``) raises the same request. A frame
 end is taken only when no readout runs and the writer has a free buffer. A
 request that arrives while another is waiting, or while one cannot be taken,
-is merged into it and counted in ``STATUS.OVERRUN`` (16 bits, saturating). The
-timer restarts from zero at the frame end taken.
+is merged into it and counted in ``STATUS.OVERRUN`` (16 bits, saturating).
+A timer request and a command in the same cycle make one request. A write to
+``STATUS`` in the cycle of an increment keeps the increment. The timer
+restarts from zero at the frame end taken.
 
 A frame end starts a readout. ``frame_control`` reads each pixel's fit window
 from ``cal_window`` and sends fit commands in pixel order to each lane as its
@@ -248,9 +256,10 @@ filled buffer waits, and the writer has no free buffer, so the next frame end
 waits too. ``flux_stream`` sends the 256 words of a buffer in address order
 on ``flux_data`` under valid/ready, with ``flux_last`` on word 255.
 
-Calibration written through the register port waits while a readout runs, so
-the calibration store is never accessed by the register port and the readout
-in one cycle, and new calibration takes effect from the next frame end.
+Calibration and ``FLUX_SCALE`` written through the register port wait while a
+readout runs, so the calibration store is never accessed by the register port
+and the readout in one cycle, a frame is converted with one scale, and new
+values take effect from the next frame end.
 
 Resets
 ------
@@ -280,8 +289,10 @@ core_rst_n     Clears the core logic of every lane and of the top: the issue
                counts in evt_clk are kept.
 evt_rst_n      Clears each lane's capture, FIFO write side and lost-event
                counter, and flushes the FIFO. Events presented during the
-               reset are ignored and not counted as lost. The core logic
-               keeps running and loses only events still in the FIFO.
+               reset and during the FIFO flush after it are ignored and not
+               counted as lost, and entries still in the FIFO are discarded
+               uncounted. The interface specification bounds the flush in
+               evt_clk cycles. The core logic keeps running.
 reg_rst_n      Clears the register-port handshake on reg_clk. ``reg_ack`` is
                low during the reset. A request in flight is abandoned, and
                the core side completes it if it had started.
@@ -349,7 +360,8 @@ address    name           access  contents
 0x800+w    CAL_DARK w     R/W     pixel 2w dark [15:0], pixel 2w+1 [31:16]
 =========  =============  ======  ============================================
 
-A read or write of the calibration store waits while a readout runs.
+A read or write of the calibration store, and a write of ``FLUX_SCALE``,
+waits while a readout runs. A write returns zero on ``reg_rdata``.
 
 Derived sizes and margins
 -------------------------

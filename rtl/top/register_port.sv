@@ -56,6 +56,8 @@ module register_port (
   logic        address_window;
   logic        address_dark;
   logic        address_calibration;
+  logic        address_scale;
+  logic        scale_waits;
   logic [15:0] lost_events_pin [8];
 
   // Forward a new request once the core side is idle and out of reset
@@ -129,9 +131,13 @@ module register_port (
   assign address_window = forward_address[11:8] == 4'h4;
   assign address_dark = forward_address[11:8] == 4'h8;
   assign address_calibration = address_window | address_dark;
+  assign address_scale = forward_address == 12'h004;
 
   // Finish a register access at once, a calibration access when the store answers
-  assign access_complete = access_active & (~address_calibration | cal_done);
+  // A FLUX_SCALE write waits for the readout like calibration, so that one frame
+  // is converted with one scale.
+  assign scale_waits = address_scale & forward_write & readout_running;
+  assign access_complete = access_active & (address_calibration ? cal_done : ~scale_waits);
 
   // Serve requests on core_clk
   // After a core reset the request must be seen low once, so that a request served
@@ -191,11 +197,13 @@ module register_port (
     endcase
   end
 
-  // Load read data at completion
+  // Load read data at completion, zero after a write
   // This register has no reset, so a core reset cannot change data being acknowledged.
   always_ff @(posedge core_clock) begin
     if (access_complete) begin
-      if (address_calibration) begin
+      if (forward_write) begin
+        read_data <= 32'd0;
+      end else if (address_calibration) begin
         read_data <= cal_read_data;
       end else begin
         read_data <= register_value;

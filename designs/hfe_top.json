@@ -29,7 +29,6 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=saturation +seed=2",
-      "+test=stream +seed=3",
       "+test=register_reset +seed=4 +verilator+rand+reset+1",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
     ]

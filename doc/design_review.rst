@@ -40,7 +40,7 @@ First round
      - serious
      - Fit and sum channels use credits (4 fit, 2 sum entries).
      - top: 512 results a frame in every run; lane: credit assertions with
-       back-to-back commands
+       back-to-back commands in every run
    * - R3
      - A frame end during a readout started a second readout over the
        first.
@@ -48,26 +48,27 @@ First round
      - A frame end is taken only with no readout and a free buffer.
        Waiting frame ends merge and are counted. The timer restarts at
        the frame end taken.
-     - top: ``test=frames``
+     - top: ``test=saturation`` (command during a readout, timer at its minimum period with no free buffer)
    * - R4
      - A register write to a calibration RAM in the cycle of a fit-window or
        dark-rate read was lost or corrupted the read.
      - serious
      - Register access to the calibration store waits while a readout runs.
-     - top: ``test=calibration``
+     - top: ``test=saturation`` (window and dark-rate writes during readouts)
    * - R5
      - A flux-map word holds two pixels and the SRAM has no write mask, so
        writing one pixel overwrote its partner.
      - serious
      - The even pixel waits in a register of its lane. One write a word.
-     - top: every streamed word against the scoreboard, one lane slowed
+     - top: every streamed word against the scoreboard; ``test=saturation``
+       floods one bank of lane 5 so lanes finish out of order
    * - R6
      - The buffers swapped while the stream was mid-frame and one frame
        mixed two.
      - serious
      - Swap only when the readout is done and the previous frame's last
        beat is sent.
-     - top: ``test=frames`` (flux_ready low across frame ends)
+     - top: ``test=saturation`` (flux_ready low across two frame ends)
    * - R7
      - ICGx1 clock gates broke the 60 ps clock-pin slew and pushed the
        insertion delay to about 613 ps.
@@ -92,15 +93,16 @@ First round
        acknowledge or gave a short acknowledge.
      - minor
      - The acknowledge state is kept in reg_clk (see S4).
-     - top: ``test=regreset``
+     - top: ``test=register_reset``
    * - R11
      - 512 x 128 cycles left nothing for pipeline fill, and D and N
        overflowed 64 bits.
      - minor
      - Readout bound 66,000 cycles, at most 127 cycles a pixel, D and N at
        84 bits.
-     - top: readout length asserted in every run; full-scale pixels in
-       ``test=calibration``
+     - top: readout length asserted in every run (43,794 cycles in
+       ``test=workload``); pixels with products beyond 64 bits in
+       ``test=saturation``
    * - R12
      - The saturation run had no clock, so its figure tracked the input.
      - minor
@@ -169,7 +171,7 @@ Second round
      - The acknowledge state is kept in reg_clk. An unacknowledged request
        is withdrawn and forwarded again after the reset, and the core
        takes a request only after seeing it low once.
-     - top: ``test=regreset``
+     - top: ``test=register_reset``
    * - S5
      - The flux port budget named no reference edge.
      - minor

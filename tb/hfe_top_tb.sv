@@ -19,6 +19,8 @@ module hfe_top_tb;
   localparam logic [31:0] ID_VALUE = 32'h4846_4531;
   localparam int PERIOD_MINIMUM = 131072;
   localparam int READOUT_BOUND = 66000;
+  localparam int FIRST_WORD_BOUND = 66010;
+  localparam int WAITED_FIRST_WORD = 5;
   localparam int LANES = 8;
   localparam int SWEEP_CYCLES = 400;
 
@@ -210,6 +212,12 @@ module hfe_top_tb;
   int pattern_step [LANES][2];
   bit pattern_on [LANES];
 
+  // Pixels with a written calibration, which alone get traffic
+  bit calibrated [PIXELS];
+  bit heavy [PIXELS];
+  int active_pixels [LANES][$];
+  int active_bank_pixels [LANES][4][$];
+
   // Calibration and scale now in effect
   logic [4:0] calibration_first [PIXELS];
   logic [4:0] calibration_last [PIXELS];
@@ -233,7 +241,12 @@ module hfe_top_tb;
     logic [4:0] last [PIXELS];
     logic [15:0] dark [PIXELS];
     logic [15:0] scale;
+    bit dark_either [PIXELS];
+    logic [15:0] dark_other [PIXELS];
     longint command_cycle;
+    longint taken_cycle;
+    bit late_reported;
+    bit readout_done;
     bit measure_readout;
   endclass
 
@@ -241,11 +254,12 @@ module hfe_top_tb;
   boundary open_boundary;
   boundary cross_target;
   int frames_closed = 0;
+  int frames_at_reset = 0;
 
-  // A bin 0 update of unknown count or frame; it may land in the frame last closed too
+  // A bin 0 update of unknown count or frame, which may also land in the frame last closed while its readout runs
   function automatic void touch_bin0(int pixel);
     bin0_touched[pixel] = 1'b1;
-    if (expected_frames.size() > 0) begin
+    if (expected_frames.size() > 0 && !expected_frames[expected_frames.size() - 1].readout_done) begin
       expected_frames[expected_frames.size() - 1].bin0_uncertain[pixel] = 1'b1;
     end
   endfunction
@@ -377,11 +391,35 @@ module hfe_top_tb;
     return {1'b1, 6'(pixel), time_value};
   endfunction
 
-  function automatic int pick_pixel(int lane);
-    if (lane_bank[lane] < 0) begin
-      return random_below(64);
+  // Pixels of each lane and bank with a known calibration
+  function automatic void refresh_active();
+    for (int lane = 0; lane < LANES; lane++) begin
+      active_pixels[lane].delete();
+      for (int bank = 0; bank < 4; bank++) begin
+        active_bank_pixels[lane][bank].delete();
+      end
+      for (int pixel = 0; pixel < 64; pixel++) begin
+        if (calibrated[64 * lane + pixel]) begin
+          active_pixels[lane].push_back(pixel);
+          active_bank_pixels[lane][pixel % 4].push_back(pixel);
+        end
+      end
     end
-    return 4 * random_below(16) + lane_bank[lane];
+  endfunction
+
+  function automatic int pick_pixel(int lane);
+    int bank;
+    if (lane_bank[lane] < 0) begin
+      if (active_pixels[lane].size() == 0) begin
+        return -1;
+      end
+      return active_pixels[lane][random_below(active_pixels[lane].size())];
+    end
+    bank = lane_bank[lane];
+    if (active_bank_pixels[lane][bank].size() == 0) begin
+      return -1;
+    end
+    return active_bank_pixels[lane][bank][random_below(active_bank_pixels[lane][bank].size())];
   endfunction
 
   // One event slot of a lane
@@ -399,6 +437,9 @@ module hfe_top_tb;
       return '0;
     end
     pixel = pick_pixel(lane);
+    if (pixel < 0) begin
+      return '0;
+    end
     global_pixel = 64 * lane + pixel;
     lane_sent[lane]++;
     case (lane_mode[lane])
@@ -532,16 +573,34 @@ module hfe_top_tb;
     frame.first = calibration_first;
     frame.last = calibration_last;
     frame.dark = calibration_dark;
+    frame.dark_other = calibration_dark;
+    frame.dark_either = '{default: 1'b0};
     frame.scale = flux_scale;
     frame.command_cycle = -1;
+    frame.taken_cycle = -1;
+    frame.late_reported = 1'b0;
+    frame.readout_done = 1'b0;
     frame.measure_readout = 1'b0;
     expected_frames.push_back(frame);
     return frame;
   endfunction
 
+  // Mark the frame ends that a FRAME_COUNT value shows as taken
+  function automatic void note_frames_taken(longint count);
+    foreach (expected_frames[index]) begin
+      if (expected_frames[index].number <= frames_at_reset + count && expected_frames[index].taken_cycle < 0) begin
+        expected_frames[index].taken_cycle = core_cycle;
+      end
+    end
+  endfunction
+
   // Forget every frame that a core reset cut off
   function automatic void discard_frames();
+    if (expected_frames.size() > 0) begin
+      note($sformatf("core reset: %0d expected frames dropped", expected_frames.size()));
+    end
     expected_frames.delete();
+    frames_at_reset = frames_closed;
     open_boundary = new();
     cross_target = open_boundary;
     frames_started = frames_closed;
@@ -571,6 +630,7 @@ module hfe_top_tb;
     int closing_count;
     int found [$];
     logic [31:0] predicted;
+    logic [31:0] other_prediction;
     logic [31:0] first_prediction;
     bit first_taken;
 
@@ -595,6 +655,12 @@ module hfe_top_tb;
           total[frame.closing.updates[pixel][split - 1]]++;
         end
         predicted = flux_of(total, int'(frame.first[pixel]), int'(frame.last[pixel]), frame.dark[pixel], frame.scale);
+        if (frame.dark_either[pixel] && predicted != observed) begin
+          other_prediction = flux_of(total, int'(frame.first[pixel]), int'(frame.last[pixel]), frame.dark_other[pixel], frame.scale);
+          if (other_prediction == observed) begin
+            predicted = other_prediction;
+          end
+        end
         if (!first_taken) begin
           first_prediction = predicted;
           first_taken = 1'b1;
@@ -682,6 +748,9 @@ module hfe_top_tb;
   logic [63:0] previous_data = '0;
   longint core_reset_cycle = -100;
   bit core_in_reset = 1'b1;
+  longint last_word_cycle = -1;
+  longint first_word_deadline;
+  frame_record waiting_frame;
 
   always @(negedge core_clk) begin
     logic ready_next;
@@ -700,6 +769,9 @@ module hfe_top_tb;
     if (flux_valid && beat == 0 && valid_rise_cycle < 0 && !core_in_reset) begin
       valid_rise_cycle = core_cycle;
       offer_cycle.push_back(core_cycle);
+      if (expected_frames.size() > 0) begin
+        expected_frames[0].readout_done = 1'b1;
+      end
       if (expected_frames.size() > 0 && expected_frames[0].measure_readout) begin
         longint length;
         length = core_cycle - expected_frames[0].command_cycle;
@@ -709,6 +781,22 @@ module hfe_top_tb;
         end
         if (length > READOUT_BOUND) begin
           error($sformatf("readout of frame %0d took %0d cycles, over %0d", expected_frames[0].number, length, READOUT_BOUND));
+        end
+      end
+    end
+
+    // Check that a frame end known to be taken gives its word 0 within the bound
+    if (!core_in_reset && expected_frames.size() > 0 && beat == 0 && valid_rise_cycle < 0) begin
+      waiting_frame = expected_frames[0];
+      if (waiting_frame.taken_cycle >= 0 && !waiting_frame.late_reported) begin
+        first_word_deadline = waiting_frame.taken_cycle + FIRST_WORD_BOUND;
+        if (last_word_cycle + WAITED_FIRST_WORD > first_word_deadline) begin
+          first_word_deadline = last_word_cycle + WAITED_FIRST_WORD;
+        end
+        if (core_cycle > first_word_deadline + 4) begin
+          waiting_frame.late_reported = 1'b1;
+          error($sformatf("frame %0d: its frame end was taken by cycle %0d but word 0 was not offered by cycle %0d",
+                          waiting_frame.number, waiting_frame.taken_cycle, first_word_deadline));
         end
       end
     end
@@ -726,6 +814,7 @@ module hfe_top_tb;
       if (beat == 256) begin
         beat = 0;
         valid_rise_cycle = -1;
+        last_word_cycle = core_cycle + 1;
         frames_done++;
       end
     end
@@ -1002,23 +1091,81 @@ module hfe_top_tb;
     return {calibration_dark[2 * word + 1], calibration_dark[2 * word]};
   endfunction
 
-  task automatic write_calibration();
-    note("writing the calibration store");
-    for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      draw_calibration(pixel);
+  // Draw and write the calibration of some words, with a wide window for full-scale pixels
+  task automatic write_calibration(input int words [$]);
+    note($sformatf("writing %0d words of the calibration store", words.size()));
+    foreach (words[index]) begin
+      for (int half = 0; half < 2; half++) begin
+        draw_calibration(2 * words[index] + half);
+        if (heavy[2 * words[index] + half]) begin
+          calibration_first[2 * words[index] + half] = 5'd10;
+          calibration_last[2 * words[index] + half] = 5'd31;
+        end
+      end
     end
-    for (int word = 0; word < 256; word++) begin
-      write_register(ADDRESS_CAL_WINDOW + 12'(word), window_word(word));
-      write_register(ADDRESS_CAL_DARK + 12'(word), dark_word(word));
+    foreach (words[index]) begin
+      write_register(ADDRESS_CAL_WINDOW + 12'(words[index]), window_word(words[index]));
+      write_register(ADDRESS_CAL_DARK + 12'(words[index]), dark_word(words[index]));
     end
+    foreach (words[index]) begin
+      calibrated[2 * words[index]] = 1'b1;
+      calibrated[2 * words[index] + 1] = 1'b1;
+    end
+    refresh_active();
     note("calibration written");
   endtask
 
-  // Read back a sample of calibration words
+  // Words not yet written
+  function automatic void uncalibrated_words(ref int words [$]);
+    words.delete();
+    for (int word = 0; word < 256; word++) begin
+      if (!calibrated[2 * word]) begin
+        words.push_back(word);
+      end
+    end
+  endfunction
+
+  // A few words of each lane not yet written, half of them even, so that every bank of every lane has pixels
+  function automatic void subset_words(input int per_lane, ref int words [$]);
+    int candidates [$];
+    int pick;
+    words.delete();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        candidates.delete();
+        for (int word = 32 * lane + parity; word < 32 * lane + 32; word += 2) begin
+          if (!calibrated[2 * word]) begin
+            candidates.push_back(word);
+          end
+        end
+        for (int count = 0; count < per_lane / 2; count++) begin
+          pick = random_below(candidates.size());
+          words.push_back(candidates[pick]);
+          candidates.delete(pick);
+        end
+      end
+    end
+  endfunction
+
+  function automatic int random_calibrated_word();
+    int word;
+    for (int attempt = 0; attempt < 10000; attempt++) begin
+      word = random_below(256);
+      if (calibrated[2 * word]) begin
+        return word;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Read back a sample of written calibration words
   task automatic check_calibration_sample(int samples);
     int word;
     for (int index = 0; index < samples; index++) begin
-      word = random_below(256);
+      word = random_calibrated_word();
+      if (word < 0) begin
+        fail("bench assumption: no calibration word was written");
+      end
       expect_register(ADDRESS_CAL_WINDOW + 12'(word), window_word(word), "CAL_WINDOW read back");
       expect_register(ADDRESS_CAL_DARK + 12'(word), dark_word(word), "CAL_DARK read back");
     end
@@ -1029,6 +1176,7 @@ module hfe_top_tb;
   // Stop counted traffic, let it drain, and command a frame end
   task automatic frame_end_command(output frame_record frame, input bit crossing);
     traffic_t next_mode;
+    bit free_writer;
     next_mode = crossing ? TRAFFIC_CROSS : TRAFFIC_NEUTRAL;
     if (crossing) begin
       choose_crossing_bins();
@@ -1042,8 +1190,14 @@ module hfe_top_tb;
     wait_cycles(300);
     frame.command_cycle = core_cycle;
     frame.measure_readout = frames_done == frames_closed - 1 && beat == 0;
+    free_writer = frames_started == frames_closed - 1;
     note($sformatf("frame end command for frame %0d%s", frame.number, crossing ? " with traffic across it" : ""));
     write_control(control_run, 1'b1);
+
+    // With every earlier readout done and no finished frame waiting, the command is taken before its acknowledge
+    if (free_writer) begin
+      frame.taken_cycle = core_cycle;
+    end
 
     // Keep the crossing traffic 2,000 cycles into the readout
     if (crossing) begin
@@ -1087,6 +1241,7 @@ module hfe_top_tb;
     taken_cycle = -1;
     forever begin
       read_register(ADDRESS_FRAME_COUNT, count);
+      note_frames_taken(count);
       if (taken_cycle < 0 && count >= frame_count) begin
         taken_cycle = core_cycle;
       end
@@ -1104,12 +1259,9 @@ module hfe_top_tb;
       end
       wait_cycles(200);
     end
-  endtask
-
-  task automatic resume_traffic(traffic_t mode);
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (lane_mode[lane] == TRAFFIC_NEUTRAL || lane_mode[lane] == TRAFFIC_CROSS) begin
-        lane_mode[lane] = mode;
+    foreach (expected_frames[index]) begin
+      if (expected_frames[index].number <= frames_at_reset + frame_count) begin
+        expected_frames[index].readout_done = 1'b1;
       end
     end
   endtask
@@ -1132,38 +1284,37 @@ module hfe_top_tb;
   task automatic test_workload();
     frame_record frame;
     longint taken;
+    int words [$];
     start_up();
     check_reset_values();
     check_unmapped();
 
-    // Calibrate with the event clocks stopped; the workload starts after
+    // Calibrate every pixel with the event clocks stopped; the workload starts after
     events_off();
     write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
-    write_calibration();
+    uncalibrated_words(words);
+    write_calibration(words);
     check_calibration_sample(2);
     events_on();
 
-    // Frames at peak input; the first frame end has traffic across it
+    // Peak input on every pixel, on into the first readout with updates across its frame end
     set_traffic(TRAFFIC_FREE, 1000);
     choose_profiles();
     ready_permille = 900;
     $display("FIGURE traffic_start_ns %0.1f", $realtime);
-    wait_cycles(4500);
+    wait_cycles(6000);
     frame_end_command(frame, 1'b1);
+    $display("FIGURE traffic_end_ns %0.1f", $realtime);
+    check_lost_events_zero();
+    events_off();
+
+    // Frame 2 holds the updates that reached their words after the scan, and ends with the stream held
     wait_frames_started(frame.number);
-    choose_profiles();
-    resume_traffic(TRAFFIC_FREE);
     write_flux_scale(16'(random_word()));
     wait (beat >= 100);
     ready_hold_low = 1'b1;
     note("stream held in frame 1");
-    wait_cycles(4500);
-
-    // The last frame ends while the stream is held, and is read out with the event clocks stopped
     frame_end_command(frame, 1'b0);
-    $display("FIGURE traffic_end_ns %0.1f", $realtime);
-    check_lost_events_zero();
-    events_off();
     wait_readout_done(2, taken);
     note("stream released");
     ready_hold_low = 1'b0;
@@ -1185,10 +1336,10 @@ module hfe_top_tb;
     real full_fraction;
     real most_full;
 
-    // Every pixel already holds a time, so that every event taken is an update
+    // Every pixel with traffic already holds a time, so that every event taken is an update
     set_traffic(TRAFFIC_NEUTRAL, 300);
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
-      if (!known_valid[pixel]) begin
+      if (calibrated[pixel] && !known_valid[pixel]) begin
         wait_cycles(1500);
         break;
       end
@@ -1304,6 +1455,7 @@ module hfe_top_tb;
     started = core_cycle;
     forever begin
       read_register(ADDRESS_FRAME_COUNT, count);
+      note_frames_taken(count);
       if (count >= target) begin
         break;
       end
@@ -1315,18 +1467,86 @@ module hfe_top_tb;
     seen_cycle = core_cycle;
   endtask
 
-  // Frame ends that wait, overrun, the frame timer at its minimum period, and in the
-  // timer's wait the lanes' throughput with every slot valid at 1.25 GHz
+  // Check that a calibration access waited for the readout of this frame
+  task automatic check_waited(string what, longint acknowledged, int number);
+    wait_frames_started(number);
+    if (acknowledged < offer_cycle[offer_cycle.size() - 1] - 64) begin
+      error($sformatf("%s acknowledged %0d cycles before readout %0d ended", what, offer_cycle[offer_cycle.size() - 1] - acknowledged, number));
+    end
+  endtask
+
+  // Start one pixel in each of two lanes towards 6,000 counts in bins 12 and 31, beyond 64-bit products.
+  // The pixel is taken from words about to be calibrated.
+  function automatic void start_heavy_pixels(input int heavy_lanes [2], input int words [$]);
+    int lane_words [$];
+    foreach (heavy_lanes[index]) begin
+      int lane;
+      lane = heavy_lanes[index];
+      lane_words = words.find(item) with (item / 32 == lane);
+      pattern_pixel[lane][0] = 2 * lane_words[random_below(lane_words.size())] + random_below(2) - 64 * lane;
+      pattern_pixel[lane][1] = pattern_pixel[lane][0];
+      for (int slot = 0; slot < 2; slot++) begin
+        pattern_interval[lane][slot][0] = 800000;
+        pattern_interval[lane][slot][1] = 1200;
+        pattern_step[lane][slot] = 0;
+      end
+      pattern_on[lane] = 1'b1;
+      heavy[64 * lane + pattern_pixel[lane][0]] = 1'b1;
+      lane_mode[lane] = TRAFFIC_PATTERN;
+      event_clock_enable[lane] = 1'b1;
+    end
+    note("heavy pixels filling");
+  endfunction
+
+  task automatic wait_heavy_pixels(input int heavy_lanes [2]);
+    bit heavy_done;
+    int lane;
+    int pixel;
+    heavy_done = 1'b0;
+    while (!heavy_done) begin
+      wait_cycles(500);
+      heavy_done = 1'b1;
+      foreach (heavy_lanes[index]) begin
+        lane = heavy_lanes[index];
+        pixel = 64 * lane + pattern_pixel[lane][0];
+
+        // Stop a lane's clock one poll after its last event, so that the event is taken first
+        if (!pattern_on[lane]) begin
+          event_clock_enable[lane] = 1'b0;
+        end else if (counts[pixel][12] >= 6000 && counts[pixel][31] >= 6000) begin
+          pattern_on[lane] = 1'b0;
+        end else begin
+          heavy_done = 1'b0;
+        end
+      end
+    end
+    note("heavy pixels filled");
+  endtask
+
+  // Frame ends that wait or merge, overrun, the stream held mid-frame across two frame ends, the
+  // frame timer at its minimum period, calibration accesses during readouts, full-scale pixels,
+  // one lane slowed by a flooded bank, and in the timer's wait the lanes' throughput with every
+  // slot valid at 1.25 GHz
   task automatic test_saturation();
     frame_record frame_a;
     frame_record frame_b;
     frame_record frame_c;
     logic [31:0] status;
     logic [31:0] count;
+    logic [31:0] data;
     longint taken;
     longint taken_b;
     longint waiting_cycle;
     longint started;
+    longint issued;
+    longint flood_end;
+    longint write_cycle;
+    longint dark_acknowledged;
+    bit write_done;
+    int words [$];
+    int word;
+    int window_word_index;
+    int heavy_lanes [2] = '{2, 6};
     start_up();
     check_reset_values();
     events_off();
@@ -1339,23 +1559,28 @@ module hfe_top_tb;
     write_register(ADDRESS_FRAME_PERIOD, 5);
     expect_register(ADDRESS_FRAME_PERIOD, PERIOD_MINIMUM, "FRAME_PERIOD below the minimum");
     write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
-    write_calibration();
+
+    // Calibrate one pixel in eight for frames a and b, and as many more in the timer's wait
+    subset_words(4, words);
+    write_calibration(words);
     write_control(1'b1, 1'b0);
     expect_register(ADDRESS_CONTROL, 32'h1, "CONTROL with RUN set");
     events_on();
     set_traffic(TRAFFIC_FREE, 1000);
     choose_profiles();
-    wait_cycles(5000);
-    ready_permille = 1000;
-    ready_hold_low = 1'b1;
+    wait_cycles(3000);
+    ready_permille = 700;
 
     // Frame a by command; its updates in one word cross into frame b
     set_mode(TRAFFIC_NEUTRAL);
     choose_crossing_bins();
     frame_a = close_frame();
     wait_cycles(300);
-    note("frame end command for frame a, the stream held");
+    frame_a.command_cycle = core_cycle;
+    frame_a.measure_readout = 1'b1;
+    note("frame end command for frame a");
     write_control(1'b1, 1'b1);
+    frame_a.taken_cycle = core_cycle;
     set_mode(TRAFFIC_CROSS);
 
     // Frame b commanded during readout a waits and counts as an overrun
@@ -1376,8 +1601,26 @@ module hfe_top_tb;
       fail("bench assumption: readout a ended before its crossing traffic stopped");
     end
 
+    // Write a dark rate during readout a. The write waits for the readout to end, when frame b is
+    // taken too, so frame b may use either value.
+    word = random_calibrated_word();
+    for (int half = 0; half < 2; half++) begin
+      frame_b.dark_either[2 * word + half] = 1'b1;
+      frame_b.dark_other[2 * word + half] = half == 0 ? 16'd7 : 16'd40000;
+    end
+    calibration_dark[2 * word] = 16'd7;
+    calibration_dark[2 * word + 1] = 16'd40000;
+    issued = core_cycle;
+    write_register(ADDRESS_CAL_DARK + 12'(word), dark_word(word));
+    dark_acknowledged = core_cycle;
+    note($sformatf("CAL_DARK write acknowledged %0d cycles after it was issued", dark_acknowledged - issued));
+
     // Frame b is taken as readout a ends
     wait_frame_count(2, 300, taken_b);
+    check_waited("CAL_DARK write", dark_acknowledged, frame_a.number);
+    wait (beat >= 100);
+    ready_hold_low = 1'b1;
+    note("stream held in frame a");
     read_register(ADDRESS_STATUS, status);
     if (!status[1] || status[31:16] != 1) begin
       error($sformatf("STATUS %08h after frame b was taken, expected stream busy and OVERRUN 1", status));
@@ -1387,7 +1630,56 @@ module hfe_top_tb;
     if (status[31:16] != 0) begin
       error($sformatf("OVERRUN is %0d after a write to STATUS", status[31:16]));
     end
+
+    // Lane 5 floods bank 0 at 1.25 GHz during readout b, and a window write waits for the readout
+    note("lane 5 floods bank 0");
+    event_period_ps[5] = 806;
+    lane_bank[5] = 0;
+    lane_permille[5] = 1000;
+    lane_mode[5] = TRAFFIC_UNSURE;
+    event_clock_enable[5] = 1'b1;
+    do begin
+      window_word_index = random_calibrated_word();
+    end while (window_word_index == word);
+    calibration_first[2 * window_word_index] = 5'd2;
+    calibration_last[2 * window_word_index] = 5'd29;
+    calibration_first[2 * window_word_index + 1] = 5'd1;
+    calibration_last[2 * window_word_index + 1] = 5'd6;
+    write_done = 1'b0;
+    issued = core_cycle;
+    fork
+      begin
+        write_register(ADDRESS_CAL_WINDOW + 12'(window_word_index), window_word(window_word_index));
+        write_cycle = core_cycle;
+        write_done = 1'b1;
+      end
+    join_none
+    wait_cycles(6000);
+    flood_end = core_cycle;
+    events_off();
+    set_event_clocks(2000);
+    wait (write_done);
+    note($sformatf("CAL_WINDOW write acknowledged %0d cycles after it was issued", write_cycle - issued));
+    if (write_cycle < flood_end) begin
+      error("a CAL_WINDOW write was acknowledged while lane 5 held the readout");
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(ADDRESS_LOST_EVENTS + 12'(lane), data);
+      if ((lane == 5) != (data != 0)) begin
+        error($sformatf("LOST_EVENTS of lane %0d is %0d after lane 5 alone was flooded", lane, data));
+      end
+    end
     wait_readout_done(2, taken);
+
+    // Calibrate another pixel in eight while two of them fill to full scale
+    subset_words(4, words);
+    start_heavy_pixels(heavy_lanes, words);
+    fork
+      wait_heavy_pixels(heavy_lanes);
+      write_calibration(words);
+    join
+    events_off();
+    check_calibration_sample(2);
 
     // Event resets alone while the timer runs; frame c then shows their events taken or ignored
     events_on();
@@ -1439,11 +1731,17 @@ module hfe_top_tb;
     end
     expect_register(ADDRESS_FRAME_COUNT, 2, "FRAME_COUNT after a merged frame end");
 
-    // Release the stream: a, b, then c
+    // Release the stream (a, b, then c) and read a window during readout c
     note("stream released after two frames");
     ready_hold_low = 1'b0;
-    ready_permille = 700;
+    ready_permille = 500;
     wait_frames_done(2);
+    wait_frame_count(3, 100, taken);
+    read_register(ADDRESS_CAL_WINDOW + 12'(window_word_index), data);
+    check_waited("CAL_WINDOW read", core_cycle, 3);
+    if (data !== window_word(window_word_index)) begin
+      error($sformatf("CAL_WINDOW %0d reads %08h, expected %08h", window_word_index, data, window_word(window_word_index)));
+    end
     wait_readout_done(3, taken);
     write_control(1'b0, 1'b0);
     finish_stream();
@@ -1452,159 +1750,6 @@ module hfe_top_tb;
     if (status[2:0] != 0) begin
       error($sformatf("STATUS %08h at the end, expected idle", status));
     end
-  endtask
-
-  // Check that a calibration access waited for the readout of this frame
-  task automatic check_waited(string what, longint acknowledged, int number);
-    wait_frames_started(number);
-    if (acknowledged < offer_cycle[offer_cycle.size() - 1] - 64) begin
-      error($sformatf("%s acknowledged %0d cycles before readout %0d ended", what, offer_cycle[offer_cycle.size() - 1] - acknowledged, number));
-    end
-  endtask
-
-  // Stream stalls across two frame ends, calibration written during readouts,
-  // pixels beyond 64-bit products, and one lane slowed by a flooded bank
-  task automatic test_stream();
-    frame_record frame;
-    logic [31:0] status;
-    logic [31:0] data;
-    longint taken;
-    longint issued;
-    longint flood_end;
-    longint write_cycle;
-    bit write_done;
-    bit heavy_done;
-    int word;
-    int pixel;
-    int heavy_lanes [2] = '{2, 6};
-    start_up();
-    check_reset_values();
-    events_off();
-    write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
-    write_calibration();
-
-    // One pixel in each of two lanes takes both slots, in bins 12 and 31 of a wide window
-    foreach (heavy_lanes[index]) begin
-      int lane;
-      lane = heavy_lanes[index];
-      pattern_pixel[lane][0] = random_below(62);
-      pattern_pixel[lane][1] = pattern_pixel[lane][0];
-      for (int slot = 0; slot < 2; slot++) begin
-        pattern_interval[lane][slot][0] = 800000;
-        pattern_interval[lane][slot][1] = 1200;
-        pattern_step[lane][slot] = 0;
-      end
-      pattern_on[lane] = 1'b1;
-      pixel = 64 * lane + pattern_pixel[lane][0];
-      calibration_first[pixel] = 5'd10;
-      calibration_last[pixel] = 5'd31;
-      write_register(ADDRESS_CAL_WINDOW + 12'(pixel / 2), window_word(pixel / 2));
-      lane_mode[lane] = TRAFFIC_PATTERN;
-      event_clock_enable[lane] = 1'b1;
-    end
-    note("heavy pixels filling");
-    heavy_done = 1'b0;
-    while (!heavy_done) begin
-      wait_cycles(500);
-      heavy_done = 1'b1;
-      foreach (heavy_lanes[index]) begin
-        pixel = 64 * heavy_lanes[index] + pattern_pixel[heavy_lanes[index]][0];
-        if (counts[pixel][12] >= 6000 && counts[pixel][31] >= 6000) begin
-          pattern_on[heavy_lanes[index]] = 1'b0;
-        end else begin
-          heavy_done = 1'b0;
-        end
-      end
-    end
-    events_on();
-    set_traffic(TRAFFIC_FREE, 1000);
-    choose_profiles();
-    wait_cycles(3000);
-
-    // Frame 1 with the stream idle; a dark-rate write in its readout waits
-    ready_permille = 700;
-    frame_end_command(frame, 1'b0);
-    events_off();
-    word = 32 * 6 + 31;
-    calibration_dark[2 * word] = 16'd7;
-    calibration_dark[2 * word + 1] = 16'd40000;
-    issued = core_cycle;
-    write_register(ADDRESS_CAL_DARK + 12'(word), dark_word(word));
-    note($sformatf("CAL_DARK write acknowledged %0d cycles after it was issued", core_cycle - issued));
-    check_waited("CAL_DARK write", core_cycle, frame.number);
-    wait (beat >= 100);
-    ready_hold_low = 1'b1;
-    note("stream held in frame 1");
-
-    // Frame 2 ends while frame 1 is held; lane 5 floods bank 0 at 1.25 GHz and a window write waits
-    events_on();
-    set_traffic(TRAFFIC_FREE, 1000);
-    choose_profiles();
-    wait_cycles(3000);
-    frame_end_command(frame, 1'b0);
-    events_off();
-    note("lane 5 floods bank 0");
-    event_period_ps[5] = 806;
-    lane_bank[5] = 0;
-    lane_permille[5] = 1000;
-    lane_mode[5] = TRAFFIC_UNSURE;
-    event_clock_enable[5] = 1'b1;
-    word = 32 * 3 + 31;
-    calibration_first[2 * word] = 5'd2;
-    calibration_last[2 * word] = 5'd29;
-    calibration_first[2 * word + 1] = 5'd1;
-    calibration_last[2 * word + 1] = 5'd6;
-    write_done = 1'b0;
-    issued = core_cycle;
-    fork
-      begin
-        write_register(ADDRESS_CAL_WINDOW + 12'(word), window_word(word));
-        write_cycle = core_cycle;
-        write_done = 1'b1;
-      end
-    join_none
-    wait_cycles(6000);
-    flood_end = core_cycle;
-    events_off();
-    set_event_clocks(2000);
-    wait (write_done);
-    note($sformatf("CAL_WINDOW write acknowledged %0d cycles after it was issued", write_cycle - issued));
-    if (write_cycle < flood_end) begin
-      error("a CAL_WINDOW write was acknowledged while lane 5 held the readout");
-    end
-    wait_readout_done(2, taken);
-
-    // Frame 3 ends with no free buffer, the stream still held in frame 1
-    events_on();
-    set_traffic(TRAFFIC_FREE, 1000);
-    choose_profiles();
-    wait_cycles(3000);
-    frame_end_command(frame, 1'b0);
-    read_register(ADDRESS_STATUS, status);
-    if (!status[2] || status[31:16] != 1) begin
-      error($sformatf("STATUS %08h with no free buffer, expected a waiting frame end and OVERRUN 1", status));
-    end
-    expect_register(ADDRESS_FRAME_COUNT, 2, "FRAME_COUNT while frame end 3 waits");
-    for (int lane = 0; lane < LANES; lane++) begin
-      read_register(ADDRESS_LOST_EVENTS + 12'(lane), data);
-      if ((lane == 5) != (data != 0)) begin
-        error($sformatf("LOST_EVENTS of lane %0d is %0d after lane 5 alone was flooded", lane, data));
-      end
-    end
-    events_off();
-
-    // Release; a read during readout 3 waits too
-    note("stream released");
-    ready_hold_low = 1'b0;
-    ready_permille = 500;
-    wait_frame_count(3, 100, taken);
-    read_register(ADDRESS_CAL_WINDOW + 12'(word), data);
-    check_waited("CAL_WINDOW read", core_cycle, 3);
-    if (data !== window_word(word)) begin
-      error($sformatf("CAL_WINDOW %0d reads %08h, expected %08h", word, data, window_word(word)));
-    end
-    finish_stream();
-    expect_register(ADDRESS_FRAME_COUNT, 3, "FRAME_COUNT at the end");
   endtask
 
   // Core reset in every phase of a register read and write
@@ -1623,6 +1768,8 @@ module hfe_top_tb;
     int served_before;
     int served_during;
     int served_after;
+    int commanded_frames;
+    frame_record frame;
     start_up();
     check_reset_values();
     check_unmapped();
@@ -1630,6 +1777,7 @@ module hfe_top_tb;
     served_before = 0;
     served_during = 0;
     served_after = 0;
+    commanded_frames = 0;
     // Offsets are dense over forwarding and execution, sparse after the acknowledge
     for (int step = 0; step < 20; step++) begin
       offset_ns = step < 13 ? real'(step) * 3.1 : 40.0 + real'(step - 13) * 12.5;
@@ -1669,6 +1817,13 @@ module hfe_top_tb;
         if (!completed) begin
           error("a register access was abandoned without a register reset");
         end
+
+        // A command acknowledged after the reset was executed after it, so its readout streams a frame of empty histograms
+        if (write == 1 && acknowledge_time >= rise_time) begin
+          frame = close_frame();
+          frame.taken_cycle = core_cycle;
+          commanded_frames++;
+        end
         wait_cycles(100);
         events_off();
         wait_cycles(100);
@@ -1677,6 +1832,9 @@ module hfe_top_tb;
           if (count !== (acknowledge_time < rise_time ? 0 : 1)) begin
             error($sformatf("frame end command with a core reset %0.1f ns after reg_req: FRAME_COUNT %0d, reg_ack %0.1f ns after reg_req",
                             fall_time - request_time, count, acknowledge_time - request_time));
+          end
+          if (count == 1 && expected_frames.size() > 0) begin
+            wait_frames_done(frames_closed);
           end
         end else begin
           if (data !== (acknowledge_time < rise_time ? scale : 32'h0100)) begin
@@ -1687,8 +1845,8 @@ module hfe_top_tb;
         events_on();
       end
     end
-    note($sformatf("%0d accesses met a core reset: %0d acknowledged before it, %0d during it, %0d after it",
-                   iteration, served_before, served_during, served_after));
+    note($sformatf("%0d accesses met a core reset: %0d acknowledged before it, %0d during it, %0d after it; %0d frames from commands executed after the reset",
+                   iteration, served_before, served_during, served_after, commanded_frames));
     pulse_core_reset(CORE_RESET_NS);
     wait_cycles(SWEEP_CYCLES);
     expect_register(ADDRESS_FRAME_COUNT, 0, "FRAME_COUNT after the last core reset");
@@ -1715,11 +1873,15 @@ module hfe_top_tb;
     logic [31:0] data;
     logic [31:0] lost_before [LANES];
     bit completed;
+    int words [$];
     start_up();
     check_reset_values();
     events_off();
     write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
-    write_calibration();
+
+    // Give traffic to one pixel in eight, so that the rest read the no-fit code and readouts are short
+    subset_words(4, words);
+    write_calibration(words);
     events_on();
     set_traffic(TRAFFIC_FREE, 1000);
     choose_profiles();
@@ -1840,7 +2002,10 @@ module hfe_top_tb;
       known_valid[pixel] = 1'b0;
       unsure_valid[pixel] = 1'b0;
       last_time[pixel] = '0;
+      calibrated[pixel] = 1'b0;
+      heavy[pixel] = 1'b0;
     end
+    refresh_active();
     open_boundary = new();
     cross_target = open_boundary;
     note($sformatf("test %s, seed %0d, core_clk %0d ps", test_name, seed, core_high_ps + core_low_ps));
@@ -1848,7 +2013,6 @@ module hfe_top_tb;
     case (test_name)
       "workload": test_workload();
       "saturation": test_saturation();
-      "stream": test_stream();
       "register_reset": test_register_reset();
       "resets": test_resets();
       default: fail($sformatf("unknown test %s", test_name));

@@ -32,7 +32,8 @@ First round
        The SRAM model returns unknown data on a same-edge read of a
        written word.
      - lane: ``test=hazard`` (distances 1 to 5 at every counter position,
-       against the model)
+       against the model; seeds 2 to 4 with the same-edge read unknown,
+       seed 11 with it returning old data)
    * - R2
      - Valid/ready through pin registers on both sides of the lane boundary
        made the top send commands that a busy lane dropped or took twice.
@@ -87,7 +88,7 @@ First round
        so a pixel's first interval after a reset used a stale time.
      - minor
      - A 64-bit valid vector outside the gates, cleared by reset.
-     - lane: ``test=resets`` (first event of each pixel after a core reset)
+     - lane: ``test=reset_core`` (first event of each pixel after a core reset)
    * - R10
      - A core reset during a register read cleared the read data after the
        acknowledge or gave a short acknowledge.
@@ -154,7 +155,7 @@ Second round
      - serious
      - After each core reset the frame scan clears all 128 words of every
        bank. Fit commands wait until it ends.
-     - lane: ``test=resets`` with the bank model starting from random data
+     - lane: ``test=reset_core`` and ``test=reset_both``, with the bank model starting from random data and from all ones
    * - S3
      - An event reset alone could let a pointer resolve apart from its
        reset, so the core popped a stale entry.
@@ -162,8 +163,8 @@ Second round
      - Reset copies in the other domain go through synchronizers. The FIFO
        flush is a handshake, and the write pointer is cleared only after
        the read side acknowledges.
-     - lane: ``test=resets`` (event reset alone with pointers away from
-       zero)
+     - lane: ``test=reset_evt`` (event reset alone with the FIFO empty
+       and its pointers at 1, 5, 9 and 13)
    * - S4
      - A core reset withdrew an acknowledge while reg_req was still high,
        and the request was executed twice.

@@ -1,0 +1,40 @@
+# Lane settings
+
+# Floorplan
+# The core is sized from the synthesized cell and SRAM area until the RTL
+# freeze fixes it as core_size {width height}.
+set utilization 0.52
+set aspect_height_over_width 2.0
+set core_size {}
+set core_margin 1.08
+set bank_gap 1.08
+set macro_grid 0.048
+set macro_halo 1.08
+set pin_channel 8.0
+set pin_channel_density 30
+set tap_distance 25
+
+# Pins
+set pin_layer M5
+set pin_size {0.024 0.240}
+set pin_track_offset 0.012
+set pin_track_pitch 0.048
+set pin_edge_clearance 4.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap_width 0.120
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.400
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.400
+
+# Placement and repair
+set direct_ports {}
+set detail_displacement {27 27}
+set place_density 0.64
+set setup_margin 0.0
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6

@@ -1,0 +1,230 @@
+# Top floorplan
+
+set level_dir [file dirname [file normalize [info script]]]
+source $level_dir/../common.tcl
+source $level_dir/config.tcl
+
+# Read the netlist with the lanes as abstracts
+open_netlist
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [core_site]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# Find the lanes and the SRAMs
+set lanes {}
+set srams {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[regexp {^u_lane([0-7])$} $name -> lane]} {
+    dict set lanes $lane $inst
+  } elseif {[regexp {^u_cal_store/u_cal_(window|dark)[./]} $name -> role]} {
+    dict set srams cal_$role $inst
+  } elseif {[regexp {^u_flux_map/u_buffer([01])[./]} $name -> buffer]} {
+    dict set srams flux_$buffer $inst
+  }
+}
+if {[dict size $lanes] != 8 || [dict size $srams] != 4} {
+  error "expected eight lanes and four SRAMs, found [dict size $lanes] and [dict size $srams]"
+}
+set lane_master [[dict get $lanes 0] getMaster]
+set lane_width [expr {double([$lane_master getWidth]) / $dbu}]
+set lane_height [expr {double([$lane_master getHeight]) / $dbu}]
+
+# Size the core from the row of lanes
+# Lane origins keep to a grid that is common to the M5 tracks and the
+# sites, so that every lane's pins land on the top's tracks.
+set lane_pitch [expr {ceil(($lane_width + $lane_channel) / $lane_grid) * $lane_grid}]
+set channel [expr {$lane_pitch - $lane_width}]
+set core_width [expr {7 * $lane_pitch + $lane_width}]
+set core_height [expr {ceil($core_width / $width_over_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+puts [format "Lane %.3f x %.3f um, channel %.3f um" $lane_width $lane_height $channel]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, south strip %.3f um" \
+  $core_width $core_height $die_width $die_height [expr {$core_height - $lane_height}]]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin_x $core_margin_y [expr {$core_margin_x + $core_width}] [expr {$core_margin_y + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_left $core_margin_x
+set core_bottom $core_margin_y
+set core_right [expr {$core_margin_x + $core_width}]
+set core_top [expr {$core_margin_y + $core_height}]
+
+# Place the lanes in one row, flush with the north core edge
+dict for {lane inst} $lanes {
+  set x [expr {$core_left + $lane * $lane_pitch}]
+  set y [expr {$core_top - $lane_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  $inst setPlacementStatus FIRM
+}
+
+# The plain channels between lanes hold no cells, but for an opening at
+# their north ends where evt_rst_n is buffered
+set closed_channels {}
+for {set lane 0} {$lane < 7} {incr lane} {
+  set left [expr {$core_left + $lane * $lane_pitch + $lane_width}]
+  lappend closed_channels [list $left [expr {$core_top - $lane_height}] [expr {$left + $channel}] [expr {$core_top - $channel_opening}]]
+}
+
+# Place the SRAMs along the south edge
+# The calibration RAMs face the arithmetic cluster under lanes 3 and 4
+# from each side, and the flux maps face flux_stream from each side.
+# An SRAM's pins are on its west edge, so MY turns them east.
+set cluster_x [expr {($core_left + $core_right) / 2}]
+set flux_x [expr {$cluster_x + $flux_offset}]
+set sram_y [expr {ceil($core_bottom / $macro_grid) * $macro_grid}]
+proc sram_width {inst} {
+  global dbu
+  return [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+}
+set sram_places [dict create \
+  cal_window [list [expr {$cluster_x - $cluster_half_width - $pin_channel - [sram_width [dict get $srams cal_window]]}] MY] \
+  cal_dark [list [expr {$cluster_x + $cluster_half_width + $pin_channel}] R0] \
+  flux_0 [list [expr {$flux_x - $flux_half_width - $pin_channel - [sram_width [dict get $srams flux_0]]}] MY] \
+  flux_1 [list [expr {$flux_x + $flux_half_width + $pin_channel}] R0]]
+dict for {role place} $sram_places {
+  lassign $place x orientation
+  set inst [dict get $srams $role]
+  place_macro -macro_name [$inst getName] -location [list $x $sram_y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+
+  # Keep the pin channel mostly free of cells
+  set box [$inst getBBox]
+  set bottom [expr {double([$box yMin]) / $dbu}]
+  set top [expr {double([$box yMax]) / $dbu}]
+  if {$orientation eq "MY"} {
+    set edge [expr {double([$box xMax]) / $dbu}]
+    create_blockage -region [list $edge $bottom [expr {$edge + $pin_channel}] $top] -soft
+  } else {
+    set edge [expr {double([$box xMin]) / $dbu}]
+    create_blockage -region [list [expr {$edge - $pin_channel}] $bottom $edge $top] -soft
+  }
+}
+
+# Keep the register port and the clock and reset logic at the south-west
+# corner, by their pins and the core clock's entry
+set corner_region [odb::dbRegion_create $block west_corner]
+$corner_region setRegionType INCLUSIVE
+odb::dbBox_create $corner_region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round(($core_left + $west_region_width) * $dbu)}] [expr {round(($core_top - $lane_height - $lane_halo) * $dbu)}]
+set corner_group [odb::dbGroup_create $corner_region west_corner]
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(register_port|clock_reset)/} [$inst getName]]} {
+    $corner_group addInst $inst
+  }
+}
+puts "[llength [$corner_group getInsts]] cells kept at the south-west corner"
+
+# Cut the rows around the lanes and SRAMs and add taps
+tapcell -distance $tap_distance \
+  -tapcell_master TAPCELL_ASAP7_75t_L \
+  -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $macro_halo \
+  -halo_width_y $lane_halo
+
+# Remove the rows of the closed channels with their end caps and taps
+proc inside_channel {box} {
+  global closed_channels dbu
+  foreach channel $closed_channels {
+    lassign $channel left bottom right top
+    if {[$box xMin] >= round($left * $dbu) && [$box xMax] <= round($right * $dbu) &&
+        [$box yMin] >= round($bottom * $dbu) - 1 && [$box yMax] <= round($top * $dbu) + 1} {
+      return 1
+    }
+  }
+  return 0
+}
+set removed_cells 0
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]] && [inside_channel [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed_cells
+  }
+}
+set removed_rows 0
+foreach row [$block getRows] {
+  if {[inside_channel [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+puts "Removed $removed_rows channel rows and $removed_cells end caps and taps"
+
+# Put each lane's event pins straight above the lane's own
+set occupied {}
+dict for {lane inst} $lanes {
+  for {set bit 0} {$bit < 54} {incr bit} {
+    set box [[$inst findITerm "evt_data\[$bit\]"] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_edge_pin north "evt_data\[[expr {54 * $lane + $bit}]\]" $x $die_height
+  }
+  set box [[$inst findITerm evt_clk] getBBox]
+  place_edge_pin north "evt_clk\[$lane\]" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $die_height
+}
+place_edge_pin north evt_rst_n $cluster_x $die_height
+
+# Put each lane's scan pins straight below the lane's own
+dict for {lane inst} $lanes {
+  for {set bit 0} {$bit < 4} {incr bit} {
+    foreach port {scan_in scan_out} {
+      set box [[$inst findITerm "$port\[$bit\]"] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      place_edge_pin south "$port\[[expr {4 * $lane + $bit}]\]" $x $die_height
+      lappend occupied $x
+    }
+  }
+}
+
+# Place a run of south pins at a pitch, stepping over pins already placed
+proc occupied_near {x spacing} {
+  global occupied
+  foreach other $occupied {
+    if {abs($other - $x) < $spacing} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc place_south_run {names x pitch} {
+  global occupied die_height
+  foreach name $names {
+    while {[occupied_near $x $pitch]} {
+      set x [expr {$x + $pitch}]
+    }
+    place_edge_pin south $name $x $die_height
+    lappend occupied $x
+    set x [expr {$x + $pitch}]
+  }
+}
+
+# Clock, reset and register port at the south-west corner
+set west_pins [list core_clk core_rst_n reg_clk reg_rst_n reg_req reg_write]
+foreach name {reg_addr reg_wdata reg_ack reg_rdata} {
+  lappend west_pins {*}[port_bits $name]
+}
+lappend west_pins scan_clk test_mode scan_en
+place_south_run $west_pins [expr {$core_left + $west_pin_start}] $west_pin_pitch
+
+# Flux stream below flux_stream
+set flux_pins [list flux_valid flux_ready flux_last {*}[port_bits flux_data]]
+set flux_start [expr {$flux_x - [llength $flux_pins] * $flux_pin_pitch / 2}]
+place_south_run $flux_pins $flux_start $flux_pin_pitch
+
+# The top's own chains east of the flux pins
+set chain_pins {}
+for {set bit 32} {$bit < 36} {incr bit} {
+  lappend chain_pins "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
+place_south_run $chain_pins [expr {$flux_start + [llength $flux_pins] * $flux_pin_pitch + 2.0}] $west_pin_pitch
+
+check_pins_placed
+save_checkpoint floorplan 0

@@ -1,0 +1,20 @@
+# Design repair after global placement
+
+source [file dirname [file normalize [info script]]]/common.tcl
+source $flow_dir/$design/config.tcl
+
+open_checkpoint global_place
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# Buffer the ports so that each switching port drives or sees one cell
+if {[llength $direct_ports]} {
+  set_dont_touch [get_nets $direct_ports]
+}
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+
+# Fix slew, capacitance, fanout and long wires
+repair_design
+
+save_checkpoint repair_design

@@ -387,6 +387,25 @@ core setup budget        888.9 ps minus 26.7 ps uncertainty = 862.2 ps,
                          before 5% OCV on the data and clock paths
 =======================  ====================================================
 
+Size
+----
+
+The first synthesis of the lane at PIXELS = 64 gave 25,698 cells (4,863
+flip-flops, 81 clock gates), and the lane of the current RTL places at
+26,054 cells, 8.6% over the 24,000-cell estimate. Only the timestamp register
+file changes with PIXELS (9,007 cells at 64, 7,763 at 56 and 6,799 at 48), so
+the placed lane would be about 24,820 cells at 56 and 23,860 at 48. PIXELS
+stays 64. The top's readout, its 256-word frame and its calibration
+addressing carry 64 pixels a lane, and the block serves one 512-pixel
+region, so a smaller lane would cut the block's function rather than size
+it. The figure is reported as it is.
+
+The first synthesis of the top gave 23,218 cells of its own (23,049 for the
+current RTL), 65% over the 14,000-cell estimate. The slope unit (about 9,700
+cells) and the readout arbiter's two sum entries of 222 bits for each lane
+(about 6,400 cells) account for most of it. Both levels stay within the size
+bars of their limits.
+
 Floorplan
 ---------
 
@@ -396,9 +415,11 @@ other cells at 0.085 um2, 2,900 um2 of cells plus four banks of
 8.36 x 33.6 um, about 62 x 124 um at 52%. The outline follows from the first
 synthesis and is fixed at RTL freeze.
 
-Banks 0 and 1 are stacked flush with the lane's west core edge in the south
-half and mirrored (MY), and banks 2 and 3 are flush with the east edge in the
-north half (R0). Every bank's pins are on its inner edge on M4 and face the
+Banks 0 and 1 are stacked up from the south-west corner of the core, flush
+with its west edge and mirrored (MY), and banks 2 and 3 are stacked down from
+the north-east corner, flush with the east edge (R0). Two stacked banks are
+67.2 um high, slightly more than half the lane, so each pair reaches just past
+the middle. Every bank's pins are on its inner edge on M4 and face the
 middle, with at least 8 um of free channel at each pin edge. The staggering
 keeps the banks of two neighbouring lanes from facing each other across a
 channel, which matters because the banks draw most of a lane's current. The
@@ -412,7 +433,8 @@ corner next to their pins. ``frame_control``, ``readout_arbiter``,
 ``slope_unit`` and ``flux_convert`` sit in the middle under lanes 3 and 4,
 where the sum buses meet. ``cal_window`` and ``cal_dark`` stand one on each
 side of that cluster, each mirrored to face it across an 8 um channel, and the
-two flux-map buffers stand on each side of ``flux_stream`` by its pins.
+two flux-map buffers stand on each side of ``flux_stream`` by its pins, east
+of ``cal_dark``.
 
 Clock plan
 ----------

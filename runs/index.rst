@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one flow run of a level, in the order they were made. Timing is
+at SS (0.63 V, 100 C) with ideal clocks, 5% OCV on cells and nets, 10% on
+the SRAMs and 3% setup uncertainty, read by the flow's own report at the end
+of the stage. Hold is at FF with ideal clocks. Scan flops were not swapped in
+for any run below. Overflow and DRC counts need global and detailed routing,
+which no run has reached yet. Area is the standard-cell area without the
+SRAMs. The records below the table describe the runs that decided something.
+
+===  =====  ==================  ===========  ========  ========  ========  =====  ===========  ============
+run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC    cells        area (um2)
+===  =====  ==================  ===========  ========  ========  ========  =====  ===========  ============
+1    lane   detailed placement  +135.3       0         -10.8     not run   n/r    25,825       3,428
+2    top    detailed placement  failed       -         -         not run   n/r    -            -
+3    top    detailed placement  +9.4         0         -19.7     not run   n/r    26,980       -
+4    lane   detailed placement  +170.1       0         -11.0     not run   n/r    26,054       3,467
+5    top    detailed placement  +13.6        0         -18.8     not run   n/r    26,614       4,100
+===  =====  ==================  ===========  ========  ========  ========  =====  ===========  ============
+
+Run 1 is the lane's first synthesis and placement on the final floorplan
+(`Lane: first synthesis and placement`). Run 2 stands for the three failed
+top placements described in `Top: first synthesis and placement with the
+lane abstract`, and run 3 is the first that completed. Runs 4 and 5 are the
+same flow on the RTL of commit 98ea5ad, in which the frame scan's product
+was split into four slices and the lane's pin registers reset from the pin.
+The flow check that CI runs is described in `Lane: flow check through
+global placement`.
+
+The top's cell count includes the eight lane instances and the four SRAMs
+but not the cells inside the lanes.
+
+Pictures
+--------
+
+``pictures/hfe_lane_place.png`` and ``pictures/hfe_top_place.png`` show the
+placed lane and top of runs 4 and 5 (``make pictures``). Units are coloured
+by module, SRAMs are dark and their keep-outs are outlined.
+
+Records
+-------
+
+.. toctree::
+
+   lane_first_placement
+   top_first_placement
+   lane_flow_check

@@ -18,12 +18,26 @@ Runs and their records are in `runs/`.
 ## State
 
 Figures are from the runs named in `runs/index.rst`, made from commit
-FIGURES_COMMIT. SRAM timing rests on typical-only Liberty, and the top's
+98ea5ad for the RTL and 4ece686 for the flow (the top's run used the lane abstract from the lane run just before the lane's pin-register change of 98ea5ad). SRAM timing rests on typical-only Liberty, and the top's
 timing rests on the placed lane's abstract, so both are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-TARGETS_TABLE
+| placed setup WNS at SS, lane | -44 ps or better | +170.1 ps, scan flops not yet swapped in | run 4 |
+| placed setup WNS at SS, top | -44 ps or better | +13.6 ps, on the placed lane's abstract, scan flops not yet swapped in | run 5 |
+| hold at FF, ideal clocks | 0 ps or better | lane -11.0 ps, top -18.8 ps, all at SRAM inputs, which the scheduled SRAM clock offsets are planned to cover | runs 4, 5 |
+| lane cells, PIXELS = 64 | about 24,000 | 26,054 placed (8.6% over) | run 4 |
+| top cells of its own | about 14,000 | 23,049 at synthesis (65% over) | run 5 |
+| lane utilization | 52% at the start | 52.6% placed, die 68.5 x 135.0 um | run 4 |
+| top outline | about 3:1, channels of 10 um at most | 609.4 x 205.2 um (2.97:1), channels 8.37 um | run 5 |
+| SLVT share | 35% of cells at most | lane 22.8%, top 11.3% | runs 4, 5 |
+| updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
+| readout length | 66,000 core cycles at most | 43,794 (top bench, `test=workload`) | `make ci` |
+| coverage of lines and branches | 90% each | both levels pass, the top at 99.6% and 98.9% | `make ci` |
+| mutants caught | 26 of 30 and 14 of 20 | both levels pass, with the survivors listed in `runs/index.rst` | `make ci` |
+| core_clk insertion delay, skew, scheduled offsets | 600 ps, 100/80 ps, 20 ps | not built yet | none |
+| static IR drop | 0.5% lane, 2.5% top | not run yet | none |
+| setup and hold at every corner, both modes, routed | met | not routed yet | none |
 
 Closed: RTL of every unit at full size; bit-true model; both testbenches pass
 with the hazard, reset and review cases; lane coverage and mutants; both
@@ -33,7 +47,30 @@ Open: scan chains, clock trees with the skew schedule, routing, GDS, views
 for hand-off and every sign-off check after placement. The top's own logic
 is over its cell estimate (see below). Nothing is signed off.
 
-OPEN_ITEMS
+The lane is 8.6% over its cell estimate at PIXELS = 64. The nearest setting
+would be PIXELS = 48, at an estimated 23,860 cells, but the top's readout,
+its 256-word frame and its calibration addressing carry 64 pixels a lane,
+and the block serves a 512-pixel region, so 48 would cut the block's
+function. PIXELS stays 64, and the choice is open for the customer. The
+top's own logic is 65% over its 14,000-cell estimate, mostly in the slope
+unit's 84-bit arithmetic (9,700 cells) and the readout arbiter's two sum
+entries for each lane (6,400 cells, 2 x 8 x 222 bits). Both stay within the
+locked size bars.
+
+Other open items:
+
+- Scan flops are not swapped in and no chain is stitched, so the placed
+  timing above is without their setup cost, and the floorplan check skips
+  the chains.
+- The flux port's clock reference is stated in the interface
+  specification, but the ISP clock latency at each corner waits for the
+  clock tree.
+- Mutant survivors that show only in test mode (reset synchronizer bypass,
+  clock multiplexers) have no test-mode run yet.
+- The top's tightest path (+13.6 ps) runs from the readout arbiter's slot
+  select through the 16-way entry multiplexer into the slope unit, with
+  370 ps of fanout buffering. Registering the selected entry would remove
+  it.
 
 ## Using it
 

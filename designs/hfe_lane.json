@@ -42,7 +42,8 @@
       "+test=reset_both +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_both +seed=8 +verilator+rand+reset+1",
       "+test=overflow +seed=9",
-      "+test=saturation +seed=10"
+      "+test=saturation +seed=10",
+      "+test=test_mode +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -13,7 +13,7 @@
     {"port": "evt_clk[6]", "period_ns": 2.0, "target_ns": 2.0},
     {"port": "evt_clk[7]", "period_ns": 2.0, "target_ns": 2.0},
     {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
@@ -30,7 +30,8 @@
       "+test=workload +seed=1",
       "+test=saturation +seed=2",
       "+test=register_reset +seed=4 +verilator+rand+reset+1",
-      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=test_mode +seed=6 +verilator+rand+reset+2 +verilator+seed+6"
     ]
   },
   "spec": "doc/plan.rst",

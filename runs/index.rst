@@ -46,3 +46,39 @@ Records
    lane_first_placement
    top_first_placement
    lane_flow_check
+
+Mutants
+-------
+
+The mutant check passed at both levels on commit 5fc8f7a (``make ci``) and
+again after the test-mode runs were added (the lane 100% of all drawn and
+95% of control mutants, the top 90% and 95%). The test-mode runs catch the
+survivors on the lane's event reset bypass and event clock multiplexer, the
+top's core clock multiplexer, and the first stage of a lane's event reset
+synchronizer. The survivors of the latest run are:
+
+=====  ======================================================  ===========================================
+level  mutant                                                  why no run catches it
+=====  ======================================================  ===========================================
+lane   ``u_bin1.event_update`` reset lost                      its input is cleared by the same reset one
+                                                               stage earlier, so after the reset's first
+                                                               cycle the register is zero either way
+top    ``u_lane2.u_router.op_valid`` reset value inverted      the same argument: every source of the
+                                                               register is in reset, so it is cleared one
+                                                               cycle later
+top    ``u_lane4.u_evt_reset_sync.second_stage`` never reset   the synchronized reset then asserts one
+                                                               evt_clk cycle later, inside the minimum
+                                                               reset length
+top    ``u_lane1.u_fifo.flush_seen`` stuck at 1 in the flush   the acknowledge then rises one core cycle
+       acknowledge                                             earlier, on the edge that clears the read
+                                                               pointer, and the crossing into evt_clk
+                                                               hides the difference
+top    ``flux_stream`` ``flux_last`` stuck at 0 on the spare    a weakness of the bench: an earlier draw of
+       word                                                    the saturation run caught it under
+                                                               back-pressure, the current one does not;
+                                                               a directed test of flux_last with the
+                                                               stream held is still to be written
+=====  ======================================================  ===========================================
+
+The reasons in the right-hand column are argued from the RTL and were not
+proved.

@@ -47,6 +47,10 @@ module hfe_lane_tb;
   logic [3:0] scan_in = '0;
   logic [3:0] scan_out;
 
+  // Clock that the lane samples evt_data on, core_clk in test mode
+  logic sample_clock;
+  assign sample_clock = test_mode ? core_clk : evt_clk;
+
   hfe_lane dut (
     .core_clk(core_clk),
     .core_reset(core_reset),
@@ -110,6 +114,8 @@ module hfe_lane_tb;
   int both_rounds = 8;
   int overflow_bursts = 2;
   int pointer_span = 16;
+  int test_rounds = 3;
+  int test_overflow_entries = 200;
 
   // Clock controls
   int evt_period_ps = 2000;
@@ -188,7 +194,7 @@ module hfe_lane_tb;
     end
   end
 
-  // Event clock with a drifting phase
+  // Event clock with a drifting phase, stopped in test mode
   initial begin
     int period;
     #(0.137);
@@ -204,7 +210,7 @@ module hfe_lane_tb;
         end
       end
       #((period / 2) / 1000.0);
-      evt_clk = 1'b1;
+      evt_clk = !test_mode;
       #((period - period / 2) / 1000.0);
       evt_clk = 1'b0;
     end
@@ -325,7 +331,7 @@ module hfe_lane_tb;
   endfunction
 
   // Event driver
-  always @(posedge evt_clk) begin
+  always @(posedge sample_clock) begin
     evt_data <= next_entry();
   end
 
@@ -574,14 +580,14 @@ module hfe_lane_tb;
   endtask
 
   task automatic wait_evt(int cycles);
-    repeat (cycles) @(posedge evt_clk);
+    repeat (cycles) @(posedge sample_clock);
   endtask
 
   task automatic wait_manual_empty();
     while (manual_queue.size() > 0) begin
-      @(posedge evt_clk);
+      @(posedge sample_clock);
     end
-    @(posedge evt_clk);
+    @(posedge sample_clock);
   endtask
 
   task automatic wait_quiet(int first_pixel, int pixel_count);
@@ -1183,6 +1189,58 @@ module hfe_lane_tb;
     wait_results();
   endtask
 
+  // Test mode without scan shift, where the event side runs on core_clk and evt_rst_n
+  // bypasses its synchronizer
+  task automatic run_test_mode();
+    int pixel;
+    int lost;
+    initial_reset(1'b0, 0);
+    prime_pixels();
+
+    // Present events every other cycle, two banks at a time
+    $display("events on core_clk from core cycle %0d", core_cycle);
+    for (int round = 0; round < test_rounds; round++) begin
+      for (pixel = 0; pixel < pixels; pixel += 2) begin
+        manual_queue.push_back({certain_event(pixel + 1, random_bin()), certain_event(pixel, random_bin())});
+        manual_queue.push_back({idle_slot(), idle_slot()});
+      end
+    end
+    wait_manual_empty();
+    fit_frame(1'b0);
+
+    // Overflow the FIFO with one bank
+    $display("overflow on core_clk from core cycle %0d", core_cycle);
+    hold_presented = 0;
+    hold_accepted = 0;
+    for (int entry = 0; entry < test_overflow_entries; entry++) begin
+      manual_queue.push_back({hold_event(bank_pixel(0, -1)), hold_event(bank_pixel(0, -1))});
+    end
+    wait_manual_empty();
+    wait_core(300);
+    lost = int'(lost_events);
+    fit_frame(1'b1);
+    $display("  presented %0d events, %0d counted, lost_events %0d", hold_presented, hold_accepted, lost);
+    if (longint'(lost) != hold_presented - hold_accepted) begin
+      fail($sformatf("lost_events %0d in test mode, but %0d events were dropped", lost, hold_presented - hold_accepted));
+    end
+    if (hold_presented - hold_accepted < 100) begin
+      fail("the overflow in test mode dropped too few events to test the count");
+    end
+
+    // Clear the count with evt_rst_n acting directly
+    evt_reset_pulse(EVT_RESET_CYCLES);
+    wait_evt(40);
+    check_lost(0, "after an event reset in test mode");
+
+    // Events still reach the banks after the reset
+    for (pixel = 0; pixel < pixels; pixel += 2) begin
+      manual_queue.push_back({certain_event(pixel + 1, random_bin()), certain_event(pixel, random_bin())});
+      manual_queue.push_back({idle_slot(), idle_slot()});
+    end
+    wait_manual_empty();
+    fit_frame(1'b1);
+  endtask
+
   // Run
   initial begin
     for (int pixel = 0; pixel < pixels; pixel++) begin
@@ -1206,6 +1264,7 @@ module hfe_lane_tb;
     end
     seeded_draw = $urandom(seed);
     $display("hfe_lane bench: test %s, seed %0d, core period %0d ps", test_name, seed, core_period_ps);
+    test_mode = test_name == "test_mode";
     first_cycle_access = test_name.substr(0, 5) == "reset_";
     slow_sums = test_name != "workload";
 
@@ -1217,6 +1276,7 @@ module hfe_lane_tb;
       "reset_both": run_reset_both();
       "overflow": run_overflow();
       "saturation": run_saturation();
+      "test_mode": run_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

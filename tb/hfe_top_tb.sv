@@ -129,17 +129,24 @@ module hfe_top_tb;
     $finish;
   endfunction
 
-  // Clocks
+  // Clocks. In test mode the functional clocks stay low and scan_clk paces every bench process,
+  // so each process waits on its functional clock or scan_clk.
 
   int core_high_ps = 444;
   int core_low_ps = 445;
   int register_period_ps = 10000;
+  int scan_period_ps = 10000;
+  int test_reset_cycles = 40;
+  int test_traffic_cycles = 1000;
   int event_period_ps [LANES] = '{default: 2000};
   int event_phase_ps [LANES] = '{61, 198, 335, 472, 609, 746, 883, 1020};
   bit event_clock_enable [LANES] = '{default: 1'b1};
+  bit release_probe = 1'b0;
+  logic [26:0] probe_slot [LANES];
 
   initial begin : core_clock
     #0.2;
+    wait (!test_mode);
     forever begin
       core_clk = 1'b1;
       #(real'(core_high_ps) / 1000.0);
@@ -148,17 +155,29 @@ module hfe_top_tb;
     end
   end
 
-  always @(posedge core_clk) begin
+  always @(posedge core_clk or posedge scan_clk) begin
     core_cycle <= core_cycle + 1;
   end
 
   initial begin : register_clock
     #3.3;
+    wait (!test_mode);
     forever begin
       reg_clk = 1'b1;
       #(real'(register_period_ps / 2) / 1000.0);
       reg_clk = 1'b0;
       #(real'(register_period_ps - register_period_ps / 2) / 1000.0);
+    end
+  end
+
+  initial begin : scan_clock
+    #0.2;
+    wait (test_mode);
+    forever begin
+      scan_clk = 1'b1;
+      #(real'(scan_period_ps / 2) / 1000.0);
+      scan_clk = 1'b0;
+      #(real'(scan_period_ps - scan_period_ps / 2) / 1000.0);
     end
   end
 
@@ -463,7 +482,7 @@ module hfe_top_tb;
     initial begin
       #(real'(event_phase_ps[lane]) / 1000.0 + 0.1);
       forever begin
-        wait (event_clock_enable[lane]);
+        wait (event_clock_enable[lane] && !test_mode);
         clock = 1'b1;
         #(real'(event_period_ps[lane] / 2) / 1000.0);
         clock = 1'b0;
@@ -471,12 +490,23 @@ module hfe_top_tb;
       end
     end
 
-    always @(negedge clock) begin
+    // Count rising edges since evt_rst_n was released
+    int release_edges = 0;
+
+    always @(posedge clock) begin
+      release_edges <= evt_rst_n ? release_edges + 1 : 0;
+    end
+
+    always @(negedge clock or negedge scan_clk) begin
       logic [26:0] older;
       logic [26:0] newer;
-      older = next_slot(lane, 0);
-      newer = next_slot(lane, 1);
-      data <= {newer, older};
+      if (release_probe) begin
+        data <= (release_edges == 2) ? {27'b0, probe_slot[lane]} : '0;
+      end else begin
+        older = next_slot(lane, 0);
+        newer = next_slot(lane, 1);
+        data <= {newer, older};
+      end
     end
   end
 
@@ -752,7 +782,7 @@ module hfe_top_tb;
   longint first_word_deadline;
   frame_record waiting_frame;
 
-  always @(negedge core_clk) begin
+  always @(negedge core_clk or negedge scan_clk) begin
     logic ready_next;
 
     // Protocol: a word offered stays until taken
@@ -844,10 +874,10 @@ module hfe_top_tb;
     completed = 1'b0;
     read_data = '0;
     if ($realtime != last_register_sample) begin
-      @(negedge reg_clk);
+      @(negedge reg_clk or negedge scan_clk);
     end
     while (!reg_rst_n || reg_ack) begin
-      @(negedge reg_clk);
+      @(negedge reg_clk or negedge scan_clk);
     end
     reg_write = write;
     reg_addr = address;
@@ -856,7 +886,7 @@ module hfe_top_tb;
     request_rise_time = $realtime;
     started = core_cycle;
     forever begin
-      @(negedge reg_clk);
+      @(negedge reg_clk or negedge scan_clk);
       if (!reg_rst_n) begin
         reg_req = 1'b0;
         return;
@@ -870,7 +900,7 @@ module hfe_top_tb;
     end
     read_data = reg_rdata;
     for (int cycle = 0; cycle < hold_cycles; cycle++) begin
-      @(negedge reg_clk);
+      @(negedge reg_clk or negedge scan_clk);
       if (reg_ack !== 1'b1 && reg_rst_n) begin
         break;
       end
@@ -878,7 +908,7 @@ module hfe_top_tb;
     reg_req = 1'b0;
     started = core_cycle;
     forever begin
-      @(negedge reg_clk);
+      @(negedge reg_clk or negedge scan_clk);
       last_register_sample = $realtime;
       if (!reg_ack || !reg_rst_n) begin
         break;
@@ -931,7 +961,7 @@ module hfe_top_tb;
   logic previous_register_reset = 1'b0;
   logic [31:0] previous_read_data = '0;
 
-  always @(negedge reg_clk) begin
+  always @(negedge reg_clk or negedge scan_clk) begin
     if (reg_rst_n && previous_register_reset && previous_request && previous_acknowledge && reg_req && !reg_ack) begin
       error("reg_ack withdrawn while reg_req is high");
     end
@@ -985,7 +1015,7 @@ module hfe_top_tb;
   endtask
 
   task automatic wait_cycles(int cycles);
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(posedge core_clk or posedge scan_clk);
   endtask
 
   // All three resets asserted together just after time zero, each released after its minimum length.
@@ -1419,6 +1449,33 @@ module hfe_top_tb;
     check_lost_events_zero();
   endtask
 
+  // Present one event at the third evt_clk edge after an event reset ends, which every lane must
+  // ignore. The scoreboard leaves it out, so the next frame fails if a lane takes it.
+  task automatic event_reset_release_probe();
+    int pixel;
+    for (int lane = 0; lane < LANES; lane++) begin
+      probe_slot[lane] = '0;
+      foreach (active_pixels[lane][index]) begin
+        pixel = 64 * lane + active_pixels[lane][index];
+        if (known_valid[pixel] && !unsure_valid[pixel] && !heavy[pixel] && calibration_first[pixel] > 0
+            && calibration_last[pixel] >= calibration_first[pixel] + 2) begin
+          probe_slot[lane] = {1'b1, 6'(active_pixels[lane][index]), last_time[pixel] + 20'(bin_interval(int'(calibration_first[pixel]) + 1))};
+          break;
+        end
+      end
+      if (!probe_slot[lane][26]) begin
+        error($sformatf("bench assumption: lane %0d has no pixel for the event reset probe", lane));
+      end
+    end
+    release_probe = 1'b1;
+    wait_cycles(100);
+    note("event reset with an event at the third edge after its release");
+    pulse_event_reset(EVENT_RESET_NS);
+    #20.0;
+    release_probe = 1'b0;
+    wait_cycles(300);
+  endtask
+
   // Register reset alone in several phases of an access
   task automatic register_resets_alone();
     logic [31:0] previous_period;
@@ -1687,6 +1744,7 @@ module hfe_top_tb;
     choose_profiles();
     wait_cycles(1000);
     event_resets_alone();
+    event_reset_release_probe();
 
     // Frame c from free traffic; the timer ends it but no buffer is free
     set_traffic(TRAFFIC_FREE, 1000);
@@ -1967,6 +2025,88 @@ module hfe_top_tb;
     expect_register(ADDRESS_FRAME_COUNT, 1, "FRAME_COUNT after the resets");
   endtask
 
+  // Test mode without scan shift: scan_clk clocks the core, the register port and every lane's
+  // event side, and each reset pin acts without its synchronizer
+  task automatic test_test_mode();
+    frame_record frame;
+    logic [31:0] data;
+    logic [31:0] lost [LANES];
+    bit completed;
+    int words [$];
+    note("resets in test mode");
+    #0.05;
+    core_rst_n = 1'b0;
+    evt_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    on_core_reset();
+    wait_cycles(test_reset_cycles);
+    evt_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_reset_cycle = core_cycle;
+    wait_cycles(SWEEP_CYCLES);
+    check_reset_values();
+
+    // Calibrate two words of each lane and give their pixels traffic
+    write_flux_scale(16'(random_range(16'h0040, 16'h0400)));
+    expect_register(ADDRESS_FLUX_SCALE, {16'b0, flux_scale}, "FLUX_SCALE in test mode");
+    subset_words(2, words);
+    write_calibration(words);
+    check_calibration_sample(2);
+    set_traffic(TRAFFIC_FREE, 400);
+    choose_profiles();
+    wait_cycles(test_traffic_cycles);
+
+    // One frame, streamed and checked
+    frame_end_command(frame, 1'b0);
+    set_traffic(TRAFFIC_OFF, 0);
+    finish_stream();
+    expect_register(ADDRESS_FRAME_COUNT, 1, "FRAME_COUNT in test mode");
+    check_lost_events_zero();
+
+    // Every slot valid, so that every lane drops events
+    note("overflow in test mode");
+    set_traffic(TRAFFIC_UNSURE, 1000);
+    wait_cycles(test_traffic_cycles);
+    set_traffic(TRAFFIC_OFF, 0);
+    wait_cycles(100);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_register(ADDRESS_LOST_EVENTS + 12'(lane), lost[lane]);
+      if (lost[lane] == 0) begin
+        error($sformatf("no events lost on lane %0d with every slot valid in test mode", lane));
+      end
+    end
+
+    // The event reset clears the counts
+    note("event reset in test mode");
+    pulse_event_reset(real'(test_reset_cycles * scan_period_ps) / 1000.0);
+    wait_cycles(100);
+    check_lost_events_zero();
+
+    // The core reset clears the register map
+    write_flux_scale(16'h1234);
+    write_register(ADDRESS_FRAME_PERIOD, PERIOD_MINIMUM + 1);
+    note("core reset in test mode");
+    pulse_core_reset(real'(test_reset_cycles * scan_period_ps) / 1000.0);
+    check_reset_values();
+
+    // The register reset withdraws an acknowledge held high
+    note("register reset in test mode");
+    fork
+      register_access(1'b0, ADDRESS_ID, '0, data, completed, 8);
+      begin
+        wait (reg_ack === 1'b1);
+        #(real'(2 * scan_period_ps) / 1000.0);
+        pulse_register_reset(real'(test_reset_cycles * scan_period_ps) / 1000.0);
+        if (reg_ack !== 1'b0) begin
+          error("reg_ack high after a register reset in test mode");
+        end
+      end
+    join
+    expect_register(ADDRESS_ID, ID_VALUE, "ID after a register reset in test mode");
+  endtask
+
   // Main
 
   initial begin : watchdog
@@ -1984,6 +2124,7 @@ module hfe_top_tb;
       core_high_ps = int'(core_period_ns * 500.0);
       core_low_ps = int'(core_period_ns * 1000.0) - core_high_ps;
     end
+    test_mode = test_name == "test_mode";
     random_state ^= 64'(seed) * 64'h1000_0000_01B3;
     void'(random_word());
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2015,6 +2156,7 @@ module hfe_top_tb;
       "saturation": test_saturation();
       "register_reset": test_register_reset();
       "resets": test_resets();
+      "test_mode": test_test_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

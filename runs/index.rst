@@ -5,19 +5,22 @@ Each row is one flow run of a level, in the order they were made. Timing is
 at SS (0.63 V, 100 C) with ideal clocks, 5% OCV on cells and nets, 10% on
 the SRAMs and 3% setup uncertainty, read by the flow's own report at the end
 of the stage. Hold is at FF with ideal clocks. Scan flops were not swapped in
-for any run below. Overflow and DRC counts need global and detailed routing,
+for runs 1 to 5. Overflow and DRC counts need global and detailed routing,
 which no run has reached yet. Area is the standard-cell area without the
 SRAMs. The records below the table describe the runs that decided something.
 
-===  =====  ==================  ===========  ========  ========  ========  =====  ===========  ============
-run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC    cells        area (um2)
-===  =====  ==================  ===========  ========  ========  ========  =====  ===========  ============
-1    lane   detailed placement  +135.3       0         -10.8     not run   n/r    25,825       3,428
-2    top    detailed placement  failed       -         -         not run   n/r    -            -
-3    top    detailed placement  +9.4         0         -19.7     not run   n/r    26,980       -
-4    lane   detailed placement  +170.1       0         -11.0     not run   n/r    26,054       3,467
-5    top    detailed placement  +13.6        0         -18.8     not run   n/r    26,614       4,100
-===  =====  ==================  ===========  ========  ========  ========  =====  ===========  ============
+===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
+run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC      cells        area (um2)
+===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
+1    lane   detailed placement  +135.3       0         -10.8     not run   not run  25,825       3,428
+2    top    detailed placement  failed       -         -         not run   not run  -            -
+3    top    detailed placement  +9.4         0         -19.7     not run   not run  26,980       -
+4    lane   detailed placement  +170.1       0         -11.0     not run   not run  26,054       3,467
+5    top    detailed placement  +13.6        0         -18.8     not run   not run  26,614       4,100
+6    lane   detailed placement  +167.9       0         -7.3      not run   not run  26,106       3,828
+7    top    detailed placement  -452.4       -6,683    -14.1     not run   not run  26,588       4,519
+8    top    detailed placement  +54.8        0         -13.8     not run   not run  26,506       4,514
+===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
 (`Lane: first synthesis and placement`). Run 2 stands for the three failed
@@ -25,6 +28,9 @@ top placements described in `Top: first synthesis and placement with the
 lane abstract`, and run 3 is the first that completed. Runs 4 and 5 are the
 same flow on the RTL of commit 98ea5ad, in which the frame scan's product
 was split into four slices and the lane's pin registers reset from the pin.
+Runs 6 to 8 add scan flops and chains (`Both levels: scan flops and chains
+at placement`). Run 7 timed the lanes' event-clock chain ends against
+core_clk, and run 8 is the same flow with that SDC corrected.
 The flow check that CI runs is described in `Lane: flow check through
 global placement`.
 
@@ -35,17 +41,17 @@ Pictures
 --------
 
 ``pictures/hfe_lane_place.png`` and ``pictures/hfe_top_place.png`` show the
-placed lane and top of runs 4 and 5 (``make pictures``). Units are coloured
+placed lane and top of runs 6 and 8 (``make pictures``). Units are coloured
 by module, SRAMs are dark and their keep-outs are outlined.
 
 Records
 -------
 
-.. toctree::
-
-   lane_first_placement
-   top_first_placement
-   lane_flow_check
+- ``lane_first_placement.rst``, Lane: first synthesis and placement
+- ``top_first_placement.rst``, Top: first synthesis and placement with the
+  lane abstract
+- ``lane_flow_check.rst``, Lane: flow check through global placement
+- ``scan_placement.rst``, Both levels: scan flops and chains at placement
 
 Mutants
 -------
@@ -73,8 +79,8 @@ top    ``u_lane1.u_fifo.flush_seen`` stuck at 1 in the flush   the acknowledge t
        acknowledge                                             earlier, on the edge that clears the read
                                                                pointer, and the crossing into evt_clk
                                                                hides the difference
-top    ``flux_stream`` ``flux_last`` stuck at 0 on the spare    a weakness of the bench: an earlier draw of
-       word                                                    the saturation run caught it under
+top    ``u_flux_stream``: ``flux_last`` stuck at 0 on the      a weakness of the bench: an earlier draw of
+       spare word                                              the saturation run caught it under
                                                                back-pressure, the current one does not;
                                                                a directed test of flux_last with the
                                                                stream held is still to be written

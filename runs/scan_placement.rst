@@ -1,0 +1,52 @@
+Both levels: scan flops and chains at placement
+===============================================
+
+Scan flops were swapped in at the floorplan (``flow/scan_swap.tcl``), every
+DFFHQN becoming the SDFH of the same drive and threshold voltage, with SE on
+``scan_en`` and SI tied low until the chains exist. After global placement
+``flow/scan_stitch.tcl`` sorts the flops by clock domain and stitches the
+chains by location, so each chain runs north along one half of its domain's
+region and back south along the other, and both ends sit at the south edge.
+The two reset-synchronizer flops of the lane (four at the top) have
+asynchronous resets and no scan equivalent, and stay off the chains. A chain
+that would end on a synchronizer's first stage gets that flop moved off its
+end.
+
+=========  ==========================================  =================
+level      chains                                      flops on chains
+=========  ==========================================  =================
+lane       1,455, 1,455, 1,456 (core_clk); 543         4,909 of 4,909
+           (evt_clk)
+top        2,067, 2,067, 2,068 (core_clk); 85          6,287 of 6,287
+           (reg_clk)
+=========  ==========================================  =================
+
+The lane lost 2.2 ps of setup and grew 10.4% in cell area, so its core,
+sized at 52% utilization, grew from 68.5 x 135.0 um to 71.1 x 140.1 um:
+
+::
+
+    stage place setup_wns_ps 170.1 ... cells 26054 cell_area_um2 3467   (without scan)
+    stage place setup_wns_ps 167.9 ... cells 26106 cell_area_um2 3828   (with scan)
+
+The first top run with scan failed setup by 452.4 ps (TNS -6,683 ps). Its
+worst paths ended at ``scan_out[4l+3]``, the end of each lane's event-clock
+chain, which the top's functional SDC still timed against core_clk. The SDC
+now times ``scan_in`` and ``scan_out`` bit 4l+3 against ``evt_clk<l>``.
+Timed again on the same placement, the top reads +0.7 ps with TNS 0.
+
+========================  =============  ============  ==========
+run                       setup WNS      TNS           hold WNS
+========================  =============  ============  ==========
+lane with scan            +167.9 ps      0             -7.3 ps
+top with scan, old SDC    -452.4 ps      -6,683.1 ps   -14.1 ps
+top, same placement,      +0.7 ps        0             -14.1 ps
+SDC fixed (timing only)
+========================  =============  ============  ==========
+
+The remaining hold misses at FF are at the bank and top SRAM inputs, with
+ideal clocks and no hold repair, which the clock tree's scheduled SRAM
+offsets are meant to cover. No scan shift simulation has been run, and the
+chains are checked only by ``scripts/check_floorplan.tcl`` (chain count,
+length balance, one domain a chain, every flop on a chain, no chain ending
+on a first stage), which fails on the bad case ``tests/cases/bad_chain_end.tcl``.

@@ -18,34 +18,37 @@ Runs and their records are in `runs/`.
 ## State
 
 Figures are from the runs named in `runs/index.rst`, made from commit
-98ea5ad for the RTL and 4ece686 for the flow (the top's run used the lane abstract from the lane run just before the lane's pin-register change of 98ea5ad). SRAM timing rests on typical-only Liberty, and the top's
+a17d9c6 (flow with scan) on the RTL of 98ea5ad; the lane run is the one that `make ci` repeats on a clean checkout. SRAM timing rests on typical-only Liberty, and the top's
 timing rests on the placed lane's abstract, so both are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| placed setup WNS at SS, lane | -44 ps or better | +170.1 ps, scan flops not yet swapped in | run 4 |
-| placed setup WNS at SS, top | -44 ps or better | +13.6 ps, on the placed lane's abstract, scan flops not yet swapped in | run 5 |
-| hold at FF, ideal clocks | 0 ps or better | lane -11.0 ps, top -18.8 ps, all at SRAM inputs, which the scheduled SRAM clock offsets are planned to cover | runs 4, 5 |
-| lane cells, PIXELS = 64 | about 24,000 | 26,054 placed (8.6% over) | run 4 |
-| top cells of its own | about 14,000 | 23,049 at synthesis (65% over) | run 5 |
-| lane utilization | 52% at the start | 52.6% placed, die 68.5 x 135.0 um | run 4 |
-| top outline | about 3:1, channels of 10 um at most | 609.4 x 205.2 um (2.97:1), channels 8.37 um | run 5 |
-| SLVT share | 35% of cells at most | lane 22.8%, top 11.3% | runs 4, 5 |
+| placed setup WNS at SS, lane, scan flops in | -44 ps or better | +167.9 ps, TNS 0 | run 6 |
+| placed setup WNS at SS, top, scan flops in | -44 ps or better | +54.8 ps, TNS 0, on the placed lane's abstract | run 8 |
+| hold at FF, ideal clocks | 0 ps or better | lane -7.3 ps, top -13.8 ps, all at SRAM inputs, which the scheduled SRAM clock offsets are planned to cover | runs 6, 8 |
+| lane cells, PIXELS = 64 | about 24,000 | 26,106 placed (8.8% over) | run 6 |
+| top cells of its own | about 14,000 | 23,049 at synthesis (65% over) | run 8 |
+| lane utilization | 52% at the start | 52.6% placed, die 71.1 x 140.1 um | run 6 |
+| top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels about 8.4 um | run 8 |
+| SLVT share | 35% of cells at most | lane 22.8%, top 11.3% | runs 6, 8 |
+| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 543 evt_clk; top 2,067/2,067/2,068 core_clk and 85 reg_clk | runs 6, 8 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,794 (top bench, `test=workload`) | `make ci` |
 | coverage of lines and branches | 90% each | both levels pass, the top at 99.6% and 98.9% | `make ci` |
-| mutants caught | 26 of 30 and 14 of 20 | both levels pass, with the survivors listed in `runs/index.rst` | `make ci` |
+| mutants caught | 26 of 30 and 14 of 20 | lane 30 of 30 and 19 of 20, top 27 of 30 and 19 of 20, survivors listed in `runs/index.rst` | `make ci` |
 | core_clk insertion delay, skew, scheduled offsets | 600 ps, 100/80 ps, 20 ps | not built yet | none |
 | static IR drop | 0.5% lane, 2.5% top | not run yet | none |
 | setup and hold at every corner, both modes, routed | met | not routed yet | none |
 
 Closed: RTL of every unit at full size; bit-true model; both testbenches pass
-with the hazard, reset and review cases; lane coverage and mutants; both
-levels synthesized and placed at 888.9 ps on their designed floorplans.
+with the hazard, reset and review cases; coverage and mutants at both
+levels; both levels synthesized, scan-swapped, stitched and placed at
+888.9 ps on their designed floorplans with setup met at SS.
 
-Open: scan chains, clock trees with the skew schedule, routing, GDS, views
-for hand-off and every sign-off check after placement. The top's own logic
-is over its cell estimate (see below). Nothing is signed off.
+Open: clock trees with the skew schedule, hold at FF, routing, GDS, views
+for hand-off, the scan shift simulation and every sign-off check after
+placement. The lane and the top's own logic are over their cell estimates
+(see below). Nothing is signed off.
 
 The lane is 8.6% over its cell estimate at PIXELS = 64. The nearest setting
 would be PIXELS = 48, at an estimated 23,860 cells, but the top's readout,
@@ -59,16 +62,17 @@ locked size bars.
 
 Other open items:
 
-- Scan flops are not swapped in and no chain is stitched, so the placed
-  timing above is without their setup cost, and the floorplan check skips
-  the chains.
+- No scan shift simulation has been run; the chains are held only by the
+  floorplan check. The top's reg_clk chain end (`scan_out[35]`) is still
+  timed against core_clk in the functional SDC.
 - The flux port's clock reference is stated in the interface
   specification, but the ISP clock latency at each corner waits for the
   clock tree.
-- Mutant survivors that show only in test mode (reset synchronizer bypass,
-  clock multiplexers) have no test-mode run yet.
-- The top's tightest path (+13.6 ps) runs from the readout arbiter's slot
-  select through the 16-way entry multiplexer into the slope unit, with
+- One mutant survivor is a bench weakness: `flux_last` stuck at 0 on the
+  stream's spare word, which an earlier draw of the saturation run caught
+  and the current one does not. A directed test is still to be written.
+- The top's tightest paths run from the readout arbiter's slot select
+  through the 16-way entry multiplexer into the slope unit, with about
   370 ps of fanout buffering. Registering the selected entry would remove
   it.
 

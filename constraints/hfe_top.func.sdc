@@ -79,17 +79,6 @@ set_input_delay {*}$core_outside -min 0.0 [get_ports scan_in]
 set_output_delay {*}$core_outside -max $core_budget [get_ports scan_out]
 set_output_delay {*}$core_outside -min 0.0 [get_ports scan_out]
 
-# Each lane's event chain starts and ends on evt_clk registers, so its
-# scan bits are timed against that lane's event clock, not across to core_clk.
-for {set lane 0} {$lane < 8} {incr lane} {
-  set event_bit [expr {4 * $lane + 3}]
-  set event_outside [at_mean_arrival evt_clk$lane]
-  set_input_delay {*}$event_outside -max $core_budget [get_ports "scan_in\[$event_bit\]"]
-  set_input_delay {*}$event_outside -min 0.0 [get_ports "scan_in\[$event_bit\]"]
-  set_output_delay {*}$event_outside -max $core_budget [get_ports "scan_out\[$event_bit\]"]
-  set_output_delay {*}$event_outside -min 0.0 [get_ports "scan_out\[$event_bit\]"]
-}
-
 # Register port
 set register_outside [at_mean_arrival reg_clk]
 set register_inputs [get_ports {reg_req reg_write reg_addr reg_wdata}]

@@ -30,9 +30,6 @@ set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.400
 
-# Scan chains of each clock, by the scan_in and scan_out bit of each
-set scan_chains {core_clk {0 1 2} evt_clk {3}}
-
 # Placement and repair
 set direct_ports {}
 set detail_displacement {27 27}

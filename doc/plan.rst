@@ -413,9 +413,10 @@ The lane is about 1:2 (width to height) and starts at 52% utilization. The
 first planning figure was about 3,100 flip-flops at 0.365 um2 and 20,900
 other cells at 0.085 um2, 2,900 um2 of cells plus four banks of
 8.36 x 33.6 um, about 62 x 124 um at 52%. The outline follows from the first
-synthesis and is fixed at RTL freeze. With scan flops in, the lane's core at
-52% is 68.9 x 138.0 um (die 71.1 x 140.1 um), and the top's die is
-630.1 x 212.0 um.
+synthesis and is fixed at RTL freeze. Without scan flops the lane's core at
+52% is 66.4 x 132.8 um (die 68.5 x 135.0 um). Scan flops add about 10% of
+cell area, and a trial run with them gave a core of 68.9 x 138.0 um (die
+71.1 x 140.1 um) and a top die of 630.1 x 212.0 um.
 
 Banks 0 and 1 are stacked up from the south-west corner of the core, flush
 with its west edge and mirrored (MY), and banks 2 and 3 are stacked down from
@@ -485,7 +486,9 @@ top has four of its own, three in core_clk and one in reg_clk, 36 in all at
 the top's pins. Lane l's chains run from ``scan_in[4l+3:4l]`` to
 ``scan_out[4l+3:4l]``, and the top's own from bits 35 to 32. The flops are
 swapped for scan flops at the floorplan and the chains are stitched by
-location after global placement. ASAP7's scan flop has
+location after global placement. That stage is not part of the flow yet,
+because the lane's abstract, written in functional mode, launches the event
+chain's output from evt_clk, which has no clock in the top's shift mode. ASAP7's scan flop has
 only an inverted output, so the chains invert. No chain ends on a
 synchronizer's first stage. Reset synchronizers are bypassed by
 ``test_mode``, and every clock gate is opened by ``scan_en``.

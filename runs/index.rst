@@ -28,9 +28,11 @@ top placements described in `Top: first synthesis and placement with the
 lane abstract`, and run 3 is the first that completed. Runs 4 and 5 are the
 same flow on the RTL of commit 98ea5ad, in which the frame scan's product
 was split into four slices and the lane's pin registers reset from the pin.
-Runs 6 to 8 add scan flops and chains (`Both levels: scan flops and chains
-at placement`). Run 7 timed the lanes' event-clock chain ends against
-core_clk, and run 8 is the same flow with that SDC corrected.
+Runs 6 to 8 are trial runs with scan flops and chains (`Both levels: scan
+flops and chains at placement`), from a build folder of their own. Run 7
+timed the lanes' event-clock chain ends against core_clk, and run 8 is the
+same flow with that SDC corrected. The scan stage was taken out of the flow
+again after the top's early sign-off run failed with it in shift mode.
 The flow check that CI runs is described in `Lane: flow check through
 global placement`.
 
@@ -41,7 +43,7 @@ Pictures
 --------
 
 ``pictures/hfe_lane_place.png`` and ``pictures/hfe_top_place.png`` show the
-placed lane and top of runs 6 and 8 (``make pictures``). Units are coloured
+placed lane and top of the scan trial runs 6 and 8 (``make pictures``). Units are coloured
 by module, SRAMs are dark and their keep-outs are outlined.
 
 Records

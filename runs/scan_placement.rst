@@ -50,3 +50,19 @@ offsets are meant to cover. No scan shift simulation has been run, and the
 chains are checked only by ``scripts/check_floorplan.tcl`` (chain count,
 length balance, one domain a chain, every flop on a chain, no chain ending
 on a first stage), which fails on the bad case ``tests/cases/bad_chain_end.tcl``.
+
+The stage was then taken out of the flow again. With it, ``make ci`` failed
+in the top's early sign-off run, in shift mode:
+
+::
+
+    FAIL  constrained  18 of 19 items passed
+            fail clock/shift: 8 register clock pins have no clock: u_lane0/evt_clk, ...
+
+The lane's abstract is written in functional mode, in which the event
+chain's last flop launches ``scan_out[3]`` from evt_clk, so the Liberty view
+gains a ``rising_edge`` arc from evt_clk. In shift mode the lane clocks that
+chain from core_clk through its event root multiplexer, which the abstract
+cannot show, and the top's shift SDC has no clock on evt_clk. The stage comes
+back once the lane has a view for shift mode or the chain's output is
+retimed to core_clk inside the lane.

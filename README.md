@@ -18,23 +18,23 @@ Runs and their records are in `runs/`.
 ## State
 
 Figures are from the runs named in `runs/index.rst`, made from commit
-a17d9c6 (flow with scan) on the RTL of 98ea5ad; the lane run is the one that `make ci` repeats on a clean checkout. SRAM timing rests on typical-only Liberty, and the top's
+4ece686 (runs 4 and 5) and a17d9c6 (the scan trial runs 6 and 8), both on the RTL of 98ea5ad. `make ci` repeats the lane's run on a clean checkout with the same figures. SRAM timing rests on typical-only Liberty, and the top's
 timing rests on the placed lane's abstract, so both are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| placed setup WNS at SS, lane, scan flops in | -44 ps or better | +167.9 ps, TNS 0 | run 6 |
-| placed setup WNS at SS, top, scan flops in | -44 ps or better | +54.8 ps, TNS 0, on the placed lane's abstract | run 8 |
-| hold at FF, ideal clocks | 0 ps or better | lane -7.3 ps, top -13.8 ps, all at SRAM inputs, which the scheduled SRAM clock offsets are planned to cover | runs 6, 8 |
-| lane cells, PIXELS = 64 | about 24,000 | 26,106 placed (8.8% over) | run 6 |
-| top cells of its own | about 14,000 | 23,049 at synthesis (65% over) | run 8 |
-| lane utilization | 52% at the start | 52.6% placed, die 71.1 x 140.1 um | run 6 |
-| top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels about 8.4 um | run 8 |
-| SLVT share | 35% of cells at most | lane 22.8%, top 11.3% | runs 6, 8 |
-| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 543 evt_clk; top 2,067/2,067/2,068 core_clk and 85 reg_clk | runs 6, 8 |
+| placed setup WNS at SS, lane | -44 ps or better | +170.1 ps, TNS 0, without scan flops; +167.9 ps with them in a trial run | run 4 (run 6) |
+| placed setup WNS at SS, top | -44 ps or better | +13.6 ps, TNS 0, without scan flops; +54.8 ps with them in a trial run; on the placed lane's abstract | run 5 (run 8) |
+| hold at FF, ideal clocks | 0 ps or better | lane -11.0 ps, top -18.8 ps, all at SRAM inputs, which the scheduled SRAM clock offsets are planned to cover | runs 4, 5 |
+| lane cells, PIXELS = 64 | about 24,000 | 26,054 placed (8.6% over) | run 4 |
+| top cells of its own | about 14,000 | 23,049 at synthesis (65% over) | run 5 |
+| lane utilization | 52% at the start | 52.6% placed, die 68.5 x 135.0 um | run 4 |
+| top outline | about 3:1, channels of 10 um at most | 609.4 x 205.2 um (2.97:1), channels 8.37 um | run 5 |
+| SLVT share | 35% of cells at most | lane 22.8%, top 11.3% | runs 4, 5 |
+| scan chains | 4 a lane, 4 of the top's own | stitched only in the trial runs (lane 1,455/1,455/1,456 core_clk and 543 evt_clk; top 2,067/2,067/2,068 core_clk and 85 reg_clk) | runs 6, 8 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,794 (top bench, `test=workload`) | `make ci` |
-| coverage of lines and branches | 90% each | both levels pass, the top at 99.6% and 98.9% | `make ci` |
+| coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |
 | mutants caught | 26 of 30 and 14 of 20 | lane 30 of 30 and 19 of 20, top 27 of 30 and 19 of 20, survivors listed in `runs/index.rst` | `make ci` |
 | core_clk insertion delay, skew, scheduled offsets | 600 ps, 100/80 ps, 20 ps | not built yet | none |
 | static IR drop | 0.5% lane, 2.5% top | not run yet | none |
@@ -42,10 +42,10 @@ timing rests on the placed lane's abstract, so both are estimates.
 
 Closed: RTL of every unit at full size; bit-true model; both testbenches pass
 with the hazard, reset and review cases; coverage and mutants at both
-levels; both levels synthesized, scan-swapped, stitched and placed at
-888.9 ps on their designed floorplans with setup met at SS.
+levels; both levels synthesized and placed at 888.9 ps on their designed
+floorplans with setup met at SS.
 
-Open: clock trees with the skew schedule, hold at FF, routing, GDS, views
+Open: scan in the flow, clock trees with the skew schedule, hold at FF, routing, GDS, views
 for hand-off, the scan shift simulation and every sign-off check after
 placement. The lane and the top's own logic are over their cell estimates
 (see below). Nothing is signed off.
@@ -62,9 +62,12 @@ locked size bars.
 
 Other open items:
 
-- No scan shift simulation has been run; the chains are held only by the
-  floorplan check. The top's reg_clk chain end (`scan_out[35]`) is still
-  timed against core_clk in the functional SDC.
+- The scan stage (flops swapped at the floorplan, chains stitched after
+  global placement) was run on both levels (runs 6 and 8) and taken out of
+  the flow again, since with it the top's early sign-off run fails in shift
+  mode: the lane abstract, written in functional mode, launches the event
+  chain's output from evt_clk, which has no clock there. It is in the
+  history as commit a17d9c6. No scan shift simulation has been run.
 - The flux port's clock reference is stated in the interface
   specification, but the ISP clock latency at each corner waits for the
   clock tree.

@@ -13,8 +13,8 @@ ir_drop_pct = 0.5
 top_layer = "M6"
 top_supply_layer = "M6"
 
-[power]
-macro_mw.fakeregfile_128x64 = 2.0
+# No power is added to the banks: at the workload their Liberty already
+# charges each bank more than the 2 mW that the IR analysis takes per macro
 
 [[timing.clock]]
 name = "core_clk"
@@ -33,3 +33,14 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# Outline fixed at RTL freeze: 71.064 x 140.130 um, 1:2, from 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9960
+
+[[goal]]
+figure = "lane_aspect"
+value = "die_width_um / die_height_um"
+min = 0.45
+max = 0.55

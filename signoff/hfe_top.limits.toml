@@ -13,6 +13,8 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Added to each macro's own Liberty power, so that the IR analysis charges
+# each top SRAM at least the 3 mW that it takes per macro
 [power]
 macro_mw.fakeram7_256x32 = 3.0
 macro_mw.fakeram_256x64 = 3.0
@@ -80,3 +82,14 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 1.6
+
+# Outline fixed at RTL freeze: 630.072 x 211.950 um, about 3:1
+[[goal]]
+figure = "die_area_um2"
+max = 133550
+
+[[goal]]
+figure = "top_aspect"
+value = "die_width_um / die_height_um"
+min = 2.8
+max = 3.2

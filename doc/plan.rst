@@ -242,7 +242,13 @@ A frame end starts a readout. ``frame_control`` reads each pixel's fit window
 from ``cal_window`` and sends fit commands in pixel order to each lane as its
 credits allow. The lanes' sums come back through ``readout_arbiter`` (round
 robin over the eight lanes), ``slope_unit`` and ``flux_convert``, and
-``flux_map`` writes the results into the writer's buffer. Global pixel
+``flux_map`` writes the results into the writer's buffer. The arbiter chooses a
+lane's slot in one cycle and copies the selected 222-bit entry into an entry
+register in the next, and only then offers it to the slope unit, which reads
+it over ten cycles. The 16-way slot multiplexer thus ends at a register.
+The copy overlaps the slope unit's divide of the previous pixel, so a
+readout takes one cycle more in all (43,795 cycles in the top bench's
+workload run, against 43,794 before). Global pixel
 ``g = 64 l + p`` is written to word ``g >> 1`` of the buffer, bits
 ``[32(g mod 2)+31 : 32(g mod 2)]``. The even pixel of a word waits in a 32-bit
 register of its lane until the odd one arrives, since the SRAM has no write
@@ -447,22 +453,49 @@ of ``cal_dark``.
 Clock plan
 ----------
 
-The core tree runs from the corner pin to the middle of the lane row, and
-from there over a balanced tree, one level for each halving of the row, in a
-row just below the lanes' ``core_clk`` pins. Branches longer than 120 um get
-repeaters, and the wires are triple-width and double-space on M4 to M7 (the
-deck forbids even multiples of the width on M4 and M5). The lanes' pins are
-balanced within 20 ps. This tree alone uses SLVT BUFx12f, about 20 cells: in
-LVT the pins came 450 ps after the corner pin at SS, which with the lane's own
-215 ps broke the 600 ps limit. The top's own registers are delayed by a
-chain of buffers to the lanes' registers, and the register port's registers
-to the core's, since in shift mode every register runs on scan_clk and the
-paths between the two would otherwise need hold buffers, which in
-functional mode cross clocks under the 888.9 ps path delay limit. The budget at SS
-is 330 ps from the corner to a lane pin and 230 ps from the lane pin to a
-sink, 600 ps at most in total. Skew outside the scheduled offsets is planned
-at 60 ps within a lane and 80 ps through the hierarchy, against limits of 80
-and 100 ps.
+The core clock enters at the southwest corner pin, where its root
+multiplexer stands. From there one trunk of SLVT BUFx12f repeaters runs to
+the middle of the lane row and branches over a balanced binary tree, one
+level for each halving of the row, in a row just below the lanes'
+``core_clk`` pins. Every other sink class leaves this trunk near its sinks,
+so that each sees about the same mix of repeated wire and buffers as the
+lanes' own path, and tracks it from SS to FF.
+
+* The lanes' pins hang on the tree's last level, balanced within 20 ps.
+* The top's own registers are split into eight columns, one under each
+  lane. Each column gets a local tree from the tree builder under a root
+  buffer in the trunk's row, fed from the tree net above that column whose
+  latency lands the column's median on the lanes' registers. The local
+  tree spans about 79 x 60 um, about the reach of a lane's own tree.
+* The readout arbiter's cloned slot gates hang on a local tree of their own
+  in each column, fed one level earlier, so that their registers come with
+  the rest despite the gate's own delay.
+* Each SRAM's clock pins are driven by a sized buffer beside the macro, fed
+  from the trunk net nearest the macro. The buffer's size and the net are
+  chosen so that the pins land at their planned offset, which then tracks
+  across corners like the trunk.
+
+No clock wire runs unrepeated for more than 120 um. At that distance a
+BUFx12f stage on the triple-width trunk wire costs least per um at SS, and
+the far end's slew stays within the 60 ps clock-pin limit at TT, which the
+run record checks at each repeater's input. The trunk is triple-width and
+double-space on M4 to M7 (the deck forbids even multiples of the width on
+M4 and M5), and its last segment before each lane pin has the default
+width, since a wide wire at the pin breaks the M5 shape rules. No chain of
+delay cells stands in for wire on the core clock.
+
+The register port's registers are delayed by a chain of buffers to the
+core's, since in shift mode every register runs on scan_clk and the paths
+between the two would otherwise need hold buffers, which in functional mode
+cross clocks under the 888.9 ps path delay limit. This chain is on reg_clk
+only, whose functional paths to the core are asynchronous.
+
+The budget at SS is about 340 ps from the corner pin to a lane pin and at
+most 240 ps from the lane pin to a sink, so that every sink of both levels
+is clocked within 600 ps. Skew outside the scheduled offsets is planned at
+60 ps within a lane and 80 ps through the hierarchy, against limits of 80
+and 100 ps at SS, and is reported at FF too. The run record gives the
+latency of each sink class at SS, TT and FF.
 
 ==========================================  ============================
 target                                      limit
@@ -482,17 +515,18 @@ An offset built from buffer stages shrinks to about 55% at FF, so each one is
 set against its own launching registers and checked at FF. If that fails,
 one hold buffer per SRAM input is the fallback. Registers on a loop whose
 halves have unequal slack get an offset only where the paths show a need.
-Each offset is built by tapping its sink group from a higher level of the
-tree after clock-tree synthesis and is listed in the skew schedule with the
-path it serves and its routed latency.
+Each offset is built by a sized buffer beside the macro after clock-tree
+synthesis and is listed in the skew schedule with the path it serves and
+its routed latency.
 
 Clock gates are sized to their load, because the clock-pin slew limit at
 typical is 60 ps: ICGx4 for each register-file row, two ICGx4 for each FIFO
 entry, and a buffered subtree under the frame-scan accumulators' gate. At the
 top, each of the readout arbiter's 16 slot gates, with about 200 registers
-each, is cloned into groups of at most 16 registers by place. Each copy is a
-sink of the tree like a register, so its registers come one gate delay late,
-about 40 ps at SS. Trees behind the whole gates stood up to 300 ps apart.
+each, is cloned into groups of at most 16 registers by place. The copies
+hang on their column's gate tree, one trunk level ahead of the registers'
+tree, which makes up for the gate's own delay of about 40 ps at SS. Trees
+behind the whole gates stood up to 300 ps apart.
 
 Power
 -----

@@ -41,6 +41,8 @@ module readout_arbiter (
   logic [7:0]            choice;
   logic [2:0]            choice_lane;
   logic [ENTRY_BITS-1:0] selected_word;
+  logic                  entry_pending;
+  logic [ENTRY_BITS-1:0] entry_word;
 
   // Pack each lane's sum port
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -121,20 +123,26 @@ module readout_arbiter (
 
   // Hold the chosen slot until the slope unit has read it
   // The slot stays stable meanwhile, since the lane writes only its other slot.
+  // The selected entry is registered one cycle after the choice, so that the
+  // 16-way slot multiplexer ends at a register instead of in the slope unit.
   always_ff @(posedge clock) begin
     if (reset) begin
+      entry_pending <= 1'b0;
       entry_valid <= 1'b0;
       priority_mask <= 8'hFF;
-    end else if (!entry_valid && occupied != 8'd0) begin
-      entry_valid <= 1'b1;
+    end else if (!entry_pending && !entry_valid && occupied != 8'd0) begin
+      entry_pending <= 1'b1;
       priority_mask <= request_before;
+    end else if (entry_pending) begin
+      entry_pending <= 1'b0;
+      entry_valid <= 1'b1;
     end else if (entry_taken) begin
       entry_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (!entry_valid) begin
+    if (!entry_pending && !entry_valid) begin
       selected_lane <= choice_lane;
       for (int lane = 0; lane < 8; lane++) begin
         slot_select[2*lane] <= choice[lane] & ~read_pointer[lane];
@@ -147,6 +155,13 @@ module readout_arbiter (
     selected_word = '0;
     for (int slot = 0; slot < 16; slot++) begin
       selected_word = selected_word | (slot_word[slot] & {ENTRY_BITS{slot_select[slot]}});
+    end
+  end
+
+  // Register the selected entry
+  always_ff @(posedge clock) begin
+    if (entry_pending) begin
+      entry_word <= selected_word;
     end
   end
 
@@ -165,11 +180,11 @@ module readout_arbiter (
   end
 
   assign entry_lane = selected_lane;
-  assign entry_pixel = selected_word[221:216];
-  assign entry_count = selected_word[215:195];
-  assign entry_x = selected_word[194:154];
-  assign entry_xx = selected_word[153:92];
-  assign entry_y = selected_word[91:56];
-  assign entry_xy = selected_word[55:0];
+  assign entry_pixel = entry_word[221:216];
+  assign entry_count = entry_word[215:195];
+  assign entry_x = entry_word[194:154];
+  assign entry_xx = entry_word[153:92];
+  assign entry_y = entry_word[91:56];
+  assign entry_xy = entry_word[55:0];
 
 endmodule

@@ -32,7 +32,8 @@
       "+test=register_reset +seed=4 +verilator+rand+reset+1",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=test_mode +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=stream +seed=7"
+      "+test=stream +seed=7",
+      "+test=readout +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was read against the requirements by readers who had no part in it,
-in two rounds, and its clock plan again in a third after the top's clock
-trials changed it. They worked concrete cases through the plan, recomputed its
+in two rounds, its clock plan again in a third after the top's clock
+trials changed it, and the rebuilt top clock plan and the registered readout
+entry in a fourth. They worked concrete cases through the plan, recomputed its
 budgets and reported faults that they could show, each with a failing case.
 The plan was then fixed. The table keeps each finding, the fix and the bench
 run or flow run that covers it. Run names are those of the testbenches
@@ -244,3 +245,128 @@ port's, and cloned slot gates.
        hold at each SRAM input is checked at FF by sign-off.
      - ``doc/skew_schedule.rst``, own check ``clock_offsets``
 
+
+Fourth round: the top clock on one trunk and the registered entry
+-----------------------------------------------------------------
+
+The fourth round read the clock plan after the top's own sinks were moved
+into groups hung on the lanes' trunk and the SRAM offsets onto sized
+buffers beside the macros, and the readout stage after the arbiter began to
+register the selected entry. The reader had the requirements, the
+architecture plan and the specification only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The flux stream's port registers, clocked with the column trees at
+       about 490 ps, leave too little of the 888.9 ps period for the
+       400 ps output budget, and flux_ready's 400 ps input fails hold.
+     - serious
+     - No change. The port budgets count from the mean clock arrival at
+       the port registers (the SDC takes the reference from the sign-off
+       tool's mean-arrival procedure), so the registers' latency cancels.
+       The port registers are kept on one group of their own so that
+       their spread stays within the port skew limit.
+     - sign-off ``slack`` and ``clocks`` (port skew) on the routed top
+   * - D2
+     - 340 ps to a lane pin and 240 ps inside a lane leave 20 ps of the
+       600 ps limit, which 5% OCV and the pins' spread use up.
+     - serious
+     - The limit is judged on the latest sink at SS with the derates, by
+       the own check ``insertion_delay`` on flat timing.
+     - own check ``insertion_delay``
+   * - D3
+     - The lanes' bank offsets have no trunk inside a lane, and the plan
+       does not say what feeds their buffers.
+     - serious
+     - The lane keeps its own tree's nets as taps for the bank buffers
+       (the lane's clock plan); the skew schedule lists each bank pin.
+     - ``doc/skew_schedule.rst``, own check ``clock_offsets``
+   * - D4
+     - A single sized buffer may not reach a 100 ps offset for the top
+       SRAMs, and the offset shrinks at FF against the macro's 50 ps hold.
+     - serious
+     - The buffer's size and its tap are chosen together from the tree
+       nets near the macro; hold at every SRAM input at FF is reported
+       before repair by the offsets stage and checked by sign-off.
+     - ``clock_offsets.sram_hold.txt`` of the clock stage, sign-off ``slack``
+   * - D5
+     - A column tree shallower than a lane's cannot reach the lanes'
+       registers from any tap, and its error adds to the 80 ps skew plan.
+     - serious
+     - Each column gets a branch beside the lanes' leaf buffer and two
+       LVT feeders into the column, and each group chooses its tap and
+       root size among them. The run record gives the latency of each
+       sink class at SS, TT and FF.
+     - own checks ``clock_skew`` and the latency table of the run record
+   * - D6
+     - Hold across the lane boundary at FF has no budget, with about 2,000
+       pin-registered crossings.
+     - serious
+     - Flat timing reads both levels' netlists and extracted wires at FF.
+     - flat timing at FF, sign-off ``slack``
+   * - D7
+     - One trunk level does not equal a clock gate's delay, across corners
+       either.
+     - minor
+     - The gates' groups choose their own tap and root size like the
+       registers' groups, so no level difference is assumed.
+     - latency table of the run record (top slot registers)
+   * - D8
+     - The requirements ask for the clock tree to meet the slew limit at
+       SS, measured at every clock-tree pin, where the plan sizes it at TT.
+     - serious
+     - The requirement applies where the SDC limits clock-path slew, which
+       it does not. The own check ``clock_slew`` reads every clock-tree
+       pin at each corner and mode, and sign-off judges 60 ps at TT
+       (review finding C2, open).
+     - own check ``clock_slew``, sign-off ``clocks``
+   * - D9
+     - The register port's delay chain has no stated target, and cell delay
+       against wire delay leaves hold in both directions at FF.
+     - minor
+     - The chain's target is the core registers' median at SS, stated in
+       the clock plan; shift-mode hold is repaired and checked at both
+       corners.
+     - sign-off ``slack`` in shift mode
+   * - D10
+     - The registered entry adds a pending cycle, and without stated rules
+       the arbiter could choose again before the copy, losing or
+       duplicating a pixel or returning a third credit.
+     - serious
+     - The arbiter chooses only when no entry is pending or offered, and
+       the credit is returned when the slope unit takes the entry.
+     - ``top: test=readout`` gives every fitted pixel a flux of its own, so
+       a pixel lost, converted twice or misplaced changes a streamed word;
+       a fault that lets the arbiter choose while an entry is offered gave
+       30 mismatching words. Open: a fault that leaves the pending flag set
+       through a core reset was caught by no bench run, since the bench
+       sees only the ports and no run resets the core in the cycle between
+       choice and copy
+   * - D11
+     - The entry carries no lane index, so a lane pointer that moved would
+       send a pixel to the wrong lane's word.
+     - minor
+     - The lane index is registered with the choice and held until the
+       entry is taken.
+     - ``top: test=readout``, whose second frame has fits in lanes 2 and 5
+       only, behind a flooded bank, and compares every flux-map word and
+       dark lookup with the model; a fault that takes the lane from the
+       moving pointer fails it
+   * - D12
+     - At 128 cycles a pixel the readout bound of 66,000 cycles is tight,
+       and the derived-sizes table still says 127.
+     - minor
+     - The copy overlaps the previous pixel's divide, so a readout takes
+       one cycle more in all (43,795 cycles in the workload run).
+     - ``top: test=readout``: full windows, the longest divide for all 512
+       pixels and peak event input took 52,347 cycles against 66,000, and
+       frames at a period of 131,072 left ``STATUS.OVERRUN`` at 0; a divide
+       40 cycles longer and an extra frame end each failed it

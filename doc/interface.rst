@@ -293,7 +293,9 @@ Readout and calibration
 
 A readout sends one fit command for each of the 512 pixels, converts each
 result and writes it into the writer's buffer. It takes at most 66,000 core
-cycles (the longest in the top testbench's workload run took 43,795).
+cycles. In the top testbench the workload run took 43,795, and the readout
+run, where every pixel has a full fit window and the longest divide under
+peak event input, took 52,347.
 ``STATUS`` bit 0 falls on the core_clk edge that writes the last word.
 
 Register access to the calibration store waits while a readout runs, so

@@ -384,8 +384,9 @@ D, N, 84 bits            Sc Sxx < 2^83; \|Sc Sxy\| and \|Sx Sy\| < 2^76
 q, 32 bits               saturates; a Poisson rate of 1/16 per tick gives
                          about 3.9 x 10^8
 readout, 66,000 cycles   512 pixels x 127 cycles = 65,024, plus fill
-frame period, 131,072    more than twice the readout bound, so one readout
-                         ends before the next regular frame end
+frame period, 131,072    more than the readout bound, so one readout
+                         ends before the next regular frame end; the
+                         longest readout measured is 52,347 cycles
 event FIFO, 8 entries    peak input 0.89 events a core cycle against 1.75
                          retired; 8 entries ride out about 15 cycles of
                          single issue at peak input
@@ -463,22 +464,27 @@ lanes' own path, and tracks it from SS to FF.
 
 * The lanes' pins hang on the tree's last level, balanced within 20 ps.
 * The top's own registers are split into eight columns, one under each
-  lane. Each column gets a local tree from the tree builder under a root
-  buffer in the trunk's row, fed from the tree net above that column whose
-  latency lands the column's median on the lanes' registers. The local
-  tree spans about 79 x 60 um, about the reach of a lane's own tree.
-* The readout arbiter's cloned slot gates hang on a local tree of their own
-  in each column, fed one level earlier, so that their registers come with
-  the rest despite the gate's own delay.
-* Each SRAM's clock pins are driven by a sized buffer beside the macro, fed
-  from the trunk net nearest the macro. The buffer's size and the net are
-  chosen so that the pins land at their planned offset, which then tracks
-  across corners like the trunk.
+  lane, and each column's registers and clock gates into a group of
+  their own. The flux port's registers form one more group. Each group
+  gets a local tree from the tree builder under a root buffer in the
+  trunk's row.
+* A column's local trees are shallower than a lane's own tree, so each
+  column is fed through a branch beside the lanes' leaf buffer, fed from
+  the same net at the same place, and two LVT feeders, 25 um apart, into
+  the column. Each group's root buffer is fed from the branch or one of
+  the feeders and sized (BUFx4, BUFx8 or BUFx12), whichever lands the
+  group's median at SS nearest the lanes' registers, which come about
+  190 ps after the lanes' pins. The slot gates' groups, whose registers
+  come one gate delay later, choose their own tap the same way.
+* Each SRAM's clock pins are driven by a sized buffer beside the macro,
+  fed from the tree net near the macro. The buffer's size and the net are
+  chosen together so that the pins land at their planned offset, which
+  then tracks across corners like the trunk.
 
 No clock wire runs unrepeated for more than 120 um. At that distance a
 BUFx12f stage on the triple-width trunk wire costs least per um at SS, and
-the far end's slew stays within the 60 ps clock-pin limit at TT, which the
-run record checks at each repeater's input. The trunk is triple-width and
+the far end's slew should stay within the 60 ps clock-pin limit at TT,
+which the own clock-slew check reads at every pin of the routed tree. The trunk is triple-width and
 double-space on M4 to M7 (the deck forbids even multiples of the width on
 M4 and M5), and its last segment before each lane pin has the default
 width, since a wide wire at the pin breaks the M5 shape rules. No chain of
@@ -524,9 +530,11 @@ typical is 60 ps: ICGx4 for each register-file row, two ICGx4 for each FIFO
 entry, and a buffered subtree under the frame-scan accumulators' gate. At the
 top, each of the readout arbiter's 16 slot gates, with about 200 registers
 each, is cloned into groups of at most 16 registers by place. The copies
-hang on their column's gate tree, one trunk level ahead of the registers'
-tree, which makes up for the gate's own delay of about 40 ps at SS. Trees
-behind the whole gates stood up to 300 ps apart.
+hang on their column's gate tree, whose tap makes up for the gate's own
+delay of about 40 ps at SS. Trees behind the whole gates stood up to
+300 ps apart. The copies share their original's test enable, which case
+analysis holds in both modes, so that the repairs leave it alone; it is
+buffered by place, at most eight pins a buffer, when the gates are cloned.
 
 Power
 -----

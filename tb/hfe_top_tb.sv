@@ -23,6 +23,7 @@ module hfe_top_tb;
   localparam int WAITED_FIRST_WORD = 5;
   localparam int LANES = 8;
   localparam int SWEEP_CYCLES = 400;
+  localparam int FLOOD_HOLD_CYCLES = 12000;
 
   // Minimum reset lengths in ns
   localparam real CORE_RESET_NS = 30.0;
@@ -243,6 +244,7 @@ module hfe_top_tb;
   logic [15:0] calibration_dark [PIXELS];
   logic [15:0] flux_scale = 16'h0100;
   bit control_run = 1'b0;
+  bit full_windows = 1'b0;
 
   // Split points of one frame end, with the updates whose side is open
   class boundary;
@@ -554,6 +556,46 @@ module hfe_top_tb;
         profile_kind[pixel] = PROFILE_TWO_BINS;
       end
     end
+  endfunction
+
+  // Every pixel an exponential decay across several octaves
+  function automatic void choose_decays();
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      profile_kind[pixel] = PROFILE_EXPONENTIAL;
+      profile_mean[pixel] = real'(center_of(random_range(8, 14))) * (0.5 + random_unit());
+    end
+  endfunction
+
+  // Pixels of one lane whose fit in a closed frame runs every divide step
+  function automatic int count_longest_divides(frame_record frame, int lane);
+    int count;
+    count = 0;
+    for (int pixel = 64 * lane; pixel < 64 * lane + 64; pixel++) begin
+      if (longest_divide(frame.base[pixel], int'(frame.first[pixel]), int'(frame.last[pixel]))) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Pixels with a fit whose flux equals that of another pixel of the frame
+  function automatic int count_shared_flux(frame_record frame);
+    logic [31:0] flux [PIXELS];
+    int pixels_with [logic [31:0]];
+    int shared;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      flux[pixel] = flux_of(frame.base[pixel], int'(frame.first[pixel]), int'(frame.last[pixel]), frame.dark[pixel], frame.scale);
+      if (flux[pixel] != NO_FIT) begin
+        pixels_with[flux[pixel]] = pixels_with.exists(flux[pixel]) ? pixels_with[flux[pixel]] + 1 : 1;
+      end
+    end
+    shared = 0;
+    for (int pixel = 0; pixel < PIXELS; pixel++) begin
+      if (flux[pixel] != NO_FIT && pixels_with[flux[pixel]] > 1) begin
+        shared++;
+      end
+    end
+    return shared;
   endfunction
 
   // Pick for each pixel the bins of one word inside its window
@@ -1152,6 +1194,11 @@ module hfe_top_tb;
         if (heavy[2 * words[index] + half]) begin
           calibration_first[2 * words[index] + half] = 5'd10;
           calibration_last[2 * words[index] + half] = 5'd31;
+        end
+        if (full_windows) begin
+          calibration_first[2 * words[index] + half] = 5'd1;
+          calibration_last[2 * words[index] + half] = 5'd31;
+          calibration_dark[2 * words[index] + half] = 16'(random_below(256));
         end
       end
     end
@@ -2174,6 +2221,114 @@ module hfe_top_tb;
     expect_register(ADDRESS_ID, ID_VALUE, "ID after a register reset in test mode");
   endtask
 
+  // Worst-case readout: every pixel with a window over all bins above bin 0, a decay that runs every
+  // divide step, and peak input on every lane until the readout ends. The frame timer ends the next
+  // frame at the minimum period, which must be taken without an overrun. Its readout takes sums from
+  // lanes 2 and 5 alone, in turn, since both wait behind a flooded bank until every other lane's sums
+  // are taken. Every pixel with a fit has a flux of its own, so a pixel converted twice, lost or
+  // written for the wrong lane changes a streamed word.
+  task automatic test_readout();
+    frame_record frame;
+    logic [31:0] status;
+    longint taken;
+    longint first_taken;
+    longint timer_taken;
+    int words [$];
+    int order_lanes [2] = '{2, 5};
+    int longest;
+    int shared;
+    start_up();
+    check_reset_values();
+    events_off();
+
+    // A large scale spreads the fluxes over about 25 bits, so that no two pixels share one
+    write_flux_scale(16'(random_range(16'h4000, 16'hFFFF)));
+    full_windows = 1'b1;
+    uncalibrated_words(words);
+    write_calibration(words);
+    write_register(ADDRESS_FRAME_PERIOD, PERIOD_MINIMUM);
+    write_control(1'b1, 1'b0);
+
+    // Frame 1 from peak input on every pixel, ended by command
+    events_on();
+    set_traffic(TRAFFIC_FREE, 1000);
+    choose_decays();
+    ready_permille = 1000;
+    wait_cycles(6000);
+    frame_end_command(frame, 1'b0);
+    first_taken = frame.taken_cycle;
+    longest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      longest += count_longest_divides(frame, lane);
+    end
+    note($sformatf("%0d of %0d pixels take the longest divide", longest, PIXELS));
+    if (longest != PIXELS) begin
+      error($sformatf("bench assumption: only %0d of %0d pixels take the longest divide", longest, PIXELS));
+    end
+    shared = count_shared_flux(frame);
+    if (shared != 0) begin
+      error($sformatf("bench assumption: %0d pixels of frame 1 share their flux with another pixel", shared));
+    end
+
+    // Peak input goes on, outside the windows, until the readout has ended
+    wait_readout_done(1, taken);
+    events_off();
+    wait_frames_done(frame.number);
+
+    // Frame 2 from events on lanes 2 and 5 alone, ended by the timer
+    while (core_cycle < first_taken + PERIOD_MINIMUM - 5000) begin
+      wait_cycles(1000);
+    end
+    events_on();
+    foreach (order_lanes[index]) begin
+      lane_mode[order_lanes[index]] = TRAFFIC_FREE;
+      lane_permille[order_lanes[index]] = 1000;
+    end
+    choose_decays();
+    wait_cycles(3000);
+
+    // Flood bank 0 of both lanes at 1.25 GHz with events outside the windows, so that their scans stall
+    note("lanes 2 and 5 flood bank 0");
+    foreach (order_lanes[index]) begin
+      event_period_ps[order_lanes[index]] = 806;
+      lane_bank[order_lanes[index]] = 0;
+      lane_mode[order_lanes[index]] = TRAFFIC_UNSURE;
+    end
+    frame = close_frame();
+    longest = count_longest_divides(frame, 2) + count_longest_divides(frame, 5);
+    note($sformatf("%0d of 128 pixels of lanes 2 and 5 take the longest divide", longest));
+    if (longest != 128) begin
+      error($sformatf("bench assumption: only %0d of 128 pixels of lanes 2 and 5 take the longest divide", longest));
+    end
+    shared = count_shared_flux(frame);
+    if (shared != 0) begin
+      error($sformatf("bench assumption: %0d pixels of frame 2 with a fit share their flux with another pixel", shared));
+    end
+
+    // The timer's frame end comes at the minimum period after frame 1 was taken
+    wait_frame_count(2, 20, timer_taken);
+    note($sformatf("timer frame end seen %0d cycles after frame 1 was taken", timer_taken - first_taken));
+    if (timer_taken - first_taken < PERIOD_MINIMUM || timer_taken - first_taken > PERIOD_MINIMUM + 200) begin
+      error($sformatf("timer frame end %0d cycles after the last frame end taken, expected %0d", timer_taken - first_taken, PERIOD_MINIMUM + 2));
+    end
+    read_register(ADDRESS_STATUS, status);
+    if (status[31:16] != 0 || status[2]) begin
+      error($sformatf("STATUS %08h after back-to-back frames at the minimum period, expected no overrun and nothing waiting", status));
+    end
+    write_control(1'b0, 1'b0);
+
+    // Release lanes 2 and 5 once every other lane's sums are taken. Those 384 pixels have no fit and
+    // take about 20 cycles each in the slope unit.
+    wait_cycles(FLOOD_HOLD_CYCLES);
+    events_off();
+    set_event_clocks(2000);
+    wait_frames_done(frame.number);
+    expect_register(ADDRESS_STATUS, 32'h0, "STATUS after back-to-back frames");
+    expect_register(ADDRESS_FRAME_COUNT, 2, "FRAME_COUNT after back-to-back frames");
+
+    $display("FIGURE readout_cycles %0d", readout_longest);
+  endtask
+
   // Main
 
   initial begin : watchdog
@@ -2225,6 +2380,7 @@ module hfe_top_tb;
       "resets": test_resets();
       "test_mode": test_test_mode();
       "stream": test_stream();
+      "readout": test_readout();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -72,18 +72,14 @@ package top_model;
     return 256 * longint'(e - (octave_of(bin) - 1)) + longint'(fraction);
   endfunction
 
-  // Flux of one pixel from its bin counts
-  function automatic logic [31:0] flux_of(input longint unsigned counts[BINS], input int first, input int last,
-                                          input logic [15:0] dark, input logic [15:0] scale);
+  // Full-width denominator and numerator of one pixel's fit
+  function automatic void fit_terms(input longint unsigned counts[BINS], input int first, input int last,
+                                    output logic signed [127:0] denominator, output logic signed [127:0] numerator);
     logic signed [127:0] sum_count;
     logic signed [127:0] sum_x;
     logic signed [127:0] sum_xx;
     logic signed [127:0] sum_y;
     logic signed [127:0] sum_xy;
-    logic signed [127:0] denominator;
-    logic signed [127:0] numerator;
-    logic signed [127:0] quotient;
-    logic signed [127:0] value;
     longint unsigned count;
     longint x;
     longint y;
@@ -111,6 +107,28 @@ package top_model;
     // Slope from the full-width products
     denominator = sum_count * sum_xx - sum_x * sum_x;
     numerator = sum_count * sum_xy - sum_x * sum_y;
+  endfunction
+
+  // A fit with a falling histogram whose quotient does not saturate runs every divide step
+  function automatic bit longest_divide(input longint unsigned counts[BINS], input int first, input int last);
+    logic signed [127:0] denominator;
+    logic signed [127:0] numerator;
+    fit_terms(counts, first, last, denominator, numerator);
+    if (denominator == 0 || numerator >= 0) begin
+      return 1'b0;
+    end
+    return ((-numerator) <<< 24) / denominator < 128'sh0_FFFF_FFFF;
+  endfunction
+
+  // Flux of one pixel from its bin counts
+  function automatic logic [31:0] flux_of(input longint unsigned counts[BINS], input int first, input int last,
+                                          input logic [15:0] dark, input logic [15:0] scale);
+    logic signed [127:0] denominator;
+    logic signed [127:0] numerator;
+    logic signed [127:0] quotient;
+    logic signed [127:0] value;
+
+    fit_terms(counts, first, last, denominator, numerator);
     if (denominator == 0) begin
       return NO_FIT;
     end

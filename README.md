@@ -71,10 +71,17 @@ have no buffer of their own (see `signoff/pending`,
 
 ### RTL freeze
 
-The RTL is frozen at commit 98ea5ad: no file under `rtl/` has changed since,
-and the runs and the review table call for no RTL change. A later RTL change
-needs a reason from a report, a review or a failing test. The outlines that
-the lane's 52% starting utilization gives at this RTL are:
+The RTL was frozen at commit 98ea5ad. Each later RTL change needs a reason
+from a report, a review or a failing test, and the bench, model agreement,
+coverage and mutants pass again after it:
+
+| commit | change | report that gave the reason |
+|---|---|---|
+| df1eb22 | the readout arbiter registers the selected entry one cycle after its choice, so that the 16-way slot multiplexer ends at a register | top run 20's sign-off: setup -144.9 ps at SS on the slot select through the entry multiplexer into the slope unit |
+
+The change touches only the top, so the lane's outline stands, and the top's
+floorplan stage gives the same outline. The outlines that the lane's 52%
+starting utilization gives at this RTL are:
 
 | level | core | die |
 |---|---|---|

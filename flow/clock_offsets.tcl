@@ -288,8 +288,19 @@ dict for {root pins} $block_pins {
     set previous_net [[$repeater findITerm Y] getNet]
   }
   [$tree_root findITerm A] connect $previous_net
+  # The nets at the blocks' pins keep the default width, since a wide
+  # wire at a pin broke the M5 shape rules there (run 20)
   foreach net [$block getNets] {
-    if {[string match block_clock_${root}* [$net getName]] || [string match block_trunk_${root}* [$net getName]]} {
+    if {![string match block_clock_${root}* [$net getName]] && ![string match block_trunk_${root}* [$net getName]]} {
+      continue
+    }
+    set at_pin 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set at_pin 1
+      }
+    }
+    if {!$at_pin} {
       $net setNonDefaultRule $trunk_rule
     }
   }
@@ -298,46 +309,140 @@ dict for {root pins} $block_pins {
   puts [format "Blocks on %s: %d pins from %.1f to %.1f ps through %d trunk repeaters" $root [llength $pins] \
     [tcl::mathfunc::min {*}$block_latencies] [tcl::mathfunc::max {*}$block_latencies] $repeaters]
 
-  # Delay the level's own registers to the blocks' registers
-  # Their median latency meets the blocks' pin latency plus the blocks'
-  # own latency to their registers.
-  set target [expr {[tcl::mathfunc::max {*}$block_latencies] + $block_clock_latency}]
-  lassign [delay_registers $root $target] chain register_latency
-
-  # Hang the gates' tree where their registers meet the rest
-  # Each point of the delay chain is tried, and the one that lands the
-  # gated registers' median nearest the ungated registers' is kept.
-  set feed [$block findInst gate_feed_$root]
-  if {$feed ne "NULL"} {
-    set gated_pins {}
-    lassign [walk_tree [[[$feed findITerm Y] getNet] getName]] feed_nets gates
-    foreach gate $gates {
-      lassign [walk_tree [[[[$gate getInst] findITerm GCLK] getNet] getName]] gated_nets gated_sinks
-      foreach sink $gated_sinks {
-        lappend gated_pins [iterm_name $sink]
+  # Hang each group's tree on the trunk
+  # The top's own trees are shallower than a block's, so each column's
+  # groups are fed through more stages: a branch beside the blocks' leaf
+  # buffer, fed from the same net at the same place so that every block
+  # pin keeps its latency, and column_feed_stages feeders, each
+  # column_feed_depth further into the column. Each
+  # group's root buffer is then fed from the branch or a feeder, and
+  # sized, so that its registers land nearest the blocks' registers,
+  # which come block_register_latency after the blocks' pins. A group's
+  # own delay, from its root buffer's input to its registers' median, is
+  # measured once for each root size, so that the choice takes a few
+  # timing updates, not one for each pair.
+  set target [expr {[median $block_latencies] + $block_register_latency}]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match column_*_root [$inst getName]] && ![string match port_*_root [$inst getName]]} {
+      continue
+    }
+    lassign [walk_tree [[[$inst findITerm Y] getNet] getName]] group_nets group_sinks
+    set register_pins {}
+    foreach sink $group_sinks {
+      set sink_inst [$sink getInst]
+      if {[string match ICG* [[$sink_inst getMaster] getName]]} {
+        lassign [walk_tree [[[$sink_inst findITerm GCLK] getNet] getName]] gated_nets gated_sinks
+        foreach gated $gated_sinks {
+          lappend register_pins [iterm_name $gated]
+        }
+      } else {
+        lappend register_pins [iterm_name $sink]
       }
     }
-    set feed_input [$feed findITerm A]
-    set points [list $root_net]
-    foreach delay $chain {
-      lappend points [[$delay findITerm Y] getNet]
-    }
-    set best_error 1e9
-    foreach point $points {
-      $feed_input disconnect
-      $feed_input connect $point
-      estimate_parasitics -placement
-      set gated_latency [median [lmap pin $gated_pins {slow_latency $pin}]]
-      puts [format "Gated registers on %s at %.1f ps from %s" $root $gated_latency [$point getName]]
-      if {abs($gated_latency - $register_latency) < $best_error} {
-        set best_error [expr {abs($gated_latency - $register_latency)}]
-        set best_point $point
-      }
-    }
-    $feed_input disconnect
-    $feed_input connect $best_point
-    estimate_parasitics -placement
+    dict set groups [$inst getName] $register_pins
   }
+
+  # A branch and a feeder for each column with groups
+  set feeds {}
+  dict for {group_buffer register_pins} $groups {
+    if {![regexp {^column_\w+_(\d+)_root$} $group_buffer match column]} {
+      continue
+    }
+    if {[dict exists $feeds $column]} {
+      continue
+    }
+    lassign [center [$block findInst $group_buffer]] group_x group_y
+    set nearest ""
+    foreach entry $pins {
+      lassign $entry iterm pin_x
+      if {$nearest eq "" || abs($pin_x - $group_x) < abs([lindex $nearest 1] - $group_x)} {
+        set nearest $entry
+      }
+    }
+    set leaf [[[[lindex $nearest 0] getNet] getFirstOutput] getInst]
+    lassign [center $leaf] leaf_x leaf_y
+    set branch [add_buffer $column_feed_buffer column_branch_$column $leaf_x $leaf_y]
+    [$branch findITerm A] connect [[$leaf findITerm A] getNet]
+    set stages [list $branch]
+    for {set index 1} {$index <= $column_feed_stages} {incr index} {
+      set feeder [add_buffer $column_feed_buffer column_feed_${column}_$index $group_x \
+        [expr {$row_y - $index * $column_feed_depth * $dbu}]]
+      [$feeder findITerm A] connect [[[lindex $stages end] findITerm Y] getNet]
+      lappend stages $feeder
+    }
+    dict set feeds $column $stages
+  }
+  set trunk_nets {}
+  dict for {column stages} $feeds {
+    foreach stage $stages {
+      lappend trunk_nets [[$stage findITerm Y] getNet]
+    }
+  }
+  set own_delay {}
+  foreach size $group_root_buffers {
+    dict for {group_buffer register_pins} $groups {
+      [$block findInst $group_buffer] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    dict for {group_buffer register_pins} $groups {
+      set input_latency [slow_latency $group_buffer/A]
+      dict set own_delay $group_buffer $size [expr {[median [lmap pin $register_pins {slow_latency $pin}]] - $input_latency}]
+    }
+  }
+  # Three passes, since the taps' latencies move with the groups' load
+  # and each group's delay with its input slew
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set tap_latency {}
+    foreach net $trunk_nets {
+      dict set tap_latency [$net getName] [slow_latency [iterm_name [$net getFirstOutput]]]
+    }
+    dict for {group_buffer register_pins} $groups {
+      set group_inst [$block findInst $group_buffer]
+      lassign [center $group_inst] group_x group_y
+      set best_error 1e9
+      if {![regexp {^column_\w+_(\d+)_root$} $group_buffer match column]} {
+        set column [lindex [lsort -real -index 1 [lmap {key stages} $feeds {
+          list $key [expr {abs([lindex [center [lindex $stages 0]] 0] - $group_x)}]
+        }]] 0 0]
+      }
+      foreach stage [dict get $feeds $column] {
+        set net [[$stage findITerm Y] getNet]
+        foreach size $group_root_buffers {
+          set predicted [expr {[dict get $tap_latency [$net getName]] + [dict get $own_delay $group_buffer $size]}]
+          if {abs($predicted - $target) < $best_error} {
+            set best_error [expr {abs($predicted - $target)}]
+            set best_net $net
+            set best_size $size
+          }
+        }
+      }
+      set group_input [$group_inst findITerm A]
+      $group_input disconnect
+      $group_input connect $best_net
+      $group_inst swapMaster [[ord::get_db] findMaster $best_size]
+    }
+    estimate_parasitics -placement
+
+    # Take each group's own delay again at its tap, where the input slew
+    # differs from the root's
+    dict for {group_buffer register_pins} $groups {
+      set group_inst [$block findInst $group_buffer]
+      set input_latency [slow_latency $group_buffer/A]
+      dict set own_delay $group_buffer [[$group_inst getMaster] getName] \
+        [expr {[median [lmap pin $register_pins {slow_latency $pin}]] - $input_latency}]
+    }
+  }
+  dict for {group_buffer register_pins} $groups {
+    set group_inst [$block findInst $group_buffer]
+    set latencies [lmap pin $register_pins {slow_latency $pin}]
+    puts [format "Group %s: %d registers from %.1f to %.1f ps, median %.1f ps, from %s through %s, target %.1f ps" \
+      $group_buffer [llength $register_pins] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+      [median $latencies] [[[$group_inst findITerm A] getNet] getName] [[$group_inst getMaster] getName] $target]
+  }
+  set block_latencies [lmap entry $pins {slow_latency [iterm_name [lindex $entry 0]]}]
+  puts [format "Blocks on %s with the groups hung: pins from %.1f to %.1f ps" $root \
+    [tcl::mathfunc::min {*}$block_latencies] [tcl::mathfunc::max {*}$block_latencies]]
 }
 
 # Delay the registers of the other clocks to the first clock's
@@ -449,59 +554,99 @@ foreach inst [$block getInsts] {
   $buffer setLocation $buffer_x [$pin_box yMin]
   $buffer setPlacementStatus PLACED
 
-  # Start an SRAM branch at the clock pin once for each clock
-  # A long wire from the tree's own root nets to an SRAM would slow the
-  # whole tree, so the SRAMs get a branch of their own from the pin.
-  if {![dict exists $branches $root]} {
-    set root_net [$block findNet $root]
-    set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_branch_$root]
-    set branch_net [odb::dbNet_create $block sram_branch_${root}_out]
-    $branch_net setSigType CLOCK
-    [$branch_buffer findITerm A] connect $root_net
-    [$branch_buffer findITerm Y] connect $branch_net
-    set root_driver [$root_net getFirstOutput]
-    if {$root_driver eq "NULL"} {
-      set root_box [[lindex [$root_net getBTerms] 0] getBBox]
-    } else {
-      set root_box [[$root_driver getInst] getBBox]
+  # Try the tree nets nearest the SRAM with each buffer size, and keep the best
+  # The offset is made by the sized buffer beside the macro, so that it
+  # tracks the trunk across corners, not by a long branch from the root.
+  # A level without sized SRAM buffers also tries a branch of its own
+  # from the clock pin, once for each clock.
+  set candidates {}
+  if {[info exists sram_clock_buffers]} {
+    set buffer_sizes $sram_clock_buffers
+  } else {
+    set buffer_sizes [list $sram_clock_buffer]
+    if {![dict exists $branches $root]} {
+      set root_net [$block findNet $root]
+      set branch_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_branch_$root]
+      set branch_net [odb::dbNet_create $block sram_branch_${root}_out]
+      $branch_net setSigType CLOCK
+      [$branch_buffer findITerm A] connect $root_net
+      [$branch_buffer findITerm Y] connect $branch_net
+      set root_driver [$root_net getFirstOutput]
+      if {$root_driver eq "NULL"} {
+        set root_box [[lindex [$root_net getBTerms] 0] getBBox]
+      } else {
+        set root_box [[$root_driver getInst] getBBox]
+      }
+      set core [$block getCoreArea]
+      $branch_buffer setLocation [$root_box xMin] [expr {max([$root_box yMin], [$core yMin]) + $dbu}]
+      $branch_buffer setPlacementStatus PLACED
+      dict set branches $root $branch_net
     }
-    set core [$block getCoreArea]
-    $branch_buffer setLocation [$root_box xMin] [expr {max([$root_box yMin], [$core yMin]) + $dbu}]
-    $branch_buffer setPlacementStatus PLACED
-    dict set branches $root $branch_net
+    lappend candidates [list [dict get $branches $root] 0]
   }
-
-  # Try the branch and the early tree nets nearest the SRAM and keep the best
   lassign [walk_tree $root] nets sinks
-  set candidates [list [list [dict get $branches $root] 0]]
+  foreach net [$block getNets] {
+    if {[string match block_clock_${root}*_out [$net getName]] || [string match block_trunk_${root}*_out [$net getName]]} {
+      set driver_inst [[$net getFirstOutput] getInst]
+      lappend nets [list $net [slow_latency [iterm_name [$net getFirstOutput]]] {*}[center $driver_inst]]
+    }
+  }
   foreach entry $nets {
     lassign $entry net latency x y
     if {[$net getFirstOutput] ne "NULL" && $latency < $target - 20.0} {
       set distance [expr {abs($x - $buffer_x) + abs($y - [$pin_box yMin])}]
-      lappend candidates [list $net $distance]
+      lappend candidates [list $net $distance $latency]
     }
   }
   set candidates [lrange [lsort -integer -index 1 $candidates] 0 [expr {$sram_tap_candidates - 1}]]
+
+  # Rank the pairs of tap and size by their predicted latency
+  # The buffer's own delay for each size is measured once on the nearest
+  # tap, and the best predicted pairs are then timed in place.
+  set pairs {}
+  if {[llength $buffer_sizes] > 1} {
+    if {[$buffer_input getNet] ne "NULL"} {
+      $buffer_input disconnect
+    }
+    $buffer_input connect [lindex $candidates 0 0]
+    foreach size $buffer_sizes {
+      $buffer swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      set own [expr {[slow_latency [iterm_name [lindex $clock_iterms 0]]] - [slow_latency [iterm_name $buffer_input]]}]
+      foreach candidate $candidates {
+        lassign $candidate net distance latency
+        lappend pairs [list $net $size [expr {abs($latency + $own - $target)}]]
+      }
+    }
+    set pairs [lrange [lsort -real -index 2 $pairs] 0 [expr {$sram_timed_pairs - 1}]]
+  } else {
+    foreach candidate $candidates {
+      lappend pairs [list [lindex $candidate 0] $sram_clock_buffer 0]
+    }
+  }
   set best_error 1e9
-  foreach candidate $candidates {
-    set net [lindex $candidate 0]
+  foreach pair $pairs {
+    lassign $pair net size
     if {[$buffer_input getNet] ne "NULL"} {
       $buffer_input disconnect
     }
     $buffer_input connect $net
+    $buffer swapMaster [[ord::get_db] findMaster $size]
     estimate_parasitics -placement
     set pin_latency [slow_latency [iterm_name [lindex $clock_iterms 0]]]
     if {abs($pin_latency - $target) < $best_error} {
       set best_error [expr {abs($pin_latency - $target)}]
       set tap $net
+      set tap_size $size
     }
   }
   $buffer_input disconnect
   $buffer_input connect $tap
+  $buffer swapMaster [[ord::get_db] findMaster $tap_size]
   estimate_parasitics -placement
   set pin_latency [slow_latency [iterm_name [lindex $clock_iterms 0]]]
   dict set offsets $inst_name [list $clock_iterms $launch_clock_pins $target]
-  puts [format "%s: launch %.1f ps, target %.1f ps, pins %.1f ps from %s" $inst_name $launch_latency $target $pin_latency [$tap getName]]
+  puts [format "%s: launch %.1f ps, target %.1f ps, pins %.1f ps from %s through %s" $inst_name $launch_latency $target $pin_latency [$tap getName] $tap_size]
 }
 
 # Put new cells inside a region into its group, since the detailed

@@ -184,46 +184,142 @@ if {[info exists gate_clone_sinks]} {
   puts "Removed $removed buffers behind the large clock gates"
   puts "Cloned the large clock gates into $cloned more gates of at most $gate_clone_sinks registers"
 
-  # Feed the gates from a tree of their own
-  # A gate on the registers' leaves delays its registers by its own 40 to
-  # 70 ps. The gates' tree is hung after this stage where the gated
-  # registers meet the rest (clock_offsets.tcl).
-  set root_master [[ord::get_db] findMaster $clock_root_buffer]
-  foreach root $clock_root_nets {
-    set root_net [$block findNet $root]
-    set gate_pins {}
-    foreach iterm [$root_net getITerms] {
-      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gate_pins $iterm
+  # Buffer the clock gates' enables by place
+  # The copies share their original's enables. The test enable is held
+  # by case analysis in both modes, so the repairs leave it unbuffered
+  # (0.92 ns of slew in run 20), and one enable gate drove 16 copies with
+  # 0.97 ns of slew. Each level of buffers drives at most
+  # enable_group_size pins, grouped by place.
+  set enable_master [[ord::get_db] findMaster $enable_buffer]
+  set enable_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach pin {SE ENA} {
+        set enable_net [[$inst findITerm $pin] getNet]
+        if {$enable_net ne "NULL"} {
+          dict lappend enable_nets [$enable_net getName] [$inst findITerm $pin]
+        }
       }
     }
-    if {![llength $gate_pins]} {
+  }
+  set enable_buffers 0
+  dict for {net_name iterms} $enable_nets {
+    set level 0
+    while {[llength $iterms] > $enable_group_size} {
+      set drivers {}
+      set index 0
+      foreach group [split_by_place $iterms $enable_group_size] {
+        set buffer [odb::dbInst_create $block $enable_master ${net_name}_enable_${level}_$index]
+        set buffer_net [odb::dbNet_create $block ${net_name}_enable_${level}_${index}_out]
+        [$buffer findITerm Y] connect $buffer_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+          lassign [[$iterm getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          $iterm disconnect
+          $iterm connect $buffer_net
+        }
+        [$buffer findITerm A] connect [$block findNet $net_name]
+        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        lappend drivers [$buffer findITerm A]
+        incr index
+        incr enable_buffers
+      }
+      set iterms $drivers
+      incr level
+    }
+  }
+  puts "Buffered the clock gates' test enables with $enable_buffers buffers"
+
+  # Split the level's own clock sinks into groups near their sinks
+  # Each group gets a tree of its own under a root buffer in the row
+  # below the blocks' clock pins: the registers and the clock gates of
+  # each column under a block, and the port registers beside their pins.
+  # The groups are hung on the blocks' trunk after this stage
+  # (clock_offsets.tcl), so that every sink class sees about the same
+  # repeated wire and buffers as the blocks' registers.
+  set root_master [[ord::get_db] findMaster $clock_root_buffer]
+  set root_net [$block findNet $column_clock_root]
+  set block_xs {}
+  foreach inst [$block getInsts] {
+    foreach pin $block_clock_pins {
+      if {[odb::dbStringProperty_find $inst clock_net_$pin] ne "NULL"} {
+        set pin_box [[$inst findITerm $pin] getBBox]
+        lappend block_xs [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set group_row_y [expr {[$pin_box yMin] - $group_root_depth * $dbu}]
+      }
+    }
+  }
+  set block_xs [lsort -integer $block_xs]
+  set column_edges {}
+  for {set index 1} {$index < [llength $block_xs]} {incr index} {
+    lappend column_edges [expr {([lindex $block_xs [expr {$index - 1}]] + [lindex $block_xs $index]) / 2}]
+  }
+
+  # Port registers
+  set port_registers {}
+  foreach port [get_ports $port_group_ports] {
+    if {[get_property $port direction] eq "output"} {
+      set points [get_fanin -to $port -startpoints_only -flat]
+    } else {
+      set points [get_fanout -from $port -endpoints_only -flat]
+    }
+    foreach point $points {
+      if {![get_property $point is_port]} {
+        dict set port_registers [[sta::sta_to_db_inst [get_cells -of_objects $point]] getName] 1
+      }
+    }
+  }
+
+  # Sort the sinks into groups
+  set groups {}
+  foreach iterm [$root_net getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    set feed [odb::dbInst_create $block $root_master gate_feed_$root]
-    set feed_net [odb::dbNet_create $block gate_feed_${root}_out]
-    $feed_net setSigType CLOCK
-    [$feed findITerm Y] connect $feed_net
-    foreach iterm $gate_pins {
-      $iterm disconnect
-      $iterm connect $feed_net
-    }
-    [$feed findITerm A] connect $root_net
-    set driver [$root_net getFirstOutput]
-    if {$driver eq "NULL"} {
-      set box [[lindex [$root_net getBTerms] 0] getBBox]
-    } else {
-      set box [[$driver getInst] getBBox]
-      if {[[$driver getInst] getGroup] ne "NULL"} {
-        [[$driver getInst] getGroup] addInst $feed
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set column 0
+    foreach edge $column_edges {
+      if {$x > $edge} {
+        incr column
       }
     }
-    set core [$block getCoreArea]
-    $feed setLocation [expr {max([$box xMin], [$core xMin])}] [expr {max([$box yMax], [$core yMin])}]
-    $feed setPlacementStatus PLACED
-    lappend gate_feed_nets [$feed_net getName]
-    puts "Fed [llength $gate_pins] clock gates on $root from gate_feed_$root"
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set group column_gates_$column
+    } elseif {[dict exists $port_registers [$inst getName]]} {
+      set group port_clock
+    } else {
+      set group column_clock_$column
+    }
+    dict lappend groups $group $iterm
   }
+
+  # Give each group its root buffer, fed from the root until the trunk exists
+  set group_nets {}
+  dict for {group iterms} $groups {
+    set sum_x 0
+    foreach iterm $iterms {
+      incr sum_x [lindex [[$iterm getInst] getLocation] 0]
+    }
+    set group_buffer [odb::dbInst_create $block $root_master ${group}_root]
+    set group_net [odb::dbNet_create $block $group]
+    $group_net setSigType CLOCK
+    [$group_buffer findITerm Y] connect $group_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $group_net
+    }
+    [$group_buffer findITerm A] connect $root_net
+    $group_buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {int($group_row_y)}]
+    $group_buffer setPlacementStatus PLACED
+    lappend group_nets $group
+    puts "Group $group: [llength $iterms] sinks"
+  }
+  set column_group_nets $group_nets
   detailed_placement -max_displacement $detail_displacement
 }
 
@@ -246,8 +342,9 @@ foreach inst [$block getInsts] {
     lappend tree_nets [$gated_net getName]
   }
 }
-if {[info exists gate_feed_nets]} {
-  lappend tree_nets {*}$gate_feed_nets
+if {[info exists column_group_nets]} {
+  set tree_nets [lsearch -all -inline -not -exact $tree_nets $column_clock_root]
+  lappend tree_nets {*}$column_group_nets
 }
 puts "Sized $resized clock gates as $gate_cell; trees on [join $tree_nets {, }]"
 

@@ -42,7 +42,7 @@ endef
 # Each level's run may end OPEN or FAIL without stopping the own checks
 # and simulations, which read its folders. The summary fails on a FAIL.
 .NOTPARALLEL: signoff
-signoff: signoff-levels own-checks skew-schedule sim-scan-shift sim-four-state
+signoff: signoff-levels own-checks latency-table skew-schedule sim-scan-shift sim-four-state
 	@$(PYTHON) scripts/checks/summary.py $(CHECKS) --levels hfe_lane hfe_top --simulations sim-scan-shift sim-four-state
 
 signoff-levels: lane-final top-final
@@ -80,6 +80,14 @@ $(CHECKS)/clock_skew.status: scripts/checks/clock_skew.py $(SLOW_SESSION)/status
 $(CHECKS)/clock_offsets.status: scripts/checks/clock_offsets.py $(SLOW_SESSION)/status
 	$(call run_check,scheduled clock offsets,$(basename $@),$(PYTHON) $< --measured $(SLOW_SESSION)/clock_offsets.tsv \
 		--lane-offsets $(LANE_SCHEDULE) --top-offsets $(TOP_SCHEDULE))
+
+# Tabulate core_clk latency by sink class at each corner
+.PHONY: latency-table
+latency-table: $(CHECKS)/latency_table.rst
+
+$(CHECKS)/latency_table.rst: scripts/checks/latency_table.py $(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/func/$(corner)/status)
+	$(PYTHON) $< --corners $(FLAT_CORNERS) --sinks $(foreach corner,$(FLAT_CORNERS),$(CHECKS)/flat/func/$(corner)/clock_sinks.tsv) \
+		--out $@
 
 # Check clock-path slew
 $(CHECKS)/clock_slew.status: scripts/checks/clock_slew.py $(FLAT_STATUS) $(CHECK_SDCS)
@@ -136,4 +144,7 @@ signoff-bad-cases: $(SLOW_SESSION)/status
 		TARGET_PCT=52 $(OPENROAD) scripts/checks/lane_utilization.tcl,does not round)
 	$(call bad_case,clock_slew,$(PYTHON) scripts/checks/clock_slew.py --sdc $(CHECK_SDCS) tests/cases/bad_clock_slew.sdc \
 		--tables $(SLOW_SESSION)/clock_slew.tsv,over)
+	$(PYTHON) tests/cases/bad_latency_table.py $(CHECKS)/flat/func/FF/clock_sinks.tsv $(BAD)/latency_table_FF.tsv
+	$(call bad_case,latency_table,$(PYTHON) scripts/checks/latency_table.py --corners SS FF \
+		--sinks $(SLOW_SESSION)/clock_sinks.tsv $(BAD)/latency_table_FF.tsv --out $(BAD)/latency_table.rst,has no sink)
 	@echo "Every own check failed on its bad case"

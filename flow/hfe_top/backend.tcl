@@ -5,8 +5,8 @@
 set clock_root_nets {core_clock reg_clock}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_cluster_size 16
-set clock_cluster_diameter 25
+set clock_cluster_size 10
+set clock_cluster_diameter 15
 set clock_ndr_layers {M4 M5 M6 M7}
 set gate_cell ICGx5_ASAP7_75t_L
 set gate_direct_sinks 32
@@ -15,10 +15,14 @@ set gate_direct_sinks 32
 # arbiter's 16 slot gates with about 200 registers each had trees of
 # their own, which stood up to 300 ps apart.
 set gate_clone_sinks 16
+set enable_buffer BUFx4_ASAP7_75t_L
+set enable_group_size 8
 set sram_clock_pins {clk}
 set sram_clock_buffer BUFx24_ASAP7_75t_L
+set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_clock_offset 100.0
 set sram_tap_candidates 8
+set sram_timed_pairs 3
 # The repair before routing keeps this much hold margin, since the
 # routed wires took 5 ps of margin and more at FF
 set hold_margin 15.0
@@ -26,12 +30,22 @@ set routing_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # The lanes' clock pins hang on a balanced tree of their own, fed along
-# the south strip from the corner. The top's registers are delayed by
-# the lanes' own latency from pin to register, so that both levels'
-# registers are clocked together. The figure is the routed lane view's
-# max_clock_tree_path at SS.
+# the row below the pins from the corner. The top's own sinks hang on the
+# same trunk in groups: the registers and the clock gates of each column
+# under a lane, and the flux port registers. Each group lands its
+# registers on the lanes' registers, which come block_register_latency
+# after the lanes' pins: the median of lane run 17's registers after its
+# pin at SS in flat timing of run 20.
 set block_clock_pins {core_clk}
-set block_clock_latency 215.0
+set block_register_latency 190.0
+set column_clock_root core_clock
+set group_root_depth 6.0
+set column_feed_buffer BUFx8_ASAP7_75t_L
+set column_feed_stages 2
+set column_feed_depth 25.0
+set group_root_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set port_group_ports {flux_valid flux_last flux_data flux_ready}
+
 # The corner pin lies about 650 um of wire from the far lane's pin. In
 # LVT the lanes' pins came 450 ps after the pin, which with the lanes'
 # own 215 ps breaks the 600 ps insertion limit, so the blocks' tree
@@ -40,7 +54,6 @@ set block_tree_buffer BUFx12f_ASAP7_75t_SL
 # A BUFx12f stage costs about 26 ps and its M5 wire 0.0016 ps/um2 at SS,
 # which is least per um at about 120 um between repeaters
 set trunk_repeater_distance 120.0
-set delay_buffer BUFx4_ASAP7_75t_L
 
 # The core clock's root multiplexer stands at the corner pin
 set pinned_clock_roots {core_clock}
@@ -48,5 +61,7 @@ set pinned_clock_roots {core_clock}
 # Only the lanes' tree keeps the triple-width rule
 set tree_trunk_rule 0
 
-# The register port's registers are delayed to the core's, for shift mode
+# The register port's registers are delayed to the core's by a chain of
+# buffers, for shift mode
 set delay_to_first_root {reg_clock}
+set delay_buffer BUFx4_ASAP7_75t_L

@@ -61,7 +61,9 @@ set scan_chains {core_clk {32 33 34} reg_clk {35}}
 set direct_ports {evt_data*}
 set detail_displacement {40 30}
 set place_density 0.60
-set setup_margin 0.0
+# Setup is repaired to 40 ps of margin at placement and after the tree,
+# since run 20 lost its slack on the routed wires
+set setup_margin 40.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set top_routing_layer M7

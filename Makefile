@@ -245,4 +245,4 @@ ci: model ci-bench ci-flow ci-early check-floorplan check-floorplan-bad
 	@echo "CI PASS"
 
 # Backend stages, sign-off and gate-level simulations
-include mk/backend.mk mk/signoff.mk mk/gatesim.mk
+include mk/backend.mk mk/signoff.mk mk/gatesim.mk mk/views.mk

@@ -142,14 +142,32 @@ $(TOP)/final.gds: $(TOP)/final.gds.key
 		--allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(TOP)/logs/write_gds.log
 
 # Skew schedule from the routed databases
-SKEW_SCHEDULE ?= doc/skew_schedule.rst
+# Each level is measured alone. The flat design, with the lane's netlist
+# in each of its eight places, gives the latencies from the corner pin.
+# The schedule is written into the build, and sign-off compares it with
+# the committed doc/skew_schedule.rst; SKEW_SCHEDULE=doc/skew_schedule.rst
+# writes the committed copy.
+SKEW_SCHEDULE ?= $(BUILD)/skew_schedule.rst
+SKEW_LEVELS := $(LANE)/reports/skew_schedule.tsv $(TOP)/reports/skew_schedule.tsv
+SKEW_FLAT := $(TOP)/reports/skew_schedule_flat.SS.tsv $(TOP)/reports/skew_schedule_flat.FF.tsv
 .PHONY: skew-schedule
 
-skew-schedule: $(LANE)/reports/skew_schedule.tsv $(TOP)/reports/skew_schedule.tsv
-	$(PYTHON_EXE) scripts/skew_schedule.py $^ --out $(SKEW_SCHEDULE)
+skew-schedule: $(SKEW_LEVELS) $(SKEW_FLAT)
+	@mkdir -p $(dir $(SKEW_SCHEDULE))
+	$(PYTHON_EXE) scripts/skew_schedule.py --schedules $(SKEW_LEVELS) \
+		--loops $(LANE)/reports/skew_loops.tsv $(TOP)/reports/skew_loops.tsv \
+		--block-pins $(TOP)/reports/skew_block_pins.tsv --flat-ss $(word 1,$(SKEW_FLAT)) --flat-ff $(word 2,$(SKEW_FLAT)) \
+		--out $(SKEW_SCHEDULE)
 
-$(LANE)/reports/skew_schedule.tsv: $(LANE)/final.odb $(LANE)/reports/clock_offsets.tsv scripts/skew_schedule.tcl flow/parasitics.tcl
+$(LANE)/reports/skew_schedule.tsv: $(LANE)/final.odb $(LANE)/reports/clock_offsets.tsv scripts/skew_schedule.tcl flow/parasitics.tcl \
+	constraints/hfe_lane.func.sdc
 	$(LANE_ENV) $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(LANE)/logs/skew_schedule.log
 
-$(TOP)/reports/skew_schedule.tsv: $(TOP)/final.odb $(TOP)/reports/clock_offsets.tsv scripts/skew_schedule.tcl flow/parasitics.tcl
+$(TOP)/reports/skew_schedule.tsv: $(TOP)/final.odb $(TOP)/reports/clock_offsets.tsv scripts/skew_schedule.tcl flow/parasitics.tcl \
+	constraints/hfe_top.func.sdc $(LANE_VIEWS)
 	$(TOP_ENV) $(OPENROAD) scripts/skew_schedule.tcl 2>&1 | tee $(TOP)/logs/skew_schedule.log
+
+$(TOP)/reports/skew_schedule_flat.%.tsv: $(SKEW_LEVELS) $(LANE)/final.odb $(TOP)/final.odb scripts/skew_schedule_flat.tcl \
+	constraints/hfe_top.func.sdc
+	CORNER=$* LANE_DIR=$(LANE) TOP_DIR=$(TOP) SDC_FUNC=constraints/hfe_top.func.sdc REPORT=$@ \
+		sta -no_splash -exit scripts/skew_schedule_flat.tcl 2>&1 | tee $(TOP)/logs/skew_schedule_flat_$*.log

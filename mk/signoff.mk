@@ -42,10 +42,12 @@ endef
 # Each level's run may end OPEN or FAIL without stopping the own checks
 # and simulations, which read its folders. The summary fails on a FAIL.
 .NOTPARALLEL: signoff
-signoff: signoff-levels own-checks latency-table skew-schedule sim-scan-shift sim-four-state
+signoff: signoff-levels own-checks latency-table sim-scan-shift sim-four-state
 	@$(PYTHON) scripts/checks/summary.py $(CHECKS) --levels hfe_lane hfe_top --simulations sim-scan-shift sim-four-state
 
-signoff-levels: lane-final top-final
+# The skew schedule is built first, since each level's run compares it
+# with the committed one.
+signoff-levels: lane-final top-final skew-schedule
 	@mkdir -p $(CHECKS)
 	signoff run signoff/hfe_lane.toml --out $(LANE_RUN) 2>&1 | tee $(CHECKS)/signoff_hfe_lane.log || true
 	signoff run signoff/hfe_top.toml --out $(TOP_RUN) 2>&1 | tee $(CHECKS)/signoff_hfe_top.log || true

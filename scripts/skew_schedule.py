@@ -1,59 +1,145 @@
-# Skew schedule table
+# Skew schedule document
 
 import argparse
 import csv
 import sys
 
 parser = argparse.ArgumentParser()
-parser.add_argument("schedules", nargs="+", help="skew_schedule.tsv of each level")
+parser.add_argument("--schedules", nargs="+", required=True, help="skew_schedule.tsv of each level")
+parser.add_argument("--loops", nargs="+", required=True, help="skew_loops.tsv of each level")
+parser.add_argument("--block-pins", required=True, help="skew_block_pins.tsv of the top")
+parser.add_argument("--flat-ss", required=True, help="flat latencies at SS")
+parser.add_argument("--flat-ff", required=True, help="flat latencies at FF")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 
-rows = []
-for path in arguments.schedules:
-    print(f"Reading {path}", flush=True)
-    with open(path) as table:
-        rows.extend(csv.DictReader(table, delimiter="\t"))
-if not rows:
+
+def read_rows(paths):
+    rows = []
+    for path in paths:
+        print(f"Reading {path}", flush=True)
+        with open(path) as table:
+            rows.extend(csv.DictReader(table, delimiter="\t"))
+    return rows
+
+
+def table(header, lines):
+    cells = [header] + lines
+    widths = [max(len(line[index]) for line in cells) for index in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    text = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    text += ["  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in lines]
+    return "\n".join(text + [rule]) + "\n"
+
+
+def within(offset, planned):
+    return "yes" if abs(float(offset) - float(planned)) <= 20.0 else "no"
+
+
+schedule = read_rows(arguments.schedules)
+loops = read_rows(arguments.loops)
+block_pins = read_rows([arguments.block_pins])
+flat = {}
+for corner, path in (("SS", arguments.flat_ss), ("FF", arguments.flat_ff)):
+    for row in read_rows([path]):
+        flat[(row["instance"], row["pin"], corner)] = row
+if not schedule:
     sys.exit("ERROR: no scheduled offset in the given tables")
+own = {(row["level"], row["pin"]): row for row in schedule}
 
-# Columns of the document's table
-columns = [
-    ("Level", lambda row: row["level"]),
-    ("Clock pin", lambda row: f"``{row['pin']}``"),
-    ("Path served", lambda row: row["path"]),
-    ("Planned (ps)", lambda row: row["planned_offset_ps"]),
-    ("Latency SS (ps)", lambda row: row["pin_ss_ps"]),
-    ("Latency FF (ps)", lambda row: row["pin_ff_ps"]),
-    ("Offset SS (ps)", lambda row: row["offset_ss_ps"]),
-    ("Offset FF (ps)", lambda row: row["offset_ff_ps"]),
-]
-cells = [[name for name, _ in columns]] + [[value(row) for _, value in columns] for row in rows]
-widths = [max(len(line[index]) for line in cells) for index in range(len(columns))]
-rule = "  ".join("=" * width for width in widths)
+# Check that the flat design covers every scheduled pin
+lanes = sorted({row["instance"] for row in flat.values() if row["level"] == "hfe_lane"})
+if len(lanes) != 8:
+    sys.exit(f"ERROR: the flat tables hold {len(lanes)} lanes, not 8")
+for row in schedule:
+    instances = lanes if row["level"] == "hfe_lane" else ["hfe_top"]
+    for instance in instances:
+        for corner in ("SS", "FF"):
+            if (instance, row["pin"], corner) not in flat:
+                sys.exit(f"ERROR: no flat latency at {corner} for {instance} {row['pin']}")
 
-misses = [row for row in rows if abs(float(row["error_ps"])) > 20.0]
+# List the top SRAMs
+top_lines = []
+for row in schedule:
+    if row["level"] != "hfe_top":
+        continue
+    slow = flat[("hfe_top", row["pin"], "SS")]
+    fast = flat[("hfe_top", row["pin"], "FF")]
+    top_lines.append([f"``{row['pin']}``", row["path"], row["planned_offset_ps"], slow["pin_latency_ps"],
+                      fast["pin_latency_ps"], slow["offset_ps"], fast["offset_ps"],
+                      within(slow["offset_ps"], row["planned_offset_ps"])])
+
+# List the lane banks in each of the eight places
+lane_lines = []
+for lane in lanes:
+    for row in schedule:
+        if row["level"] != "hfe_lane":
+            continue
+        slow = flat[(lane, row["pin"], "SS")]
+        fast = flat[(lane, row["pin"], "FF")]
+        lane_lines.append([lane, f"``{row['pin']}``", row["path"], row["planned_offset_ps"], row["pin_ss_ps"],
+                           row["pin_ff_ps"], slow["pin_latency_ps"], fast["pin_latency_ps"], slow["offset_ps"],
+                           fast["offset_ps"], within(slow["offset_ps"], row["planned_offset_ps"])])
+
+misses = [line for line in top_lines + lane_lines if line[-1] == "no"]
+pins = len(top_lines) + len(lane_lines)
+
+# List the loop halves
+loop_lines = []
+for row in loops:
+    source = "any register" if row["from"] == "*" else f"``{row['from']}``"
+    loop_lines.append([row["level"], row["path"], source, f"``{row['to']}``", row["setup_ss_ps"], row["hold_ff_ps"]])
+failing_loops = [row for row in loops if float(row["setup_ss_ps"]) < 0.0 or float(row["hold_ff_ps"]) < 0.0]
 
 with open(arguments.out, "w") as document:
+    levels = " and ".join(sorted({row["level"] for row in schedule}))
     document.write("Skew schedule\n=============\n\n")
-    levels = sorted({row["level"] for row in rows})
     document.write(
         "This file is generated by scripts/skew_schedule.py from the routed databases of\n"
-        f"{' and '.join(levels)}, which scripts/skew_schedule.tcl measures. Do not edit it by hand.\n\n"
-        "Each SRAM clock pin is clocked early against the registers that launch into the SRAM.\n"
+        f"{levels}, which scripts/skew_schedule.tcl measures level by level and\n"
+        "scripts/skew_schedule_flat.tcl in the flat design. Do not edit it by hand.\n\n"
+        "Each SRAM clock pin is clocked early against the registers that launch into its SRAM.\n"
         "The offset is the median clock latency of those registers minus the latency of the pin,\n"
-        "with the constraints' derates, on extracted wires. The latency counts from the level's\n"
-        "own clock pin. An offset must be met within 20 ps of its plan at SS.\n\n"
+        "with the constraints' derates, on extracted wires. Latencies at SS are late arrivals and\n"
+        "at FF early ones. An offset meets its plan when it is within 20 ps of it at SS, and the\n"
+        "offset at FF is given for the hold of the SRAM's inputs.\n\n"
+        "The flat design holds the lane's netlist in each of its eight places, so every latency\n"
+        "and offset there counts from the top's ``core_clk`` pin at the southwest corner. The\n"
+        "lane's own latency counts from its ``core_clk`` pin, on the lane alone.\n\n"
     )
-    document.write(rule + "\n")
-    document.write("  ".join(cell.ljust(width) for cell, width in zip(cells[0], widths)).rstrip() + "\n")
-    document.write(rule + "\n")
-    for line in cells[1:]:
-        document.write("  ".join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() + "\n")
-    document.write(rule + "\n")
-    if misses:
-        document.write(f"\n{len(misses)} offsets miss their plan by more than 20 ps.\n")
-    else:
-        document.write(f"\nAll {len(rows)} offsets are within 20 ps of their plan.\n")
 
-print(f"Wrote {arguments.out} with {len(rows)} offsets, {len(misses)} off by more than 20 ps")
+    document.write("Top SRAMs\n---------\n\n")
+    document.write("The top's own clock pin is the corner pin, so each latency counts from it.\n\n")
+    document.write(table(["Clock pin", "Path served", "Planned (ps)", "Latency SS (ps)", "Latency FF (ps)",
+                          "Offset SS (ps)", "Offset FF (ps)", "Within 20 ps"], top_lines))
+
+    document.write("\nLane banks\n----------\n\n")
+    document.write("The lanes' clock pins are reached from the corner pin at these latencies, on the top alone.\n\n")
+    document.write(table(["Lane clock pin", "Latency SS (ps)", "Latency FF (ps)"],
+                         [[f"``{row['pin']}``", row["pin_ss_ps"], row["pin_ff_ps"]] for row in block_pins]))
+    document.write("\n")
+    document.write(table(["Instance", "Clock pin", "Path served", "Planned (ps)", "From lane pin SS (ps)",
+                          "From lane pin FF (ps)", "From corner SS (ps)", "From corner FF (ps)",
+                          "Offset SS (ps)", "Offset FF (ps)", "Within 20 ps"], lane_lines))
+    if misses:
+        document.write(f"\n{len(misses)} of the {pins} SRAM clock pins miss their plan by more than 20 ps at SS.\n")
+    else:
+        document.write(f"\nAll {pins} SRAM clock pins are within 20 ps of their plan at SS.\n")
+
+    document.write("\nLoops\n-----\n\n")
+    document.write(
+        "No loop register has an offset. Each row below is one half of a loop, the paths from the\n"
+        "registers that launch into it to the data pins of the registers that close it, with its\n"
+        "routed slack on the level alone. Hold is read on the data pins, so scan hops are left out.\n\n"
+    )
+    document.write(table(["Level", "Loop path", "From", "To", "Setup slack SS (ps)", "Hold slack FF (ps)"],
+                         loop_lines))
+    if failing_loops:
+        names = ", ".join(row["path"] for row in failing_loops)
+        document.write(f"\n{len(failing_loops)} loop halves have negative slack ({names}). An offset at the "
+                       "loop register would move slack to them from the other half of the loop.\n")
+    else:
+        document.write("\nEvery half closes with positive slack at SS and at FF, so none needs an offset.\n")
+
+print(f"Wrote {arguments.out} with {pins} SRAM clock pins, {len(misses)} off by more than 20 ps, "
+      f"and {len(loops)} loop halves, {len(failing_loops)} with negative slack")

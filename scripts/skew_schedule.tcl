@@ -66,3 +66,77 @@ foreach row $rows {
 }
 close $schedule
 puts "Wrote $out_dir/reports/skew_schedule.tsv, $misses offsets off by more than 20 ps"
+
+# Measure each hardened block's clock pin
+set block_table [open $out_dir/reports/skew_block_pins.tsv w]
+puts $block_table [join {level pin pin_ss_ps pin_ff_ps} "\t"]
+foreach block [split [string trim $::env(BLOCKS)]] {
+  foreach cell [lsort -dictionary [lmap cell [get_cells -filter "ref_name == $block" *] {get_full_name $cell}]] {
+    lassign [latencies [list $cell/core_clk]] pin_ss pin_ff
+    puts $block_table [format "%s\t%s\t%.1f\t%.1f" $design $cell/core_clk $pin_ss $pin_ff]
+    puts [format "%-36s %6.1f ps at SS, %6.1f ps at FF" $cell/core_clk $pin_ss $pin_ff]
+  }
+}
+close $block_table
+
+# Time the loops that take no offset
+# Each row is one half of a loop, the paths from the registers that
+# launch into it to the data pins of the registers that close it. Hold
+# is read on the D pins alone, so that scan hops are left out.
+set loops [dict create hfe_lane {
+  "u_bank0 forward and increment" * u_bank0/increment_word*
+  "u_bank1 forward and increment" * u_bank1/increment_word*
+  "u_bank2 forward and increment" * u_bank2/increment_word*
+  "u_bank3 forward and increment" * u_bank3/increment_word*
+  "bank-conflict stall to the FIFO pop" u_issue/* u_fifo/*
+  "FIFO head to the issue window" u_fifo/* u_issue/*
+} hfe_top {}]
+
+# Find the registers whose names match a pattern
+proc registers {pattern} {
+  set found {}
+  foreach cell [all_registers -cells] {
+    if {[string match $pattern [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  if {![llength $found]} {
+    error "no register matches $pattern"
+  }
+  return $found
+}
+
+# Find the worst slack of a loop half in one corner, on paths from core_clk
+# The slack and endpoint are read at once, since the next search frees
+# the paths that this one found.
+proc worst_path {side scene from to} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -from $from -to $to \
+    -group_path_count 1 -endpoint_path_count 1] {
+    if {[get_full_name [get_property $path startpoint_clock]] ne "core_clk"} {
+      continue
+    }
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $path endpoint]]]
+    }
+  }
+  if {$worst eq ""} {
+    error "no core_clk path in the loop half to [get_full_name [lindex $to 0]]"
+  }
+  return $worst
+}
+
+set loop_table [open $out_dir/reports/skew_loops.tsv w]
+puts $loop_table [join {level path from to setup_ss_ps setup_endpoint hold_ff_ps hold_endpoint} "\t"]
+foreach {name from_pattern to_pattern} [dict get $loops $design] {
+  set from [registers $from_pattern]
+  set to [get_pins -of_objects [registers $to_pattern] -filter "name == D"]
+  lassign [worst_path max slow $from $to] setup setup_endpoint
+  lassign [worst_path min fast $from $to] hold hold_endpoint
+  puts $loop_table [format "%s\t%s\t%s\t%s\t%.1f\t%s\t%.1f\t%s" $design $name $from_pattern $to_pattern \
+    $setup $setup_endpoint $hold $hold_endpoint]
+  puts [format "%-40s setup %6.1f ps at SS, hold %6.1f ps at FF" $name $setup $hold]
+}
+close $loop_table
+puts "Wrote $out_dir/reports/skew_loops.tsv"

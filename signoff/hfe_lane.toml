@@ -11,6 +11,11 @@ synth = "build/hfe_lane/synth.v"
 odb = "build/hfe_lane/$layout.odb"
 gds = "build/hfe_lane/final.gds"
 
+# The committed skew schedule against the one built from this layout by make skew-schedule
+[[rebuilt]]
+committed = "doc/skew_schedule.rst"
+built = "build/skew_schedule.rst"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hfe_lane.func.sdc"]

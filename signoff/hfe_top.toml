@@ -13,6 +13,11 @@ synth = "build/hfe_top/synth.v"
 odb = "build/hfe_top/$layout.odb"
 gds = "build/hfe_top/final.gds"
 
+# The committed skew schedule against the one built from this layout by make skew-schedule
+[[rebuilt]]
+committed = "doc/skew_schedule.rst"
+built = "build/skew_schedule.rst"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hfe_top.func.sdc"]

@@ -1,0 +1,275 @@
+Watrous-HFE integration
+=======================
+
+``hfe_top`` is the histogram flux estimator of one 512-pixel region, and you
+place it 64 times on the logic tier, once under each region. It is a hard
+macro of 630.072 x 211.950 um with its eight lanes, its four SRAMs and its
+power grid inside. You connect its signal pins on the north and south edges
+and its supply on M9, and you clock it from the tier's PLL at its south-west
+corner.
+
+The figures below come from the routed top of run 20 with the routed lane of
+run 17, read from the views that ``make views`` builds from them. Neither
+level is signed off yet, and the open items are listed at the end.
+
+Pins
+----
+
+Every signal pin is 0.024 x 0.240 um on M5 and reaches 0.240 um in from the
+die edge (top run 20). The south edge holds the clock entry, the register port,
+the flux stream and the test pins. Pins run west to east in the order below,
+and a bus runs from its lowest bit up.
+
+===================  =========================================================
+x on the south edge  pins
+(um)
+===================  =========================================================
+3.276                ``core_clk``
+4.140 to 5.868       ``core_rst_n``, ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+                     ``reg_write``
+6.300 to 9.756       ``reg_addr[0]`` to ``reg_addr[8]``
+10.332 to 11.964     lane 0's chains, ``scan_in[0]`` to ``scan_in[3]`` then
+                     ``scan_out[0]`` to ``scan_out[3]``
+12.780 to 13.644     ``reg_addr[9]`` to ``reg_addr[11]``
+14.076 to 35.676     ``reg_wdata[0]`` to ``reg_wdata[31]``
+36.108               ``reg_ack``
+36.540 to 49.932     ``reg_rdata[0]`` to ``reg_rdata[31]``
+50.364 to 51.228     ``scan_clk``, ``test_mode``, ``scan_en``
+417.372 to 436.380   ``flux_valid``, ``flux_ready``, ``flux_last``,
+                     ``flux_data[0]`` to ``flux_data[63]``
+438.684 to 441.708   the top's own chains, ``scan_in[32]``, ``scan_out[32]``
+                     and so on to ``scan_out[35]``
+===================  =========================================================
+
+Lane l's chains (l = 1 to 7) sit below the lane, from
+x = 10.332 + 79.488 l um to 11.964 + 79.488 l um, in the same order as lane
+0's. The north edge holds each lane's event input straight above the lane,
+with the lanes 79.488 um apart and the bits 1.126 um apart.
+
+=====================================  =======================================
+x on the north edge (um)               pins
+=====================================  =======================================
+5.868 to 35.148, plus 79.488 l         lane l's slot 0, ``evt_data[54l]`` to
+                                       ``evt_data[54l+26]``
+36.252, plus 79.488 l                  ``evt_clk[l]``
+38.508 to 67.788, plus 79.488 l        lane l's slot 1, ``evt_data[54l+27]``
+                                       to ``evt_data[54l+53]``
+315.036                                ``evt_rst_n``, between lanes 3 and 4
+=====================================  =======================================
+
+The exact shape of every pin is in the abstract LEF. No pin lies on the east
+or west edge.
+
+Clocks
+------
+
+=============  ==========================  =========  =====================
+clock          pin                         period     relation
+=============  ==========================  =========  =====================
+core_clk       south edge, x = 3.276 um    888.9 ps   from the tier's PLL
+evt_clk[7:0]   north edge, one per lane    2.0 ns     asynchronous to every
+                                                      other clock
+reg_clk        south edge, x = 4.572 um    10 ns      asynchronous
+scan_clk       south edge, x = 50.364 um   10 ns      shift mode only
+=============  ==========================  =========  =====================
+
+Each lane's ``evt_data`` is source-synchronous to its ``evt_clk[l]``. It
+must be valid at the pins from 0.9 ns after an ``evt_clk[l]`` edge to 0.15 ns
+after the next, measured at the block's own pins.
+
+The flux stream and the register port count their budgets (400 ps and
+4.5 ns) from a register of the block near the mean clock arrival, not from
+the clock pin, as the interface specification states in its section Flux port
+clock reference and the design review in finding S5. The ISP must therefore
+sample ``flux_valid``, ``flux_last`` and ``flux_data`` and launch
+``flux_ready`` with a clock that reaches its registers with that latency
+after the edge at the ``core_clk`` pin, and the register master does the same
+against ``reg_clk``. The table gives the latency at each corner and the window
+into which your clock must fall, from the slack of the port paths (top run 20,
+extracted wires, one session a corner). Your clock may arrive early by at most
+the smaller of the outputs' setup slack and the inputs' hold slack, and late
+by at most the smaller of the outputs' hold slack and the inputs' setup
+slack.
+
+=========  ======  ============  =============  ============  =============
+ports      corner  latency (ps)  early by at    late by at    your clock's
+                                 most (ps)      most (ps)     latency (ps)
+=========  ======  ============  =============  ============  =============
+flux       SS      557.1         66.8           -46.8         490.3 to 510.3
+flux       TT      431.4         22.2           43.6          409.2 to 475.0
+flux       FF      360.0         -3.0           23.2          363.0 to 383.2
+register   SS      553.6         44.4           116.6         509.2 to 670.2
+register   TT      408.2         20.6           77.7          387.6 to 485.9
+register   FF      322.0         9.0            54.7          313.0 to 376.7
+=========  ======  ============  =============  ============  =============
+
+A negative entry comes from a miss of run 20. ``flux_ready`` misses setup at
+SS by 46.8 ps and hold at FF by 3.0 ps, so at those corners the window does
+not contain the block's own latency. The delivered SDC names the reference
+register of each clock. ``make views`` writes these figures again with the
+views.
+
+Inside the block, core_clk reaches the lanes' clock pins 354.8 to 373.7 ps
+after the corner pin at SS and 219.2 to 233.9 ps at FF (top run 20). The skew
+schedule lists every SRAM clock pin's latency from the corner pin.
+
+Resets
+------
+
+The three resets are active low. Each is asserted asynchronously and released
+through a synchronizer inside the block, so you can release it at any time
+relative to the clocks. Hold each low at least as long as the specification
+requires in its section Resets, with the clocks running.
+
+==============  ==================  =========================================
+pin             edge                minimum low time
+==============  ==================  =========================================
+``core_rst_n``  south, x = 4.140    30 ns (3 reg_clk, 34 core_clk and 15
+                                    evt_clk cycles)
+``evt_rst_n``   north, x = 315.036  8 ns (4 evt_clk and 9 core_clk cycles)
+``reg_rst_n``   south, x = 5.004    20 ns (2 reg_clk cycles)
+==============  ==================  =========================================
+
+You can assert the resets alone or together, in any order. After each core
+reset the lanes clear their histogram SRAMs, which takes about 130 core
+cycles without events. After any reset the first event samples are ignored
+while each lane's FIFO is flushed, as the interface specification gives in its
+section Acceptance after a reset. In shift mode ``test_mode`` bypasses the
+synchronizers, so hold the reset pins still while the chains shift.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V (0.63 V at SS and
+0.77 V at FF). Both pins are on M9, each 63 straps of 1.6 um that run the full
+height of the core (y = 1.341 to 210.609 um) at a pitch of 10 um, the two nets
+5 um apart (top run 20).
+The block's IR analysis feeds each rail at 16 um bonding pads on a 50 um grid
+over these straps, so your bonding points must be at least that dense.
+
+=====  ========================================================  ==========
+level  grid                                                      signals
+=====  ========================================================  ==========
+top    M1 and M2 rails, M5 and M6 straps at 5.4 um, M7 at 10.8   M1 to M7
+       um, M8 and M9 at 10 um over the whole die
+lane   M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins  M1 to M6
+       on M6, reached from the top's M7 by via stacks
+=====  ========================================================  ==========
+
+The static IR drop limit of 3% a rail is shared between the levels, since
+their drops add. The block uses all of it, counted from the bonding pads, so
+nothing is left for the drop ahead of the pads. The block draws 378.3 mW at
+TT on the workload (top run 20 sign-off).
+
+=====  ======  ===============================  =================
+level  share   measured, VDD and VSS            run
+=====  ======  ===============================  =================
+lane   0.5%    0.93% and 0.95%                  lane run 17
+top    2.5%    3.07% and 5.51%, worst in lane   top run 20
+               7 at its east edge
+=====  ======  ===============================  =================
+
+Both levels miss their share at present.
+
+Test
+----
+
+The block has 36 scan chains. In shift mode you hold ``test_mode`` and
+``scan_en`` at 1, which selects ``scan_clk`` at every clock root, opens every
+clock gate and bypasses the reset synchronizers, and you shift at 100 MHz at
+most. Inputs and outputs each have 3 ns outside the block, counted from the
+reference register that the shift SDC names. Every scan flop passes its bit
+on inverted, so a chain of odd length returns the complement of what you
+shifted in. The lengths are those of the routed netlists (lane run 17, top
+run 20), 45,567 flops in all.
+
+===================  ==========  ============================  ============
+chains               clock       flops                         inverts
+===================  ==========  ============================  ============
+4l, 4l+1, 4l+2       core_clk    1,455, 1,455 and 1,456        the first two
+(lane l)
+4l+3 (lane l)        evt_clk     544, the last on core_clk     no
+32, 33, 34           core_clk    2,067, 2,067 and 2,068        the first two
+35                   reg_clk     85                            yes
+===================  ==========  ============================  ============
+
+In functional mode tie ``test_mode`` and ``scan_en`` to 0. The block is timed
+in two modes, func and shift, and capture (``test_mode`` 1, ``scan_en`` 0) is
+not a mode of its own.
+
+Views
+-----
+
+``make views`` builds each level's views from its routed database into
+``build/views/hfe_top`` and ``build/views/hfe_lane``. You place the top's.
+The lane's serve a rebuild of the top.
+
+====================================  ========================================
+file                                  contents
+====================================  ========================================
+``hfe_top.gds``                       layout with the lanes' merged in. The
+                                      SRAM cells stay empty, since the kit
+                                      ships no layout for them.
+``hfe_top.lef``                       abstract with pins and blockages
+``hfe_top.v``                         final netlist, the lanes as instances
+                                      of ``hfe_lane``
+``hfe_top.slow.lib``, ``.typical``,   timing model of each corner, each
+``.fast``                             written in a session of its own from the
+                                      SDC without its driving cell
+``hfe_top.slow.spef``, ``.typical``,  extracted wires, the same at every
+``.fast``                             corner, since the kit has one set of
+                                      extraction rules. The divider is ``|``,
+                                      since the netlist's flat names hold
+                                      ``/``.
+``hfe_top.func.sdc``, ``.shift``      constraints of each mode, which read
+                                      without the sign-off tool and name
+                                      each budget's reference register
+``hfe_top.port_clocks.tsv``           the latencies and windows of the Clocks
+                                      section, at each corner
+====================================  ========================================
+
+Note that OpenSTA with the kit's Liberty passes no clock edge through a clock
+gate whose SE is held at 1, so in shift mode it leaves the registers behind
+the gates untimed unless you read the gate cells without that condition.
+
+Pending
+-------
+
+These items stand open in sign-off and in the project's own checks (lane run
+17, top run 20).
+
+===============================  ============================  ==================================
+item                             figure                        cause
+===============================  ============================  ==================================
+top setup at SS                  -144.9 ps, 109 endpoints,     slot select through the 16-way
+                                 ``flux_ready`` among the      entry multiplexer into the slope
+                                 misses                        unit
+top hold, every corner           -67.6 ps at SS to -72.0 ps    the cloned gates' tree starts with
+                                 at FF                         300 um of unrepeated wire, so the
+                                                               slot registers come late at FF
+core_clk insertion delay         689.7 ps against 600          late ungated registers of the
+                                                               slope unit and an SRAM clock
+skew through the hierarchy       237.9 ps against 100          ``u_buffer1``'s SRAM clock
+scheduled SRAM offsets           27 of 68 pins miss 20 ps      the lanes' banks 2 and 3, and the
+                                                               top's flux map buffers
+port register skew               ``u_flux_stream/busy``        the one flux port register over
+                                 71.0 ps after the mean,       the limit, not traced yet
+                                 44.4 allowed
+clock-pin slew at TT             lane 99.7 ps, top 104.8 ps,   clock gates driving their
+                                 60 allowed                    registers directly
+Liberty slew                     lane 19 to 24 pins in the     not traced in the lane, and at the
+                                 register file, top 282 to     top the cloned gates' test enables,
+                                 466 pins                      left unbuffered under case analysis
+event data port buffers          432 ports without a buffer    the lanes buffer these ports
+                                 of the top's own              inside, 1.35 um from the pins
+static IR drop                   see Power                     lane banks 2 and 3 on one M5 strap
+                                                               pair, and fewer VSS than VDD feed
+                                                               points at the top (352 and 384)
+top routing and DRC              32 router markers and 10      the lanes' clock tree keeps its
+                                 M5 bends                      wide-wire rule up to the lanes'
+                                                               pins
+===============================  ============================  ==================================
+
+The block is not signed off. The timing views carry the misses above, and the
+SRAM timing in them rests on the SRAMs' typical-only Liberty, so treat it as
+an estimate.

@@ -23,6 +23,31 @@ repair_design -slew_margin 10 -cap_margin 10
 # Repair hold at both corners
 repair_timing -hold -hold_margin $hold_margin
 
+# Put new cells inside a region into its group, since the detailed
+# placer keeps every other cell out of a region
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "$joined new cells joined region [$region getName]"
+}
+
 # Legalize and check
 detailed_placement -max_displacement $detail_displacement
 check_placement -verbose

@@ -5,8 +5,13 @@ source $flow_dir/parasitics.tcl
 source $flow_dir/$design/config.tcl
 source $flow_dir/$design/backend.tcl
 
+# A level with a routed repair stage finishes from its last one
 set ::clock_tree_built 1
-open_checkpoint detail_route
+set finish_from detail_route
+if {[info exists ::env(FINISH_FROM)]} {
+  set finish_from $::env(FINISH_FROM)
+}
+open_checkpoint $finish_from
 
 # Fill the free sites
 # Decap cells are left out, since added after routing they can break

@@ -1,0 +1,99 @@
+# Timing repair on the routed database
+
+source [file dirname [file normalize [info script]]]/common.tcl
+source $flow_dir/parasitics.tcl
+source $flow_dir/$design/config.tcl
+source $flow_dir/$design/backend.tcl
+
+# One mode a stage, from the routed database or the previous repair
+set ::clock_tree_built 1
+set eco_from $::env(ECO_FROM)
+set eco_stage $::env(ECO_STAGE)
+read_db $out_dir/$eco_from.odb
+source $platform_dir/setRC.tcl
+read_constraints $::env(ECO_SDC)
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $out_dir/$eco_from.spef
+
+# Keep the database as it is when the routed wires miss nothing
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+puts [format "Routed slack in %s mode: setup %.1f ps, hold %.1f ps" $::env(ECO_MODE) $setup_slack $hold_slack]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+  puts "Nothing to repair"
+  write_db $out_dir/$eco_stage.odb
+  file copy -force $out_dir/$eco_from.spef $out_dir/$eco_stage.spef
+  exit
+}
+
+# Note each cell's master and place
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# Repair on the routed wires
+# New and changed nets are estimated on their global routes.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+global_route -start_incremental
+if {$setup_slack < 0.0} {
+  repair_timing -setup -setup_margin 0.0
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Legalize the new and resized cells around the others
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement $detail_displacement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "[llength $changed] new or resized cells"
+
+# Take the wires off every net of a changed or moved cell
+set rerouted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved 1
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] new_x new_y
+    set moved [expr {$master ne [[$inst getMaster] getName] || $x != $new_x || $y != $new_y}]
+  }
+  if {!$moved} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "[dict size $rerouted] nets to route again"
+global_route -end_incremental
+
+# Route the changed nets
+detailed_route -output_drc $out_dir/reports/$eco_stage.drc.rpt -verbose 1
+if {![design_is_routed]} {
+  error "unrouted nets left after the repair"
+}
+write_db $out_dir/$eco_stage.odb
+read_extracted_parasitics $out_dir/$eco_stage.spef
+report_stage $eco_stage

@@ -411,10 +411,19 @@ block's function rather than size it, so the cell count is reported over its
 estimate as it is.
 
 The first synthesis of the top gave 23,218 cells of its own (23,049 for the
-current RTL), 65% over the 14,000-cell estimate. The slope unit (about 9,700
+RTL of run 20), 65% over the 14,000-cell estimate. The slope unit (about 9,700
 cells) and the readout arbiter's two sum entries of 222 bits for each lane
-(about 6,400 cells) account for most of it. Both levels stay within the size
-bars of their limits.
+(about 6,400 cells) account for most of it. Registering the readout
+arbiter's selected entry added 747 cells, so the top counts 23,797 cells at
+the floorplan in run 22 (23,050 in run 20). Both levels stay within the
+size bars of their limits.
+
+The planned sizes are therefore the measured ones: about 26,100 placed
+cells a lane and about 23,800 cells of the top's own, at PIXELS = 64. The
+first estimates of 24,000 and 14,000 cells counted the lane within their
+accuracy and left out the top's full-width slope arithmetic and the two
+sum entries a lane, which the block's function needs, so nothing is added
+or removed for size.
 
 Floorplan
 ---------

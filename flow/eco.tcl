@@ -35,13 +35,40 @@ foreach inst [$block getInsts] {
 }
 
 # Repair on the routed wires
-# New and changed nets are estimated on their global routes.
+# New and changed nets are estimated on their global routes. Setup is
+# repaired by sizing alone: rebuffering builds its trees from global
+# routes, and on the routed top it stopped on a net whose route reached
+# one of its three pins (RSZ-0074).
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -start_incremental
 if {$setup_slack < 0.0} {
-  repair_timing -setup -setup_margin 0.0
+  repair_timing -setup -setup_margin 0.0 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Put new cells inside a region into its group, since the detailed
+# placer keeps every other cell out of a region
+set core [$block getCoreArea]
+foreach region [$block getRegions] {
+  set group [lindex [$region getGroups] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    foreach boundary [$region getBoundaries] {
+      if {$x >= [$boundary xMin] && $x <= [$boundary xMax] && $y >= [$boundary yMin] && $y <= [$boundary yMax]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "$joined new cells joined region [$region getName]"
+}
 
 # Legalize the new and resized cells around the others
 set changed {}

@@ -33,6 +33,9 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 18   top    clock offsets       -379.4       -21,839   -119.1    not run   not run  27,619       4,817
 19   top    global routing      +2.6         0         -38.0     stopped   not run  34,410       5,309
 20   top    GDS, sign-off       -144.9       -3,129    -72.0     0         32       34,887       5,386
+21   top    clock offsets       -404.1       -21,025   -66.2     not run   not run  28,631       4,957
+22   top    GDS, sign-off       -18.0        -70       +0.3      0         0        34,868       5,436
+23   lane   GDS, sign-off       +134.2       0         +3.7      0         0        32,323       4,391
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -60,6 +63,15 @@ the new routing. Run 18 stands for the top clock trials of
 Runs 19 and 20 are the top in the main build folder (`Top: first routed
 run`): run 19's row is its repair after the clock tree, since its global
 routing was stopped, and run 20 is the first routed and signed-off top.
+
+Run 21 stands for the top clock trials of `Top: third clock tree, on one
+trunk`, on run 20's placement; its row is the last trial. Run 22 is the top
+in the main build folder on the RTL of df1eb22, with the lanes' views of run
+17: its row is the final stage after the two routed repair stages, whose
+figures the record gives. Run 23 is the lane rebuilt from its power grid in
+a build folder of its own, with the grid, clock-gate and wide-net changes of
+`Lane: IR grid, clock-gate placement and wide nets`, and signed off with
+``--record``; the top has not been built on its views yet.
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -89,6 +101,9 @@ Records
 - ``top_clock_first.rst``, Top: first clock tree
 - ``top_clock_second.rst``, Top: second clock tree
 - ``top_routed_first.rst``, Top: first routed run
+- ``top_clock_third.rst``, Top: third clock tree, on one trunk
+- ``lane_closure_first.rst``, Lane: IR grid, clock-gate placement and wide
+  nets (run 23)
 
 Mutants
 -------

@@ -82,7 +82,7 @@ $(LANE)/global_place.odb: $(LANE)/global_place.key
 	$(LANE_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(LANE)/logs/global_place.log
 
 $(LANE)/repair_design.key: $(LANE)/global_place.odb FORCE
-	@$(KEY) $@ $< $(COMMON_SCRIPTS) flow/hfe_lane/config.tcl flow/repair_design.tcl constraints/hfe_lane.func.sdc
+	@$(KEY) $@ $< $(COMMON_SCRIPTS) flow/hfe_lane/config.tcl flow/repair_design.tcl flow/split_fanout.tcl constraints/hfe_lane.func.sdc
 
 $(LANE)/repair_design.odb: $(LANE)/repair_design.key
 	$(LANE_ENV) $(OPENROAD) flow/repair_design.tcl 2>&1 | tee $(LANE)/logs/repair_design.log

@@ -232,7 +232,7 @@ if {[info exists gate_clone_sinks]} {
       incr level
     }
   }
-  puts "Buffered the clock gates' test enables with $enable_buffers buffers"
+  puts "Buffered the clock gates' enables with $enable_buffers buffers"
 
   # Split the level's own clock sinks into groups near their sinks
   # Each group gets a tree of its own under a root buffer in the row
@@ -323,6 +323,12 @@ if {[info exists gate_clone_sinks]} {
   detailed_placement -max_displacement $detail_displacement
 }
 
+# Split the direct clock gates and place them at their registers
+if {[info exists gate_split_sinks]} {
+  source $flow_dir/gate_balance.tcl
+  place_direct_gates $gate_direct_sinks $gate_split_sinks
+}
+
 # Size the clock gates to their load
 # A gate with few registers drives them directly. A larger one keeps its
 # output net, which is named to the tree builder below.
@@ -364,6 +370,12 @@ clock_tree_synthesis \
   -no_insertion_delay \
   -repair_clock_nets \
   -apply_ndr none
+
+# Bring far leaf buffers to their registers
+if {[info exists leaf_buffer_reach]} {
+  source $flow_dir/gate_balance.tcl
+  place_leaf_buffers $leaf_buffer_reach
+}
 
 # Give the trunk nets triple width and double spacing
 # The deck forbids wires of an even multiple of the minimum width on M4

@@ -19,6 +19,12 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # repair would leave their nets unbuffered. It sees them switch here.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+
+# Split the wide nets where the level asks for it
+if {[info exists split_fanout]} {
+  source $flow_dir/split_fanout.tcl
+  split_wide_nets $split_fanout BUFx4_ASAP7_75t_L
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 save_checkpoint repair_design

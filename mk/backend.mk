@@ -16,7 +16,8 @@ GDS_ALLOW_EMPTY := fake.*
 lane-cts: $(LANE)/repair_post_cts.odb
 
 $(LANE)/cts.key: $(LANE)/place.odb FORCE
-	@$(KEY) $@ $< $(COMMON_SCRIPTS) flow/hfe_lane/config.tcl flow/hfe_lane/backend.tcl flow/cts.tcl constraints/hfe_lane.func.sdc
+	@$(KEY) $@ $< $(COMMON_SCRIPTS) flow/hfe_lane/config.tcl flow/hfe_lane/backend.tcl flow/cts.tcl flow/gate_balance.tcl \
+		constraints/hfe_lane.func.sdc
 
 $(LANE)/cts.odb: $(LANE)/cts.key
 	$(LANE_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(LANE)/logs/cts.log

@@ -1,7 +1,9 @@
 # Lane clock tree and routing settings
 
 # Clock gates with at most gate_direct_sinks registers drive them
-# directly as gate_cell. The rest get a tree of their own.
+# directly as gate_cell. The rest get a tree of their own. A direct gate
+# with more than gate_split_sinks registers is split by place, and every
+# direct gate stands at its registers.
 set clock_root_nets {core_clk evt_clock}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
@@ -10,6 +12,8 @@ set clock_cluster_diameter 40
 set clock_ndr_layers {M4 M5 M6}
 set gate_cell ICGx5_ASAP7_75t_L
 set gate_direct_sinks 32
+set gate_split_sinks 24
+set leaf_buffer_reach 20.0
 set sram_clock_pins {rclk wclk}
 set sram_clock_buffer BUFx24_ASAP7_75t_L
 set sram_clock_offset 100.0

@@ -26,6 +26,13 @@ set rail_width 0.018
 set m5_strap_width 0.120
 set m5_strap_spacing 0.072
 set m5_strap_pitch 5.400
+# The rows stop a halo short of each bank, so the rails in the east
+# banks' pin channel, which feed the banks' clock buffers, end there.
+# This offset puts an M5 pair just inside that row end (60.544 um).
+set m5_strap_offset 5.100
+set bank_strap_width 0.216
+set bank_strap_pitch 2.700
+set bank_strap_offset 1.332
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.400
@@ -39,6 +46,7 @@ set scan_retime {evt_clk core_clk}
 set direct_ports {}
 set detail_displacement {27 27}
 set place_density 0.64
+set split_fanout 32
 set setup_margin 0.0
 set signal_layers M2-M6
 set clock_layers M4-M6

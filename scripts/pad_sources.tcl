@@ -69,6 +69,11 @@ proc pad_points {net_name x_offset y_offset} {
 set vdd_points [pad_points VDD [expr {$pad_pitch / 2}] [expr {$pad_pitch / 2}]]
 set vss_points [pad_points VSS $pad_pitch [expr {$pad_pitch / 2}]]
 
+# Both rails are fed alike
+if {[llength $vdd_points] != [llength $vss_points]} {
+  error "VDD has [llength $vdd_points] feed points and VSS [llength $vss_points]"
+}
+
 # Replace the generated block in the configuration
 set begin_marker "# Bonding pad sources, written by scripts/pad_sources.tcl"
 set end_marker "# End of bonding pad sources"

@@ -10,6 +10,11 @@ set lane_grid 0.432
 set core_margin_x 1.296
 set core_margin_y 1.350
 set lane_halo 1.08
+# The lanes stand this many rows below the north core edge, beyond their
+# halo, so that every event data port gets a buffer of the top's own in
+# the top row, straight below its pin
+set port_buffer_rows 2
+set port_buffer_cell BUFx2_ASAP7_75t_R
 set macro_halo 1.08
 set macro_grid 0.048
 set pin_channel 8.0
@@ -30,7 +35,8 @@ set flux_pin_pitch 0.288
 
 # Power grid
 # M7 joins the lanes' M6 supply pins, and M8 and M9 carry the supply over
-# the whole die from the bonding pads.
+# the whole die from the bonding pads. An offset places the centre of a
+# layer's first strap, which is VSS, from the core's lower-left corner.
 set rail_width 0.018
 set m5_strap_width 0.120
 set m5_strap_spacing 0.072
@@ -38,15 +44,32 @@ set m5_strap_pitch 5.400
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
 set m6_strap_pitch 5.400
+# One M6 pair runs between the lanes and the port buffers' rows
+set m6_strap_offset 2.810
+# A pair of M7 straps stands on every lane's centre line, a strap's width
+# and spacing apart. The sign-off analysis draws a block's current from
+# each supply pin at the block's centre, and in the first routed run the
+# 6 um of lane pin between that point and the nearest strap made most of
+# the drop. The pitch is an eighth of the lanes' pitch, so that every lane
+# sees the same straps.
 set m7_strap_width 0.544
 set m7_strap_spacing 0.320
-set m7_strap_pitch 10.800
-set m8_strap_width 1.600
-set m8_strap_spacing 3.400
-set m8_strap_pitch 10.000
-set m9_strap_width 1.600
-set m9_strap_spacing 3.400
+set m7_strap_pitch 9.936
+set m7_strap_offset 5.292
+# M8 follows the lanes' M6 supply pins at their pitch of 5.4 um, so that
+# the M7 straps hop from each pin to M8 in at most 0.7 um. The VSS strap
+# covers the VSS pin, and 1.0 um is the deck's spacing of wide M8.
+set m8_strap_width 1.700
+set m8_strap_spacing 1.000
+set m8_strap_pitch 5.400
+set m8_strap_offset 3.587
+# At a pitch of 10 um, which divides the bonding pads' 50 um by an odd
+# number, every pad of either rail covers two straps of its rail, so both
+# rails get as many feed points. The deck allows M9 up to 2 um wide.
+set m9_strap_width 1.900
+set m9_strap_spacing 3.100
 set m9_strap_pitch 10.000
+set m9_strap_offset 3.704
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -55,9 +78,9 @@ set m8_m9_cut_pitch 0.114
 set scan_chains {core_clk {32 33 34} reg_clk {35}}
 
 # Placement and repair
-# The event data pins sit 1.35 um above the lanes' own pins, so those
-# nets stay unbuffered. evt_rst_n is buffered at the north ends of the
-# channels, which are left open for it.
+# The floorplan buffers the event data ports in the north row, and the
+# repairs leave those buffers and their nets as they are. evt_rst_n is
+# buffered at the north ends of the channels, which are left open for it.
 set direct_ports {evt_data*}
 set detail_displacement {40 30}
 set place_density 0.60

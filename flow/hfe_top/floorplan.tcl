@@ -48,8 +48,7 @@ set core_height [expr {ceil($core_width / $width_over_height / $row_height) * $r
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 puts [format "Lane %.3f x %.3f um, channel %.3f um" $lane_width $lane_height $channel]
-puts [format "Core %.3f x %.3f um, die %.3f x %.3f um, south strip %.3f um" \
-  $core_width $core_height $die_width $die_height [expr {$core_height - $lane_height}]]
+puts [format "Core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -61,11 +60,14 @@ set core_bottom $core_margin_y
 set core_right [expr {$core_margin_x + $core_width}]
 set core_top [expr {$core_margin_y + $core_height}]
 
-# Place the lanes in one row, flush with the north core edge
+# Place the lanes in one row, below the port buffers' rows at the north
+# core edge
+set lane_bottom [expr {$core_top - $lane_halo - $port_buffer_rows * $row_height - $lane_height}]
+puts [format "Lanes from %.3f to %.3f um, south strip %.3f um" \
+  $lane_bottom [expr {$lane_bottom + $lane_height}] [expr {$lane_bottom - $core_bottom}]]
 dict for {lane inst} $lanes {
   set x [expr {$core_left + $lane * $lane_pitch}]
-  set y [expr {$core_top - $lane_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x $lane_bottom] -orientation R0
   $inst setPlacementStatus FIRM
 }
 
@@ -74,7 +76,7 @@ dict for {lane inst} $lanes {
 set closed_channels {}
 for {set lane 0} {$lane < 7} {incr lane} {
   set left [expr {$core_left + $lane * $lane_pitch + $lane_width}]
-  lappend closed_channels [list $left [expr {$core_top - $lane_height}] [expr {$left + $channel}] [expr {$core_top - $channel_opening}]]
+  lappend closed_channels [list $left $lane_bottom [expr {$left + $channel}] [expr {$core_top - $channel_opening}]]
 }
 
 # Place the SRAMs along the south edge
@@ -117,7 +119,7 @@ dict for {role place} $sram_places {
 set corner_region [odb::dbRegion_create $block west_corner]
 $corner_region setRegionType INCLUSIVE
 odb::dbBox_create $corner_region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-  [expr {round(($core_left + $west_region_width) * $dbu)}] [expr {round(($core_top - $lane_height - $lane_halo) * $dbu)}]
+  [expr {round(($core_left + $west_region_width) * $dbu)}] [expr {round(($lane_bottom - $lane_halo) * $dbu)}]
 set corner_group [odb::dbGroup_create $corner_region west_corner]
 foreach inst [$block getInsts] {
   if {[regexp {^u_(register_port|clock_reset)/} [$inst getName]]} {
@@ -173,6 +175,68 @@ dict for {lane inst} $lanes {
   place_edge_pin north "evt_clk\[$lane\]" [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] $die_height
 }
 place_edge_pin north evt_rst_n $cluster_x $die_height
+
+# Buffer each event data port in the top row, straight below its pin
+# The buffers keep the pins' order, step over the row's taps and stay
+# where they are put.
+set top_rows {}
+set row_cells {}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] == round($core_top * $dbu)} {
+    lappend top_rows $row
+  }
+}
+set top_row_bottom [[[lindex $top_rows 0] getBBox] yMin]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$inst isPlaced] && [$box yMin] == $top_row_bottom} {
+    lappend row_cells [list [$box xMin] [$box xMax]]
+  }
+}
+set buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set buffer_width [$buffer_master getWidth]
+set site_width [$site getWidth]
+
+proc row_space_free {left right} {
+  global row_cells
+  foreach cell $row_cells {
+    if {$left < [lindex $cell 1] && $right > [lindex $cell 0]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set buffered 0
+foreach port [port_bits evt_data] {
+  regexp {\[(\d+)\]$} $port -> index
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  foreach row $top_rows {
+    set row_box [$row getBBox]
+    if {$pin_x >= [$row_box xMin] && $pin_x < [$row_box xMax]} {
+      break
+    }
+  }
+  set origin_x [lindex [$row getOrigin] 0]
+  set left [expr {$origin_x + round(($pin_x - $buffer_width / 2.0 - $origin_x) / $site_width) * $site_width}]
+  while {![row_space_free $left [expr {$left + $buffer_width}]]} {
+    incr left $site_width
+  }
+  lappend row_cells [list $left [expr {$left + $buffer_width}]]
+
+  # insert_buffer appends a number to the names that it is given, so the
+  # buffer and its net are renamed after the port's bit
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets $port] \
+    -buffer_name evt_data_buffer -net_name evt_data_lane \
+    -location [list [expr {double($left) / $dbu}] [expr {double($top_row_bottom) / $dbu}]]]]
+  $buffer rename "evt_data_buffer_$index"
+  [[$buffer findITerm Y] getNet] rename "evt_data_lane_$index"
+  $buffer setOrient [$row getOrient]
+  $buffer setPlacementStatus FIRM
+  incr buffered
+}
+puts "Buffered $buffered event data ports in the row at [expr {double($top_row_bottom) / $dbu}] um"
 
 # Put each lane's scan pins straight below the lane's own
 dict for {lane inst} $lanes {

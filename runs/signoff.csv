@@ -1,34 +1,36 @@
 name,figure,value
 hfe_lane,bench_cycles,16546
-hfe_lane,cell_area_um2,4346.62
+hfe_lane,cell_area_um2,4390.78
 hfe_lane,core_area_um2,9506.68
 hfe_lane,die_area_um2,9958.2
-hfe_lane,excepted_endpoints,410
+hfe_lane,excepted_endpoints,442
 hfe_lane,exceptions,12
-hfe_lane,hold_slack_ns,0.001367
+hfe_lane,hold_slack_ns,0.00436
+hfe_lane,lane_aspect,0.507129
 hfe_lane,max_delays_ns,4.38889
 hfe_lane,period_ns,0.88889
-hfe_lane,power_mw,43.1245
-hfe_lane,setup_slack_ns,0.132074
+hfe_lane,power_mw,35.446
+hfe_lane,setup_slack_ns,0.134184
 hfe_lane,synth_cells,25928
-hfe_lane,timed_endpoints,21447
-hfe_lane,wire_length_um,134496
+hfe_lane,timed_endpoints,21479
+hfe_lane,wire_length_um,138938
 hfe_top,bench_cycles,100954
-hfe_top,bench_fifo_full_fraction,0.2169
-hfe_top,bench_readout_cycles,43794
+hfe_top,bench_fifo_full_fraction,0.2168
+hfe_top,bench_readout_cycles,43795
 hfe_top,bench_traffic_end_ns,39625.6
 hfe_top,bench_traffic_start_ns,32188.3
-hfe_top,bench_updates_per_cycle,1.7415
-hfe_top,cell_area_um2,5385.63
+hfe_top,bench_updates_per_cycle,1.7431
+hfe_top,cell_area_um2,5435.58
 hfe_top,core_area_um2,131300
 hfe_top,die_area_um2,133544
 hfe_top,excepted_endpoints,562
 hfe_top,exceptions,14
-hfe_top,hold_slack_ns,-0.072039
+hfe_top,hold_slack_ns,-0.012156
 hfe_top,max_delays_ns,5.38889
 hfe_top,period_ns,0.88889
-hfe_top,power_mw,378.298
-hfe_top,setup_slack_ns,-0.144923
-hfe_top,synth_cells,23049
-hfe_top,timed_endpoints,27216
-hfe_top,wire_length_um,698949
+hfe_top,power_mw,379.868
+hfe_top,setup_slack_ns,-0.017974
+hfe_top,synth_cells,23796
+hfe_top,timed_endpoints,28108
+hfe_top,top_aspect,2.97274
+hfe_top,wire_length_um,669742

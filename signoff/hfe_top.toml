@@ -83,744 +83,776 @@ output_ns = [0.0, 0.355]
 mode = "func"
 # Bonding pad sources, written by scripts/pad_sources.tcl
 sources.VDD = [
-  ["M9", 28.296, 19.000],
-  ["M9", 28.296, 23.000],
-  ["M9", 28.296, 27.000],
-  ["M9", 28.296, 31.000],
-  ["M9", 18.296, 19.000],
-  ["M9", 18.296, 23.000],
-  ["M9", 18.296, 27.000],
-  ["M9", 18.296, 31.000],
-  ["M9", 78.296, 19.000],
-  ["M9", 78.296, 23.000],
-  ["M9", 78.296, 27.000],
-  ["M9", 78.296, 31.000],
-  ["M9", 68.296, 19.000],
-  ["M9", 68.296, 23.000],
-  ["M9", 68.296, 27.000],
-  ["M9", 68.296, 31.000],
-  ["M9", 128.296, 19.000],
-  ["M9", 128.296, 23.000],
-  ["M9", 128.296, 27.000],
-  ["M9", 128.296, 31.000],
-  ["M9", 118.296, 19.000],
-  ["M9", 118.296, 23.000],
-  ["M9", 118.296, 27.000],
-  ["M9", 118.296, 31.000],
-  ["M9", 178.296, 19.000],
-  ["M9", 178.296, 23.000],
-  ["M9", 178.296, 27.000],
-  ["M9", 178.296, 31.000],
-  ["M9", 168.296, 19.000],
-  ["M9", 168.296, 23.000],
-  ["M9", 168.296, 27.000],
-  ["M9", 168.296, 31.000],
-  ["M9", 228.296, 19.000],
-  ["M9", 228.296, 23.000],
-  ["M9", 228.296, 27.000],
-  ["M9", 228.296, 31.000],
-  ["M9", 218.296, 19.000],
-  ["M9", 218.296, 23.000],
-  ["M9", 218.296, 27.000],
-  ["M9", 218.296, 31.000],
-  ["M9", 278.296, 19.000],
-  ["M9", 278.296, 23.000],
-  ["M9", 278.296, 27.000],
-  ["M9", 278.296, 31.000],
-  ["M9", 268.296, 19.000],
-  ["M9", 268.296, 23.000],
-  ["M9", 268.296, 27.000],
-  ["M9", 268.296, 31.000],
-  ["M9", 328.296, 19.000],
-  ["M9", 328.296, 23.000],
-  ["M9", 328.296, 27.000],
-  ["M9", 328.296, 31.000],
-  ["M9", 318.296, 19.000],
-  ["M9", 318.296, 23.000],
-  ["M9", 318.296, 27.000],
-  ["M9", 318.296, 31.000],
-  ["M9", 378.296, 19.000],
-  ["M9", 378.296, 23.000],
-  ["M9", 378.296, 27.000],
-  ["M9", 378.296, 31.000],
-  ["M9", 368.296, 19.000],
-  ["M9", 368.296, 23.000],
-  ["M9", 368.296, 27.000],
-  ["M9", 368.296, 31.000],
-  ["M9", 428.296, 19.000],
-  ["M9", 428.296, 23.000],
-  ["M9", 428.296, 27.000],
-  ["M9", 428.296, 31.000],
-  ["M9", 418.296, 19.000],
-  ["M9", 418.296, 23.000],
-  ["M9", 418.296, 27.000],
-  ["M9", 418.296, 31.000],
-  ["M9", 478.296, 19.000],
-  ["M9", 478.296, 23.000],
-  ["M9", 478.296, 27.000],
-  ["M9", 478.296, 31.000],
-  ["M9", 468.296, 19.000],
-  ["M9", 468.296, 23.000],
-  ["M9", 468.296, 27.000],
-  ["M9", 468.296, 31.000],
-  ["M9", 528.296, 19.000],
-  ["M9", 528.296, 23.000],
-  ["M9", 528.296, 27.000],
-  ["M9", 528.296, 31.000],
-  ["M9", 518.296, 19.000],
-  ["M9", 518.296, 23.000],
-  ["M9", 518.296, 27.000],
-  ["M9", 518.296, 31.000],
-  ["M9", 578.296, 19.000],
-  ["M9", 578.296, 23.000],
-  ["M9", 578.296, 27.000],
-  ["M9", 578.296, 31.000],
-  ["M9", 568.296, 19.000],
-  ["M9", 568.296, 23.000],
-  ["M9", 568.296, 27.000],
-  ["M9", 568.296, 31.000],
-  ["M9", 28.296, 69.000],
-  ["M9", 28.296, 73.000],
-  ["M9", 28.296, 77.000],
-  ["M9", 28.296, 81.000],
-  ["M9", 18.296, 69.000],
-  ["M9", 18.296, 73.000],
-  ["M9", 18.296, 77.000],
-  ["M9", 18.296, 81.000],
-  ["M9", 78.296, 69.000],
-  ["M9", 78.296, 73.000],
-  ["M9", 78.296, 77.000],
-  ["M9", 78.296, 81.000],
-  ["M9", 68.296, 69.000],
-  ["M9", 68.296, 73.000],
-  ["M9", 68.296, 77.000],
-  ["M9", 68.296, 81.000],
-  ["M9", 128.296, 69.000],
-  ["M9", 128.296, 73.000],
-  ["M9", 128.296, 77.000],
-  ["M9", 128.296, 81.000],
-  ["M9", 118.296, 69.000],
-  ["M9", 118.296, 73.000],
-  ["M9", 118.296, 77.000],
-  ["M9", 118.296, 81.000],
-  ["M9", 178.296, 69.000],
-  ["M9", 178.296, 73.000],
-  ["M9", 178.296, 77.000],
-  ["M9", 178.296, 81.000],
-  ["M9", 168.296, 69.000],
-  ["M9", 168.296, 73.000],
-  ["M9", 168.296, 77.000],
-  ["M9", 168.296, 81.000],
-  ["M9", 228.296, 69.000],
-  ["M9", 228.296, 73.000],
-  ["M9", 228.296, 77.000],
-  ["M9", 228.296, 81.000],
-  ["M9", 218.296, 69.000],
-  ["M9", 218.296, 73.000],
-  ["M9", 218.296, 77.000],
-  ["M9", 218.296, 81.000],
-  ["M9", 278.296, 69.000],
-  ["M9", 278.296, 73.000],
-  ["M9", 278.296, 77.000],
-  ["M9", 278.296, 81.000],
-  ["M9", 268.296, 69.000],
-  ["M9", 268.296, 73.000],
-  ["M9", 268.296, 77.000],
-  ["M9", 268.296, 81.000],
-  ["M9", 328.296, 69.000],
-  ["M9", 328.296, 73.000],
-  ["M9", 328.296, 77.000],
-  ["M9", 328.296, 81.000],
-  ["M9", 318.296, 69.000],
-  ["M9", 318.296, 73.000],
-  ["M9", 318.296, 77.000],
-  ["M9", 318.296, 81.000],
-  ["M9", 378.296, 69.000],
-  ["M9", 378.296, 73.000],
-  ["M9", 378.296, 77.000],
-  ["M9", 378.296, 81.000],
-  ["M9", 368.296, 69.000],
-  ["M9", 368.296, 73.000],
-  ["M9", 368.296, 77.000],
-  ["M9", 368.296, 81.000],
-  ["M9", 428.296, 69.000],
-  ["M9", 428.296, 73.000],
-  ["M9", 428.296, 77.000],
-  ["M9", 428.296, 81.000],
-  ["M9", 418.296, 69.000],
-  ["M9", 418.296, 73.000],
-  ["M9", 418.296, 77.000],
-  ["M9", 418.296, 81.000],
-  ["M9", 478.296, 69.000],
-  ["M9", 478.296, 73.000],
-  ["M9", 478.296, 77.000],
-  ["M9", 478.296, 81.000],
-  ["M9", 468.296, 69.000],
-  ["M9", 468.296, 73.000],
-  ["M9", 468.296, 77.000],
-  ["M9", 468.296, 81.000],
-  ["M9", 528.296, 69.000],
-  ["M9", 528.296, 73.000],
-  ["M9", 528.296, 77.000],
-  ["M9", 528.296, 81.000],
-  ["M9", 518.296, 69.000],
-  ["M9", 518.296, 73.000],
-  ["M9", 518.296, 77.000],
-  ["M9", 518.296, 81.000],
-  ["M9", 578.296, 69.000],
-  ["M9", 578.296, 73.000],
-  ["M9", 578.296, 77.000],
-  ["M9", 578.296, 81.000],
-  ["M9", 568.296, 69.000],
-  ["M9", 568.296, 73.000],
-  ["M9", 568.296, 77.000],
-  ["M9", 568.296, 81.000],
-  ["M9", 28.296, 119.000],
-  ["M9", 28.296, 123.000],
-  ["M9", 28.296, 127.000],
-  ["M9", 28.296, 131.000],
-  ["M9", 18.296, 119.000],
-  ["M9", 18.296, 123.000],
-  ["M9", 18.296, 127.000],
-  ["M9", 18.296, 131.000],
-  ["M9", 78.296, 119.000],
-  ["M9", 78.296, 123.000],
-  ["M9", 78.296, 127.000],
-  ["M9", 78.296, 131.000],
-  ["M9", 68.296, 119.000],
-  ["M9", 68.296, 123.000],
-  ["M9", 68.296, 127.000],
-  ["M9", 68.296, 131.000],
-  ["M9", 128.296, 119.000],
-  ["M9", 128.296, 123.000],
-  ["M9", 128.296, 127.000],
-  ["M9", 128.296, 131.000],
-  ["M9", 118.296, 119.000],
-  ["M9", 118.296, 123.000],
-  ["M9", 118.296, 127.000],
-  ["M9", 118.296, 131.000],
-  ["M9", 178.296, 119.000],
-  ["M9", 178.296, 123.000],
-  ["M9", 178.296, 127.000],
-  ["M9", 178.296, 131.000],
-  ["M9", 168.296, 119.000],
-  ["M9", 168.296, 123.000],
-  ["M9", 168.296, 127.000],
-  ["M9", 168.296, 131.000],
-  ["M9", 228.296, 119.000],
-  ["M9", 228.296, 123.000],
-  ["M9", 228.296, 127.000],
-  ["M9", 228.296, 131.000],
-  ["M9", 218.296, 119.000],
-  ["M9", 218.296, 123.000],
-  ["M9", 218.296, 127.000],
-  ["M9", 218.296, 131.000],
-  ["M9", 278.296, 119.000],
-  ["M9", 278.296, 123.000],
-  ["M9", 278.296, 127.000],
-  ["M9", 278.296, 131.000],
-  ["M9", 268.296, 119.000],
-  ["M9", 268.296, 123.000],
-  ["M9", 268.296, 127.000],
-  ["M9", 268.296, 131.000],
-  ["M9", 328.296, 119.000],
-  ["M9", 328.296, 123.000],
-  ["M9", 328.296, 127.000],
-  ["M9", 328.296, 131.000],
-  ["M9", 318.296, 119.000],
-  ["M9", 318.296, 123.000],
-  ["M9", 318.296, 127.000],
-  ["M9", 318.296, 131.000],
-  ["M9", 378.296, 119.000],
-  ["M9", 378.296, 123.000],
-  ["M9", 378.296, 127.000],
-  ["M9", 378.296, 131.000],
-  ["M9", 368.296, 119.000],
-  ["M9", 368.296, 123.000],
-  ["M9", 368.296, 127.000],
-  ["M9", 368.296, 131.000],
-  ["M9", 428.296, 119.000],
-  ["M9", 428.296, 123.000],
-  ["M9", 428.296, 127.000],
-  ["M9", 428.296, 131.000],
-  ["M9", 418.296, 119.000],
-  ["M9", 418.296, 123.000],
-  ["M9", 418.296, 127.000],
-  ["M9", 418.296, 131.000],
-  ["M9", 478.296, 119.000],
-  ["M9", 478.296, 123.000],
-  ["M9", 478.296, 127.000],
-  ["M9", 478.296, 131.000],
-  ["M9", 468.296, 119.000],
-  ["M9", 468.296, 123.000],
-  ["M9", 468.296, 127.000],
-  ["M9", 468.296, 131.000],
-  ["M9", 528.296, 119.000],
-  ["M9", 528.296, 123.000],
-  ["M9", 528.296, 127.000],
-  ["M9", 528.296, 131.000],
-  ["M9", 518.296, 119.000],
-  ["M9", 518.296, 123.000],
-  ["M9", 518.296, 127.000],
-  ["M9", 518.296, 131.000],
-  ["M9", 578.296, 119.000],
-  ["M9", 578.296, 123.000],
-  ["M9", 578.296, 127.000],
-  ["M9", 578.296, 131.000],
-  ["M9", 568.296, 119.000],
-  ["M9", 568.296, 123.000],
-  ["M9", 568.296, 127.000],
-  ["M9", 568.296, 131.000],
-  ["M9", 28.296, 169.000],
-  ["M9", 28.296, 173.000],
-  ["M9", 28.296, 177.000],
-  ["M9", 28.296, 181.000],
-  ["M9", 18.296, 169.000],
-  ["M9", 18.296, 173.000],
-  ["M9", 18.296, 177.000],
-  ["M9", 18.296, 181.000],
-  ["M9", 78.296, 169.000],
-  ["M9", 78.296, 173.000],
-  ["M9", 78.296, 177.000],
-  ["M9", 78.296, 181.000],
-  ["M9", 68.296, 169.000],
-  ["M9", 68.296, 173.000],
-  ["M9", 68.296, 177.000],
-  ["M9", 68.296, 181.000],
-  ["M9", 128.296, 169.000],
-  ["M9", 128.296, 173.000],
-  ["M9", 128.296, 177.000],
-  ["M9", 128.296, 181.000],
-  ["M9", 118.296, 169.000],
-  ["M9", 118.296, 173.000],
-  ["M9", 118.296, 177.000],
-  ["M9", 118.296, 181.000],
-  ["M9", 178.296, 169.000],
-  ["M9", 178.296, 173.000],
-  ["M9", 178.296, 177.000],
-  ["M9", 178.296, 181.000],
-  ["M9", 168.296, 169.000],
-  ["M9", 168.296, 173.000],
-  ["M9", 168.296, 177.000],
-  ["M9", 168.296, 181.000],
-  ["M9", 228.296, 169.000],
-  ["M9", 228.296, 173.000],
-  ["M9", 228.296, 177.000],
-  ["M9", 228.296, 181.000],
-  ["M9", 218.296, 169.000],
-  ["M9", 218.296, 173.000],
-  ["M9", 218.296, 177.000],
-  ["M9", 218.296, 181.000],
-  ["M9", 278.296, 169.000],
-  ["M9", 278.296, 173.000],
-  ["M9", 278.296, 177.000],
-  ["M9", 278.296, 181.000],
-  ["M9", 268.296, 169.000],
-  ["M9", 268.296, 173.000],
-  ["M9", 268.296, 177.000],
-  ["M9", 268.296, 181.000],
-  ["M9", 328.296, 169.000],
-  ["M9", 328.296, 173.000],
-  ["M9", 328.296, 177.000],
-  ["M9", 328.296, 181.000],
-  ["M9", 318.296, 169.000],
-  ["M9", 318.296, 173.000],
-  ["M9", 318.296, 177.000],
-  ["M9", 318.296, 181.000],
-  ["M9", 378.296, 169.000],
-  ["M9", 378.296, 173.000],
-  ["M9", 378.296, 177.000],
-  ["M9", 378.296, 181.000],
-  ["M9", 368.296, 169.000],
-  ["M9", 368.296, 173.000],
-  ["M9", 368.296, 177.000],
-  ["M9", 368.296, 181.000],
-  ["M9", 428.296, 169.000],
-  ["M9", 428.296, 173.000],
-  ["M9", 428.296, 177.000],
-  ["M9", 428.296, 181.000],
-  ["M9", 418.296, 169.000],
-  ["M9", 418.296, 173.000],
-  ["M9", 418.296, 177.000],
-  ["M9", 418.296, 181.000],
-  ["M9", 478.296, 169.000],
-  ["M9", 478.296, 173.000],
-  ["M9", 478.296, 177.000],
-  ["M9", 478.296, 181.000],
-  ["M9", 468.296, 169.000],
-  ["M9", 468.296, 173.000],
-  ["M9", 468.296, 177.000],
-  ["M9", 468.296, 181.000],
-  ["M9", 528.296, 169.000],
-  ["M9", 528.296, 173.000],
-  ["M9", 528.296, 177.000],
-  ["M9", 528.296, 181.000],
-  ["M9", 518.296, 169.000],
-  ["M9", 518.296, 173.000],
-  ["M9", 518.296, 177.000],
-  ["M9", 518.296, 181.000],
-  ["M9", 578.296, 169.000],
-  ["M9", 578.296, 173.000],
-  ["M9", 578.296, 177.000],
-  ["M9", 578.296, 181.000],
-  ["M9", 568.296, 169.000],
-  ["M9", 568.296, 173.000],
-  ["M9", 568.296, 177.000],
-  ["M9", 568.296, 181.000],
+  ["M9", 30.000, 19.000],
+  ["M9", 30.000, 23.000],
+  ["M9", 30.000, 27.000],
+  ["M9", 30.000, 31.000],
+  ["M9", 20.000, 19.000],
+  ["M9", 20.000, 23.000],
+  ["M9", 20.000, 27.000],
+  ["M9", 20.000, 31.000],
+  ["M9", 80.000, 19.000],
+  ["M9", 80.000, 23.000],
+  ["M9", 80.000, 27.000],
+  ["M9", 80.000, 31.000],
+  ["M9", 70.000, 19.000],
+  ["M9", 70.000, 23.000],
+  ["M9", 70.000, 27.000],
+  ["M9", 70.000, 31.000],
+  ["M9", 130.000, 19.000],
+  ["M9", 130.000, 23.000],
+  ["M9", 130.000, 27.000],
+  ["M9", 130.000, 31.000],
+  ["M9", 120.000, 19.000],
+  ["M9", 120.000, 23.000],
+  ["M9", 120.000, 27.000],
+  ["M9", 120.000, 31.000],
+  ["M9", 180.000, 19.000],
+  ["M9", 180.000, 23.000],
+  ["M9", 180.000, 27.000],
+  ["M9", 180.000, 31.000],
+  ["M9", 170.000, 19.000],
+  ["M9", 170.000, 23.000],
+  ["M9", 170.000, 27.000],
+  ["M9", 170.000, 31.000],
+  ["M9", 230.000, 19.000],
+  ["M9", 230.000, 23.000],
+  ["M9", 230.000, 27.000],
+  ["M9", 230.000, 31.000],
+  ["M9", 220.000, 19.000],
+  ["M9", 220.000, 23.000],
+  ["M9", 220.000, 27.000],
+  ["M9", 220.000, 31.000],
+  ["M9", 280.000, 19.000],
+  ["M9", 280.000, 23.000],
+  ["M9", 280.000, 27.000],
+  ["M9", 280.000, 31.000],
+  ["M9", 270.000, 19.000],
+  ["M9", 270.000, 23.000],
+  ["M9", 270.000, 27.000],
+  ["M9", 270.000, 31.000],
+  ["M9", 330.000, 19.000],
+  ["M9", 330.000, 23.000],
+  ["M9", 330.000, 27.000],
+  ["M9", 330.000, 31.000],
+  ["M9", 320.000, 19.000],
+  ["M9", 320.000, 23.000],
+  ["M9", 320.000, 27.000],
+  ["M9", 320.000, 31.000],
+  ["M9", 380.000, 19.000],
+  ["M9", 380.000, 23.000],
+  ["M9", 380.000, 27.000],
+  ["M9", 380.000, 31.000],
+  ["M9", 370.000, 19.000],
+  ["M9", 370.000, 23.000],
+  ["M9", 370.000, 27.000],
+  ["M9", 370.000, 31.000],
+  ["M9", 430.000, 19.000],
+  ["M9", 430.000, 23.000],
+  ["M9", 430.000, 27.000],
+  ["M9", 430.000, 31.000],
+  ["M9", 420.000, 19.000],
+  ["M9", 420.000, 23.000],
+  ["M9", 420.000, 27.000],
+  ["M9", 420.000, 31.000],
+  ["M9", 480.000, 19.000],
+  ["M9", 480.000, 23.000],
+  ["M9", 480.000, 27.000],
+  ["M9", 480.000, 31.000],
+  ["M9", 470.000, 19.000],
+  ["M9", 470.000, 23.000],
+  ["M9", 470.000, 27.000],
+  ["M9", 470.000, 31.000],
+  ["M9", 530.000, 19.000],
+  ["M9", 530.000, 23.000],
+  ["M9", 530.000, 27.000],
+  ["M9", 530.000, 31.000],
+  ["M9", 520.000, 19.000],
+  ["M9", 520.000, 23.000],
+  ["M9", 520.000, 27.000],
+  ["M9", 520.000, 31.000],
+  ["M9", 580.000, 19.000],
+  ["M9", 580.000, 23.000],
+  ["M9", 580.000, 27.000],
+  ["M9", 580.000, 31.000],
+  ["M9", 570.000, 19.000],
+  ["M9", 570.000, 23.000],
+  ["M9", 570.000, 27.000],
+  ["M9", 570.000, 31.000],
+  ["M9", 30.000, 69.000],
+  ["M9", 30.000, 73.000],
+  ["M9", 30.000, 77.000],
+  ["M9", 30.000, 81.000],
+  ["M9", 20.000, 69.000],
+  ["M9", 20.000, 73.000],
+  ["M9", 20.000, 77.000],
+  ["M9", 20.000, 81.000],
+  ["M9", 80.000, 69.000],
+  ["M9", 80.000, 73.000],
+  ["M9", 80.000, 77.000],
+  ["M9", 80.000, 81.000],
+  ["M9", 70.000, 69.000],
+  ["M9", 70.000, 73.000],
+  ["M9", 70.000, 77.000],
+  ["M9", 70.000, 81.000],
+  ["M9", 130.000, 69.000],
+  ["M9", 130.000, 73.000],
+  ["M9", 130.000, 77.000],
+  ["M9", 130.000, 81.000],
+  ["M9", 120.000, 69.000],
+  ["M9", 120.000, 73.000],
+  ["M9", 120.000, 77.000],
+  ["M9", 120.000, 81.000],
+  ["M9", 180.000, 69.000],
+  ["M9", 180.000, 73.000],
+  ["M9", 180.000, 77.000],
+  ["M9", 180.000, 81.000],
+  ["M9", 170.000, 69.000],
+  ["M9", 170.000, 73.000],
+  ["M9", 170.000, 77.000],
+  ["M9", 170.000, 81.000],
+  ["M9", 230.000, 69.000],
+  ["M9", 230.000, 73.000],
+  ["M9", 230.000, 77.000],
+  ["M9", 230.000, 81.000],
+  ["M9", 220.000, 69.000],
+  ["M9", 220.000, 73.000],
+  ["M9", 220.000, 77.000],
+  ["M9", 220.000, 81.000],
+  ["M9", 280.000, 69.000],
+  ["M9", 280.000, 73.000],
+  ["M9", 280.000, 77.000],
+  ["M9", 280.000, 81.000],
+  ["M9", 270.000, 69.000],
+  ["M9", 270.000, 73.000],
+  ["M9", 270.000, 77.000],
+  ["M9", 270.000, 81.000],
+  ["M9", 330.000, 69.000],
+  ["M9", 330.000, 73.000],
+  ["M9", 330.000, 77.000],
+  ["M9", 330.000, 81.000],
+  ["M9", 320.000, 69.000],
+  ["M9", 320.000, 73.000],
+  ["M9", 320.000, 77.000],
+  ["M9", 320.000, 81.000],
+  ["M9", 380.000, 69.000],
+  ["M9", 380.000, 73.000],
+  ["M9", 380.000, 77.000],
+  ["M9", 380.000, 81.000],
+  ["M9", 370.000, 69.000],
+  ["M9", 370.000, 73.000],
+  ["M9", 370.000, 77.000],
+  ["M9", 370.000, 81.000],
+  ["M9", 430.000, 69.000],
+  ["M9", 430.000, 73.000],
+  ["M9", 430.000, 77.000],
+  ["M9", 430.000, 81.000],
+  ["M9", 420.000, 69.000],
+  ["M9", 420.000, 73.000],
+  ["M9", 420.000, 77.000],
+  ["M9", 420.000, 81.000],
+  ["M9", 480.000, 69.000],
+  ["M9", 480.000, 73.000],
+  ["M9", 480.000, 77.000],
+  ["M9", 480.000, 81.000],
+  ["M9", 470.000, 69.000],
+  ["M9", 470.000, 73.000],
+  ["M9", 470.000, 77.000],
+  ["M9", 470.000, 81.000],
+  ["M9", 530.000, 69.000],
+  ["M9", 530.000, 73.000],
+  ["M9", 530.000, 77.000],
+  ["M9", 530.000, 81.000],
+  ["M9", 520.000, 69.000],
+  ["M9", 520.000, 73.000],
+  ["M9", 520.000, 77.000],
+  ["M9", 520.000, 81.000],
+  ["M9", 580.000, 69.000],
+  ["M9", 580.000, 73.000],
+  ["M9", 580.000, 77.000],
+  ["M9", 580.000, 81.000],
+  ["M9", 570.000, 69.000],
+  ["M9", 570.000, 73.000],
+  ["M9", 570.000, 77.000],
+  ["M9", 570.000, 81.000],
+  ["M9", 30.000, 119.000],
+  ["M9", 30.000, 123.000],
+  ["M9", 30.000, 127.000],
+  ["M9", 30.000, 131.000],
+  ["M9", 20.000, 119.000],
+  ["M9", 20.000, 123.000],
+  ["M9", 20.000, 127.000],
+  ["M9", 20.000, 131.000],
+  ["M9", 80.000, 119.000],
+  ["M9", 80.000, 123.000],
+  ["M9", 80.000, 127.000],
+  ["M9", 80.000, 131.000],
+  ["M9", 70.000, 119.000],
+  ["M9", 70.000, 123.000],
+  ["M9", 70.000, 127.000],
+  ["M9", 70.000, 131.000],
+  ["M9", 130.000, 119.000],
+  ["M9", 130.000, 123.000],
+  ["M9", 130.000, 127.000],
+  ["M9", 130.000, 131.000],
+  ["M9", 120.000, 119.000],
+  ["M9", 120.000, 123.000],
+  ["M9", 120.000, 127.000],
+  ["M9", 120.000, 131.000],
+  ["M9", 180.000, 119.000],
+  ["M9", 180.000, 123.000],
+  ["M9", 180.000, 127.000],
+  ["M9", 180.000, 131.000],
+  ["M9", 170.000, 119.000],
+  ["M9", 170.000, 123.000],
+  ["M9", 170.000, 127.000],
+  ["M9", 170.000, 131.000],
+  ["M9", 230.000, 119.000],
+  ["M9", 230.000, 123.000],
+  ["M9", 230.000, 127.000],
+  ["M9", 230.000, 131.000],
+  ["M9", 220.000, 119.000],
+  ["M9", 220.000, 123.000],
+  ["M9", 220.000, 127.000],
+  ["M9", 220.000, 131.000],
+  ["M9", 280.000, 119.000],
+  ["M9", 280.000, 123.000],
+  ["M9", 280.000, 127.000],
+  ["M9", 280.000, 131.000],
+  ["M9", 270.000, 119.000],
+  ["M9", 270.000, 123.000],
+  ["M9", 270.000, 127.000],
+  ["M9", 270.000, 131.000],
+  ["M9", 330.000, 119.000],
+  ["M9", 330.000, 123.000],
+  ["M9", 330.000, 127.000],
+  ["M9", 330.000, 131.000],
+  ["M9", 320.000, 119.000],
+  ["M9", 320.000, 123.000],
+  ["M9", 320.000, 127.000],
+  ["M9", 320.000, 131.000],
+  ["M9", 380.000, 119.000],
+  ["M9", 380.000, 123.000],
+  ["M9", 380.000, 127.000],
+  ["M9", 380.000, 131.000],
+  ["M9", 370.000, 119.000],
+  ["M9", 370.000, 123.000],
+  ["M9", 370.000, 127.000],
+  ["M9", 370.000, 131.000],
+  ["M9", 430.000, 119.000],
+  ["M9", 430.000, 123.000],
+  ["M9", 430.000, 127.000],
+  ["M9", 430.000, 131.000],
+  ["M9", 420.000, 119.000],
+  ["M9", 420.000, 123.000],
+  ["M9", 420.000, 127.000],
+  ["M9", 420.000, 131.000],
+  ["M9", 480.000, 119.000],
+  ["M9", 480.000, 123.000],
+  ["M9", 480.000, 127.000],
+  ["M9", 480.000, 131.000],
+  ["M9", 470.000, 119.000],
+  ["M9", 470.000, 123.000],
+  ["M9", 470.000, 127.000],
+  ["M9", 470.000, 131.000],
+  ["M9", 530.000, 119.000],
+  ["M9", 530.000, 123.000],
+  ["M9", 530.000, 127.000],
+  ["M9", 530.000, 131.000],
+  ["M9", 520.000, 119.000],
+  ["M9", 520.000, 123.000],
+  ["M9", 520.000, 127.000],
+  ["M9", 520.000, 131.000],
+  ["M9", 580.000, 119.000],
+  ["M9", 580.000, 123.000],
+  ["M9", 580.000, 127.000],
+  ["M9", 580.000, 131.000],
+  ["M9", 570.000, 119.000],
+  ["M9", 570.000, 123.000],
+  ["M9", 570.000, 127.000],
+  ["M9", 570.000, 131.000],
+  ["M9", 30.000, 169.000],
+  ["M9", 30.000, 173.000],
+  ["M9", 30.000, 177.000],
+  ["M9", 30.000, 181.000],
+  ["M9", 20.000, 169.000],
+  ["M9", 20.000, 173.000],
+  ["M9", 20.000, 177.000],
+  ["M9", 20.000, 181.000],
+  ["M9", 80.000, 169.000],
+  ["M9", 80.000, 173.000],
+  ["M9", 80.000, 177.000],
+  ["M9", 80.000, 181.000],
+  ["M9", 70.000, 169.000],
+  ["M9", 70.000, 173.000],
+  ["M9", 70.000, 177.000],
+  ["M9", 70.000, 181.000],
+  ["M9", 130.000, 169.000],
+  ["M9", 130.000, 173.000],
+  ["M9", 130.000, 177.000],
+  ["M9", 130.000, 181.000],
+  ["M9", 120.000, 169.000],
+  ["M9", 120.000, 173.000],
+  ["M9", 120.000, 177.000],
+  ["M9", 120.000, 181.000],
+  ["M9", 180.000, 169.000],
+  ["M9", 180.000, 173.000],
+  ["M9", 180.000, 177.000],
+  ["M9", 180.000, 181.000],
+  ["M9", 170.000, 169.000],
+  ["M9", 170.000, 173.000],
+  ["M9", 170.000, 177.000],
+  ["M9", 170.000, 181.000],
+  ["M9", 230.000, 169.000],
+  ["M9", 230.000, 173.000],
+  ["M9", 230.000, 177.000],
+  ["M9", 230.000, 181.000],
+  ["M9", 220.000, 169.000],
+  ["M9", 220.000, 173.000],
+  ["M9", 220.000, 177.000],
+  ["M9", 220.000, 181.000],
+  ["M9", 280.000, 169.000],
+  ["M9", 280.000, 173.000],
+  ["M9", 280.000, 177.000],
+  ["M9", 280.000, 181.000],
+  ["M9", 270.000, 169.000],
+  ["M9", 270.000, 173.000],
+  ["M9", 270.000, 177.000],
+  ["M9", 270.000, 181.000],
+  ["M9", 330.000, 169.000],
+  ["M9", 330.000, 173.000],
+  ["M9", 330.000, 177.000],
+  ["M9", 330.000, 181.000],
+  ["M9", 320.000, 169.000],
+  ["M9", 320.000, 173.000],
+  ["M9", 320.000, 177.000],
+  ["M9", 320.000, 181.000],
+  ["M9", 380.000, 169.000],
+  ["M9", 380.000, 173.000],
+  ["M9", 380.000, 177.000],
+  ["M9", 380.000, 181.000],
+  ["M9", 370.000, 169.000],
+  ["M9", 370.000, 173.000],
+  ["M9", 370.000, 177.000],
+  ["M9", 370.000, 181.000],
+  ["M9", 430.000, 169.000],
+  ["M9", 430.000, 173.000],
+  ["M9", 430.000, 177.000],
+  ["M9", 430.000, 181.000],
+  ["M9", 420.000, 169.000],
+  ["M9", 420.000, 173.000],
+  ["M9", 420.000, 177.000],
+  ["M9", 420.000, 181.000],
+  ["M9", 480.000, 169.000],
+  ["M9", 480.000, 173.000],
+  ["M9", 480.000, 177.000],
+  ["M9", 480.000, 181.000],
+  ["M9", 470.000, 169.000],
+  ["M9", 470.000, 173.000],
+  ["M9", 470.000, 177.000],
+  ["M9", 470.000, 181.000],
+  ["M9", 530.000, 169.000],
+  ["M9", 530.000, 173.000],
+  ["M9", 530.000, 177.000],
+  ["M9", 530.000, 181.000],
+  ["M9", 520.000, 169.000],
+  ["M9", 520.000, 173.000],
+  ["M9", 520.000, 177.000],
+  ["M9", 520.000, 181.000],
+  ["M9", 580.000, 169.000],
+  ["M9", 580.000, 173.000],
+  ["M9", 580.000, 177.000],
+  ["M9", 580.000, 181.000],
+  ["M9", 570.000, 169.000],
+  ["M9", 570.000, 173.000],
+  ["M9", 570.000, 177.000],
+  ["M9", 570.000, 181.000],
 ]
 sources.VSS = [
-  ["M9", 53.296, 19.000],
-  ["M9", 53.296, 23.000],
-  ["M9", 53.296, 27.000],
-  ["M9", 53.296, 31.000],
-  ["M9", 43.296, 19.000],
-  ["M9", 43.296, 23.000],
-  ["M9", 43.296, 27.000],
-  ["M9", 43.296, 31.000],
-  ["M9", 103.296, 19.000],
-  ["M9", 103.296, 23.000],
-  ["M9", 103.296, 27.000],
-  ["M9", 103.296, 31.000],
-  ["M9", 93.296, 19.000],
-  ["M9", 93.296, 23.000],
-  ["M9", 93.296, 27.000],
-  ["M9", 93.296, 31.000],
-  ["M9", 153.296, 19.000],
-  ["M9", 153.296, 23.000],
-  ["M9", 153.296, 27.000],
-  ["M9", 153.296, 31.000],
-  ["M9", 143.296, 19.000],
-  ["M9", 143.296, 23.000],
-  ["M9", 143.296, 27.000],
-  ["M9", 143.296, 31.000],
-  ["M9", 203.296, 19.000],
-  ["M9", 203.296, 23.000],
-  ["M9", 203.296, 27.000],
-  ["M9", 203.296, 31.000],
-  ["M9", 193.296, 19.000],
-  ["M9", 193.296, 23.000],
-  ["M9", 193.296, 27.000],
-  ["M9", 193.296, 31.000],
-  ["M9", 253.296, 19.000],
-  ["M9", 253.296, 23.000],
-  ["M9", 253.296, 27.000],
-  ["M9", 253.296, 31.000],
-  ["M9", 243.296, 19.000],
-  ["M9", 243.296, 23.000],
-  ["M9", 243.296, 27.000],
-  ["M9", 243.296, 31.000],
-  ["M9", 303.296, 19.000],
-  ["M9", 303.296, 23.000],
-  ["M9", 303.296, 27.000],
-  ["M9", 303.296, 31.000],
-  ["M9", 293.296, 19.000],
-  ["M9", 293.296, 23.000],
-  ["M9", 293.296, 27.000],
-  ["M9", 293.296, 31.000],
-  ["M9", 353.296, 19.000],
-  ["M9", 353.296, 23.000],
-  ["M9", 353.296, 27.000],
-  ["M9", 353.296, 31.000],
-  ["M9", 343.296, 19.000],
-  ["M9", 343.296, 23.000],
-  ["M9", 343.296, 27.000],
-  ["M9", 343.296, 31.000],
-  ["M9", 403.296, 19.000],
-  ["M9", 403.296, 23.000],
-  ["M9", 403.296, 27.000],
-  ["M9", 403.296, 31.000],
-  ["M9", 393.296, 19.000],
-  ["M9", 393.296, 23.000],
-  ["M9", 393.296, 27.000],
-  ["M9", 393.296, 31.000],
-  ["M9", 453.296, 19.000],
-  ["M9", 453.296, 23.000],
-  ["M9", 453.296, 27.000],
-  ["M9", 453.296, 31.000],
-  ["M9", 443.296, 19.000],
-  ["M9", 443.296, 23.000],
-  ["M9", 443.296, 27.000],
-  ["M9", 443.296, 31.000],
-  ["M9", 503.296, 19.000],
-  ["M9", 503.296, 23.000],
-  ["M9", 503.296, 27.000],
-  ["M9", 503.296, 31.000],
-  ["M9", 493.296, 19.000],
-  ["M9", 493.296, 23.000],
-  ["M9", 493.296, 27.000],
-  ["M9", 493.296, 31.000],
-  ["M9", 553.296, 19.000],
-  ["M9", 553.296, 23.000],
-  ["M9", 553.296, 27.000],
-  ["M9", 553.296, 31.000],
-  ["M9", 543.296, 19.000],
-  ["M9", 543.296, 23.000],
-  ["M9", 543.296, 27.000],
-  ["M9", 543.296, 31.000],
-  ["M9", 53.296, 69.000],
-  ["M9", 53.296, 73.000],
-  ["M9", 53.296, 77.000],
-  ["M9", 53.296, 81.000],
-  ["M9", 43.296, 69.000],
-  ["M9", 43.296, 73.000],
-  ["M9", 43.296, 77.000],
-  ["M9", 43.296, 81.000],
-  ["M9", 103.296, 69.000],
-  ["M9", 103.296, 73.000],
-  ["M9", 103.296, 77.000],
-  ["M9", 103.296, 81.000],
-  ["M9", 93.296, 69.000],
-  ["M9", 93.296, 73.000],
-  ["M9", 93.296, 77.000],
-  ["M9", 93.296, 81.000],
-  ["M9", 153.296, 69.000],
-  ["M9", 153.296, 73.000],
-  ["M9", 153.296, 77.000],
-  ["M9", 153.296, 81.000],
-  ["M9", 143.296, 69.000],
-  ["M9", 143.296, 73.000],
-  ["M9", 143.296, 77.000],
-  ["M9", 143.296, 81.000],
-  ["M9", 203.296, 69.000],
-  ["M9", 203.296, 73.000],
-  ["M9", 203.296, 77.000],
-  ["M9", 203.296, 81.000],
-  ["M9", 193.296, 69.000],
-  ["M9", 193.296, 73.000],
-  ["M9", 193.296, 77.000],
-  ["M9", 193.296, 81.000],
-  ["M9", 253.296, 69.000],
-  ["M9", 253.296, 73.000],
-  ["M9", 253.296, 77.000],
-  ["M9", 253.296, 81.000],
-  ["M9", 243.296, 69.000],
-  ["M9", 243.296, 73.000],
-  ["M9", 243.296, 77.000],
-  ["M9", 243.296, 81.000],
-  ["M9", 303.296, 69.000],
-  ["M9", 303.296, 73.000],
-  ["M9", 303.296, 77.000],
-  ["M9", 303.296, 81.000],
-  ["M9", 293.296, 69.000],
-  ["M9", 293.296, 73.000],
-  ["M9", 293.296, 77.000],
-  ["M9", 293.296, 81.000],
-  ["M9", 353.296, 69.000],
-  ["M9", 353.296, 73.000],
-  ["M9", 353.296, 77.000],
-  ["M9", 353.296, 81.000],
-  ["M9", 343.296, 69.000],
-  ["M9", 343.296, 73.000],
-  ["M9", 343.296, 77.000],
-  ["M9", 343.296, 81.000],
-  ["M9", 403.296, 69.000],
-  ["M9", 403.296, 73.000],
-  ["M9", 403.296, 77.000],
-  ["M9", 403.296, 81.000],
-  ["M9", 393.296, 69.000],
-  ["M9", 393.296, 73.000],
-  ["M9", 393.296, 77.000],
-  ["M9", 393.296, 81.000],
-  ["M9", 453.296, 69.000],
-  ["M9", 453.296, 73.000],
-  ["M9", 453.296, 77.000],
-  ["M9", 453.296, 81.000],
-  ["M9", 443.296, 69.000],
-  ["M9", 443.296, 73.000],
-  ["M9", 443.296, 77.000],
-  ["M9", 443.296, 81.000],
-  ["M9", 503.296, 69.000],
-  ["M9", 503.296, 73.000],
-  ["M9", 503.296, 77.000],
-  ["M9", 503.296, 81.000],
-  ["M9", 493.296, 69.000],
-  ["M9", 493.296, 73.000],
-  ["M9", 493.296, 77.000],
-  ["M9", 493.296, 81.000],
-  ["M9", 553.296, 69.000],
-  ["M9", 553.296, 73.000],
-  ["M9", 553.296, 77.000],
-  ["M9", 553.296, 81.000],
-  ["M9", 543.296, 69.000],
-  ["M9", 543.296, 73.000],
-  ["M9", 543.296, 77.000],
-  ["M9", 543.296, 81.000],
-  ["M9", 53.296, 119.000],
-  ["M9", 53.296, 123.000],
-  ["M9", 53.296, 127.000],
-  ["M9", 53.296, 131.000],
-  ["M9", 43.296, 119.000],
-  ["M9", 43.296, 123.000],
-  ["M9", 43.296, 127.000],
-  ["M9", 43.296, 131.000],
-  ["M9", 103.296, 119.000],
-  ["M9", 103.296, 123.000],
-  ["M9", 103.296, 127.000],
-  ["M9", 103.296, 131.000],
-  ["M9", 93.296, 119.000],
-  ["M9", 93.296, 123.000],
-  ["M9", 93.296, 127.000],
-  ["M9", 93.296, 131.000],
-  ["M9", 153.296, 119.000],
-  ["M9", 153.296, 123.000],
-  ["M9", 153.296, 127.000],
-  ["M9", 153.296, 131.000],
-  ["M9", 143.296, 119.000],
-  ["M9", 143.296, 123.000],
-  ["M9", 143.296, 127.000],
-  ["M9", 143.296, 131.000],
-  ["M9", 203.296, 119.000],
-  ["M9", 203.296, 123.000],
-  ["M9", 203.296, 127.000],
-  ["M9", 203.296, 131.000],
-  ["M9", 193.296, 119.000],
-  ["M9", 193.296, 123.000],
-  ["M9", 193.296, 127.000],
-  ["M9", 193.296, 131.000],
-  ["M9", 253.296, 119.000],
-  ["M9", 253.296, 123.000],
-  ["M9", 253.296, 127.000],
-  ["M9", 253.296, 131.000],
-  ["M9", 243.296, 119.000],
-  ["M9", 243.296, 123.000],
-  ["M9", 243.296, 127.000],
-  ["M9", 243.296, 131.000],
-  ["M9", 303.296, 119.000],
-  ["M9", 303.296, 123.000],
-  ["M9", 303.296, 127.000],
-  ["M9", 303.296, 131.000],
-  ["M9", 293.296, 119.000],
-  ["M9", 293.296, 123.000],
-  ["M9", 293.296, 127.000],
-  ["M9", 293.296, 131.000],
-  ["M9", 353.296, 119.000],
-  ["M9", 353.296, 123.000],
-  ["M9", 353.296, 127.000],
-  ["M9", 353.296, 131.000],
-  ["M9", 343.296, 119.000],
-  ["M9", 343.296, 123.000],
-  ["M9", 343.296, 127.000],
-  ["M9", 343.296, 131.000],
-  ["M9", 403.296, 119.000],
-  ["M9", 403.296, 123.000],
-  ["M9", 403.296, 127.000],
-  ["M9", 403.296, 131.000],
-  ["M9", 393.296, 119.000],
-  ["M9", 393.296, 123.000],
-  ["M9", 393.296, 127.000],
-  ["M9", 393.296, 131.000],
-  ["M9", 453.296, 119.000],
-  ["M9", 453.296, 123.000],
-  ["M9", 453.296, 127.000],
-  ["M9", 453.296, 131.000],
-  ["M9", 443.296, 119.000],
-  ["M9", 443.296, 123.000],
-  ["M9", 443.296, 127.000],
-  ["M9", 443.296, 131.000],
-  ["M9", 503.296, 119.000],
-  ["M9", 503.296, 123.000],
-  ["M9", 503.296, 127.000],
-  ["M9", 503.296, 131.000],
-  ["M9", 493.296, 119.000],
-  ["M9", 493.296, 123.000],
-  ["M9", 493.296, 127.000],
-  ["M9", 493.296, 131.000],
-  ["M9", 553.296, 119.000],
-  ["M9", 553.296, 123.000],
-  ["M9", 553.296, 127.000],
-  ["M9", 553.296, 131.000],
-  ["M9", 543.296, 119.000],
-  ["M9", 543.296, 123.000],
-  ["M9", 543.296, 127.000],
-  ["M9", 543.296, 131.000],
-  ["M9", 53.296, 169.000],
-  ["M9", 53.296, 173.000],
-  ["M9", 53.296, 177.000],
-  ["M9", 53.296, 181.000],
-  ["M9", 43.296, 169.000],
-  ["M9", 43.296, 173.000],
-  ["M9", 43.296, 177.000],
-  ["M9", 43.296, 181.000],
-  ["M9", 103.296, 169.000],
-  ["M9", 103.296, 173.000],
-  ["M9", 103.296, 177.000],
-  ["M9", 103.296, 181.000],
-  ["M9", 93.296, 169.000],
-  ["M9", 93.296, 173.000],
-  ["M9", 93.296, 177.000],
-  ["M9", 93.296, 181.000],
-  ["M9", 153.296, 169.000],
-  ["M9", 153.296, 173.000],
-  ["M9", 153.296, 177.000],
-  ["M9", 153.296, 181.000],
-  ["M9", 143.296, 169.000],
-  ["M9", 143.296, 173.000],
-  ["M9", 143.296, 177.000],
-  ["M9", 143.296, 181.000],
-  ["M9", 203.296, 169.000],
-  ["M9", 203.296, 173.000],
-  ["M9", 203.296, 177.000],
-  ["M9", 203.296, 181.000],
-  ["M9", 193.296, 169.000],
-  ["M9", 193.296, 173.000],
-  ["M9", 193.296, 177.000],
-  ["M9", 193.296, 181.000],
-  ["M9", 253.296, 169.000],
-  ["M9", 253.296, 173.000],
-  ["M9", 253.296, 177.000],
-  ["M9", 253.296, 181.000],
-  ["M9", 243.296, 169.000],
-  ["M9", 243.296, 173.000],
-  ["M9", 243.296, 177.000],
-  ["M9", 243.296, 181.000],
-  ["M9", 303.296, 169.000],
-  ["M9", 303.296, 173.000],
-  ["M9", 303.296, 177.000],
-  ["M9", 303.296, 181.000],
-  ["M9", 293.296, 169.000],
-  ["M9", 293.296, 173.000],
-  ["M9", 293.296, 177.000],
-  ["M9", 293.296, 181.000],
-  ["M9", 353.296, 169.000],
-  ["M9", 353.296, 173.000],
-  ["M9", 353.296, 177.000],
-  ["M9", 353.296, 181.000],
-  ["M9", 343.296, 169.000],
-  ["M9", 343.296, 173.000],
-  ["M9", 343.296, 177.000],
-  ["M9", 343.296, 181.000],
-  ["M9", 403.296, 169.000],
-  ["M9", 403.296, 173.000],
-  ["M9", 403.296, 177.000],
-  ["M9", 403.296, 181.000],
-  ["M9", 393.296, 169.000],
-  ["M9", 393.296, 173.000],
-  ["M9", 393.296, 177.000],
-  ["M9", 393.296, 181.000],
-  ["M9", 453.296, 169.000],
-  ["M9", 453.296, 173.000],
-  ["M9", 453.296, 177.000],
-  ["M9", 453.296, 181.000],
-  ["M9", 443.296, 169.000],
-  ["M9", 443.296, 173.000],
-  ["M9", 443.296, 177.000],
-  ["M9", 443.296, 181.000],
-  ["M9", 503.296, 169.000],
-  ["M9", 503.296, 173.000],
-  ["M9", 503.296, 177.000],
-  ["M9", 503.296, 181.000],
-  ["M9", 493.296, 169.000],
-  ["M9", 493.296, 173.000],
-  ["M9", 493.296, 177.000],
-  ["M9", 493.296, 181.000],
-  ["M9", 553.296, 169.000],
-  ["M9", 553.296, 173.000],
-  ["M9", 553.296, 177.000],
-  ["M9", 553.296, 181.000],
-  ["M9", 543.296, 169.000],
-  ["M9", 543.296, 173.000],
-  ["M9", 543.296, 177.000],
-  ["M9", 543.296, 181.000],
+  ["M9", 55.000, 19.000],
+  ["M9", 55.000, 23.000],
+  ["M9", 55.000, 27.000],
+  ["M9", 55.000, 31.000],
+  ["M9", 45.000, 19.000],
+  ["M9", 45.000, 23.000],
+  ["M9", 45.000, 27.000],
+  ["M9", 45.000, 31.000],
+  ["M9", 105.000, 19.000],
+  ["M9", 105.000, 23.000],
+  ["M9", 105.000, 27.000],
+  ["M9", 105.000, 31.000],
+  ["M9", 95.000, 19.000],
+  ["M9", 95.000, 23.000],
+  ["M9", 95.000, 27.000],
+  ["M9", 95.000, 31.000],
+  ["M9", 155.000, 19.000],
+  ["M9", 155.000, 23.000],
+  ["M9", 155.000, 27.000],
+  ["M9", 155.000, 31.000],
+  ["M9", 145.000, 19.000],
+  ["M9", 145.000, 23.000],
+  ["M9", 145.000, 27.000],
+  ["M9", 145.000, 31.000],
+  ["M9", 205.000, 19.000],
+  ["M9", 205.000, 23.000],
+  ["M9", 205.000, 27.000],
+  ["M9", 205.000, 31.000],
+  ["M9", 195.000, 19.000],
+  ["M9", 195.000, 23.000],
+  ["M9", 195.000, 27.000],
+  ["M9", 195.000, 31.000],
+  ["M9", 255.000, 19.000],
+  ["M9", 255.000, 23.000],
+  ["M9", 255.000, 27.000],
+  ["M9", 255.000, 31.000],
+  ["M9", 245.000, 19.000],
+  ["M9", 245.000, 23.000],
+  ["M9", 245.000, 27.000],
+  ["M9", 245.000, 31.000],
+  ["M9", 305.000, 19.000],
+  ["M9", 305.000, 23.000],
+  ["M9", 305.000, 27.000],
+  ["M9", 305.000, 31.000],
+  ["M9", 295.000, 19.000],
+  ["M9", 295.000, 23.000],
+  ["M9", 295.000, 27.000],
+  ["M9", 295.000, 31.000],
+  ["M9", 355.000, 19.000],
+  ["M9", 355.000, 23.000],
+  ["M9", 355.000, 27.000],
+  ["M9", 355.000, 31.000],
+  ["M9", 345.000, 19.000],
+  ["M9", 345.000, 23.000],
+  ["M9", 345.000, 27.000],
+  ["M9", 345.000, 31.000],
+  ["M9", 405.000, 19.000],
+  ["M9", 405.000, 23.000],
+  ["M9", 405.000, 27.000],
+  ["M9", 405.000, 31.000],
+  ["M9", 395.000, 19.000],
+  ["M9", 395.000, 23.000],
+  ["M9", 395.000, 27.000],
+  ["M9", 395.000, 31.000],
+  ["M9", 455.000, 19.000],
+  ["M9", 455.000, 23.000],
+  ["M9", 455.000, 27.000],
+  ["M9", 455.000, 31.000],
+  ["M9", 445.000, 19.000],
+  ["M9", 445.000, 23.000],
+  ["M9", 445.000, 27.000],
+  ["M9", 445.000, 31.000],
+  ["M9", 505.000, 19.000],
+  ["M9", 505.000, 23.000],
+  ["M9", 505.000, 27.000],
+  ["M9", 505.000, 31.000],
+  ["M9", 495.000, 19.000],
+  ["M9", 495.000, 23.000],
+  ["M9", 495.000, 27.000],
+  ["M9", 495.000, 31.000],
+  ["M9", 555.000, 19.000],
+  ["M9", 555.000, 23.000],
+  ["M9", 555.000, 27.000],
+  ["M9", 555.000, 31.000],
+  ["M9", 545.000, 19.000],
+  ["M9", 545.000, 23.000],
+  ["M9", 545.000, 27.000],
+  ["M9", 545.000, 31.000],
+  ["M9", 605.000, 19.000],
+  ["M9", 605.000, 23.000],
+  ["M9", 605.000, 27.000],
+  ["M9", 605.000, 31.000],
+  ["M9", 595.000, 19.000],
+  ["M9", 595.000, 23.000],
+  ["M9", 595.000, 27.000],
+  ["M9", 595.000, 31.000],
+  ["M9", 55.000, 69.000],
+  ["M9", 55.000, 73.000],
+  ["M9", 55.000, 77.000],
+  ["M9", 55.000, 81.000],
+  ["M9", 45.000, 69.000],
+  ["M9", 45.000, 73.000],
+  ["M9", 45.000, 77.000],
+  ["M9", 45.000, 81.000],
+  ["M9", 105.000, 69.000],
+  ["M9", 105.000, 73.000],
+  ["M9", 105.000, 77.000],
+  ["M9", 105.000, 81.000],
+  ["M9", 95.000, 69.000],
+  ["M9", 95.000, 73.000],
+  ["M9", 95.000, 77.000],
+  ["M9", 95.000, 81.000],
+  ["M9", 155.000, 69.000],
+  ["M9", 155.000, 73.000],
+  ["M9", 155.000, 77.000],
+  ["M9", 155.000, 81.000],
+  ["M9", 145.000, 69.000],
+  ["M9", 145.000, 73.000],
+  ["M9", 145.000, 77.000],
+  ["M9", 145.000, 81.000],
+  ["M9", 205.000, 69.000],
+  ["M9", 205.000, 73.000],
+  ["M9", 205.000, 77.000],
+  ["M9", 205.000, 81.000],
+  ["M9", 195.000, 69.000],
+  ["M9", 195.000, 73.000],
+  ["M9", 195.000, 77.000],
+  ["M9", 195.000, 81.000],
+  ["M9", 255.000, 69.000],
+  ["M9", 255.000, 73.000],
+  ["M9", 255.000, 77.000],
+  ["M9", 255.000, 81.000],
+  ["M9", 245.000, 69.000],
+  ["M9", 245.000, 73.000],
+  ["M9", 245.000, 77.000],
+  ["M9", 245.000, 81.000],
+  ["M9", 305.000, 69.000],
+  ["M9", 305.000, 73.000],
+  ["M9", 305.000, 77.000],
+  ["M9", 305.000, 81.000],
+  ["M9", 295.000, 69.000],
+  ["M9", 295.000, 73.000],
+  ["M9", 295.000, 77.000],
+  ["M9", 295.000, 81.000],
+  ["M9", 355.000, 69.000],
+  ["M9", 355.000, 73.000],
+  ["M9", 355.000, 77.000],
+  ["M9", 355.000, 81.000],
+  ["M9", 345.000, 69.000],
+  ["M9", 345.000, 73.000],
+  ["M9", 345.000, 77.000],
+  ["M9", 345.000, 81.000],
+  ["M9", 405.000, 69.000],
+  ["M9", 405.000, 73.000],
+  ["M9", 405.000, 77.000],
+  ["M9", 405.000, 81.000],
+  ["M9", 395.000, 69.000],
+  ["M9", 395.000, 73.000],
+  ["M9", 395.000, 77.000],
+  ["M9", 395.000, 81.000],
+  ["M9", 455.000, 69.000],
+  ["M9", 455.000, 73.000],
+  ["M9", 455.000, 77.000],
+  ["M9", 455.000, 81.000],
+  ["M9", 445.000, 69.000],
+  ["M9", 445.000, 73.000],
+  ["M9", 445.000, 77.000],
+  ["M9", 445.000, 81.000],
+  ["M9", 505.000, 69.000],
+  ["M9", 505.000, 73.000],
+  ["M9", 505.000, 77.000],
+  ["M9", 505.000, 81.000],
+  ["M9", 495.000, 69.000],
+  ["M9", 495.000, 73.000],
+  ["M9", 495.000, 77.000],
+  ["M9", 495.000, 81.000],
+  ["M9", 555.000, 69.000],
+  ["M9", 555.000, 73.000],
+  ["M9", 555.000, 77.000],
+  ["M9", 555.000, 81.000],
+  ["M9", 545.000, 69.000],
+  ["M9", 545.000, 73.000],
+  ["M9", 545.000, 77.000],
+  ["M9", 545.000, 81.000],
+  ["M9", 605.000, 69.000],
+  ["M9", 605.000, 73.000],
+  ["M9", 605.000, 77.000],
+  ["M9", 605.000, 81.000],
+  ["M9", 595.000, 69.000],
+  ["M9", 595.000, 73.000],
+  ["M9", 595.000, 77.000],
+  ["M9", 595.000, 81.000],
+  ["M9", 55.000, 119.000],
+  ["M9", 55.000, 123.000],
+  ["M9", 55.000, 127.000],
+  ["M9", 55.000, 131.000],
+  ["M9", 45.000, 119.000],
+  ["M9", 45.000, 123.000],
+  ["M9", 45.000, 127.000],
+  ["M9", 45.000, 131.000],
+  ["M9", 105.000, 119.000],
+  ["M9", 105.000, 123.000],
+  ["M9", 105.000, 127.000],
+  ["M9", 105.000, 131.000],
+  ["M9", 95.000, 119.000],
+  ["M9", 95.000, 123.000],
+  ["M9", 95.000, 127.000],
+  ["M9", 95.000, 131.000],
+  ["M9", 155.000, 119.000],
+  ["M9", 155.000, 123.000],
+  ["M9", 155.000, 127.000],
+  ["M9", 155.000, 131.000],
+  ["M9", 145.000, 119.000],
+  ["M9", 145.000, 123.000],
+  ["M9", 145.000, 127.000],
+  ["M9", 145.000, 131.000],
+  ["M9", 205.000, 119.000],
+  ["M9", 205.000, 123.000],
+  ["M9", 205.000, 127.000],
+  ["M9", 205.000, 131.000],
+  ["M9", 195.000, 119.000],
+  ["M9", 195.000, 123.000],
+  ["M9", 195.000, 127.000],
+  ["M9", 195.000, 131.000],
+  ["M9", 255.000, 119.000],
+  ["M9", 255.000, 123.000],
+  ["M9", 255.000, 127.000],
+  ["M9", 255.000, 131.000],
+  ["M9", 245.000, 119.000],
+  ["M9", 245.000, 123.000],
+  ["M9", 245.000, 127.000],
+  ["M9", 245.000, 131.000],
+  ["M9", 305.000, 119.000],
+  ["M9", 305.000, 123.000],
+  ["M9", 305.000, 127.000],
+  ["M9", 305.000, 131.000],
+  ["M9", 295.000, 119.000],
+  ["M9", 295.000, 123.000],
+  ["M9", 295.000, 127.000],
+  ["M9", 295.000, 131.000],
+  ["M9", 355.000, 119.000],
+  ["M9", 355.000, 123.000],
+  ["M9", 355.000, 127.000],
+  ["M9", 355.000, 131.000],
+  ["M9", 345.000, 119.000],
+  ["M9", 345.000, 123.000],
+  ["M9", 345.000, 127.000],
+  ["M9", 345.000, 131.000],
+  ["M9", 405.000, 119.000],
+  ["M9", 405.000, 123.000],
+  ["M9", 405.000, 127.000],
+  ["M9", 405.000, 131.000],
+  ["M9", 395.000, 119.000],
+  ["M9", 395.000, 123.000],
+  ["M9", 395.000, 127.000],
+  ["M9", 395.000, 131.000],
+  ["M9", 455.000, 119.000],
+  ["M9", 455.000, 123.000],
+  ["M9", 455.000, 127.000],
+  ["M9", 455.000, 131.000],
+  ["M9", 445.000, 119.000],
+  ["M9", 445.000, 123.000],
+  ["M9", 445.000, 127.000],
+  ["M9", 445.000, 131.000],
+  ["M9", 505.000, 119.000],
+  ["M9", 505.000, 123.000],
+  ["M9", 505.000, 127.000],
+  ["M9", 505.000, 131.000],
+  ["M9", 495.000, 119.000],
+  ["M9", 495.000, 123.000],
+  ["M9", 495.000, 127.000],
+  ["M9", 495.000, 131.000],
+  ["M9", 555.000, 119.000],
+  ["M9", 555.000, 123.000],
+  ["M9", 555.000, 127.000],
+  ["M9", 555.000, 131.000],
+  ["M9", 545.000, 119.000],
+  ["M9", 545.000, 123.000],
+  ["M9", 545.000, 127.000],
+  ["M9", 545.000, 131.000],
+  ["M9", 605.000, 119.000],
+  ["M9", 605.000, 123.000],
+  ["M9", 605.000, 127.000],
+  ["M9", 605.000, 131.000],
+  ["M9", 595.000, 119.000],
+  ["M9", 595.000, 123.000],
+  ["M9", 595.000, 127.000],
+  ["M9", 595.000, 131.000],
+  ["M9", 55.000, 169.000],
+  ["M9", 55.000, 173.000],
+  ["M9", 55.000, 177.000],
+  ["M9", 55.000, 181.000],
+  ["M9", 45.000, 169.000],
+  ["M9", 45.000, 173.000],
+  ["M9", 45.000, 177.000],
+  ["M9", 45.000, 181.000],
+  ["M9", 105.000, 169.000],
+  ["M9", 105.000, 173.000],
+  ["M9", 105.000, 177.000],
+  ["M9", 105.000, 181.000],
+  ["M9", 95.000, 169.000],
+  ["M9", 95.000, 173.000],
+  ["M9", 95.000, 177.000],
+  ["M9", 95.000, 181.000],
+  ["M9", 155.000, 169.000],
+  ["M9", 155.000, 173.000],
+  ["M9", 155.000, 177.000],
+  ["M9", 155.000, 181.000],
+  ["M9", 145.000, 169.000],
+  ["M9", 145.000, 173.000],
+  ["M9", 145.000, 177.000],
+  ["M9", 145.000, 181.000],
+  ["M9", 205.000, 169.000],
+  ["M9", 205.000, 173.000],
+  ["M9", 205.000, 177.000],
+  ["M9", 205.000, 181.000],
+  ["M9", 195.000, 169.000],
+  ["M9", 195.000, 173.000],
+  ["M9", 195.000, 177.000],
+  ["M9", 195.000, 181.000],
+  ["M9", 255.000, 169.000],
+  ["M9", 255.000, 173.000],
+  ["M9", 255.000, 177.000],
+  ["M9", 255.000, 181.000],
+  ["M9", 245.000, 169.000],
+  ["M9", 245.000, 173.000],
+  ["M9", 245.000, 177.000],
+  ["M9", 245.000, 181.000],
+  ["M9", 305.000, 169.000],
+  ["M9", 305.000, 173.000],
+  ["M9", 305.000, 177.000],
+  ["M9", 305.000, 181.000],
+  ["M9", 295.000, 169.000],
+  ["M9", 295.000, 173.000],
+  ["M9", 295.000, 177.000],
+  ["M9", 295.000, 181.000],
+  ["M9", 355.000, 169.000],
+  ["M9", 355.000, 173.000],
+  ["M9", 355.000, 177.000],
+  ["M9", 355.000, 181.000],
+  ["M9", 345.000, 169.000],
+  ["M9", 345.000, 173.000],
+  ["M9", 345.000, 177.000],
+  ["M9", 345.000, 181.000],
+  ["M9", 405.000, 169.000],
+  ["M9", 405.000, 173.000],
+  ["M9", 405.000, 177.000],
+  ["M9", 405.000, 181.000],
+  ["M9", 395.000, 169.000],
+  ["M9", 395.000, 173.000],
+  ["M9", 395.000, 177.000],
+  ["M9", 395.000, 181.000],
+  ["M9", 455.000, 169.000],
+  ["M9", 455.000, 173.000],
+  ["M9", 455.000, 177.000],
+  ["M9", 455.000, 181.000],
+  ["M9", 445.000, 169.000],
+  ["M9", 445.000, 173.000],
+  ["M9", 445.000, 177.000],
+  ["M9", 445.000, 181.000],
+  ["M9", 505.000, 169.000],
+  ["M9", 505.000, 173.000],
+  ["M9", 505.000, 177.000],
+  ["M9", 505.000, 181.000],
+  ["M9", 495.000, 169.000],
+  ["M9", 495.000, 173.000],
+  ["M9", 495.000, 177.000],
+  ["M9", 495.000, 181.000],
+  ["M9", 555.000, 169.000],
+  ["M9", 555.000, 173.000],
+  ["M9", 555.000, 177.000],
+  ["M9", 555.000, 181.000],
+  ["M9", 545.000, 169.000],
+  ["M9", 545.000, 173.000],
+  ["M9", 545.000, 177.000],
+  ["M9", 545.000, 181.000],
+  ["M9", 605.000, 169.000],
+  ["M9", 605.000, 173.000],
+  ["M9", 605.000, 177.000],
+  ["M9", 605.000, 181.000],
+  ["M9", 595.000, 169.000],
+  ["M9", 595.000, 173.000],
+  ["M9", 595.000, 177.000],
+  ["M9", 595.000, 181.000],
 ]
 # End of bonding pad sources
 

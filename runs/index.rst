@@ -83,8 +83,11 @@ Pictures
 placed lane and top of runs 17 and 20 (``make pictures``). Units are coloured
 by module, SRAMs are dark and their keep-outs are outlined.
 ``pictures/hfe_lane_final.png`` and ``pictures/hfe_top_final.png`` show the
-routed lane and top of runs 17 and 20, with the fill left out
-(``make pictures-final``).
+routed lane of run 23 and the routed top of run 22, with the fill left out
+(the commands of ``make pictures-final``, run on each level's database).
+``pictures/hfe_lane_drop.png`` and ``pictures/hfe_top_drop.png`` are the
+static drop maps of each rail from sign-off's voltage files of lane run 23
+and top run 22 (``scripts/drop_map.py``); the top's is on run 20's grid.
 
 Records
 -------

@@ -108,5 +108,97 @@ endpoints in all:
   times from the mean register arrival (565.3 ps) while the port group's
   registers came at about 490 ps on the global routes.
 
-Hold was -11.3 ps. Detailed routing was started on this database, with the
-routed repair stages to follow.
+Hold was -11.3 ps. Detailed routing was started on this database, since
+both families had a cause that a routed repair could reach.
+
+Detailed routing and the routed repairs
+---------------------------------------
+
+Detailed routing ended with no marker after 63 minutes. On the flow's own
+extraction the routed top missed setup by 178.8 ps, on the same
+``window_stage2_pixel[0]`` family (launched at 610.4 ps, captured at
+457.6 ps early, through a BUFx2 driving 42 fF with a 283 ps slew) and on
+``slot_select`` into the new entry register (-95.0 ps), and hold by 15.6 ps.
+
+========================  ===============================  ==========================
+stage                     repair                           routed result
+========================  ===============================  ==========================
+``eco_func``              112 cells resized (92 to a       setup -18.0 ps, hold
+                          faster Vt), 14 pin swaps, 2      +0.3 ps (functional mode)
+                          hold buffers; 570 nets routed
+                          again
+``eco_shift``             10 hold buffers; 367 nets        hold -6.3 ps (shift mode),
+                          routed again                     0 router markers
+========================  ===============================  ==========================
+
+The first attempt at ``eco_func`` stopped in setup repair: rebuffering
+builds its trees from global routes, and one net's route reached one of its
+three pins (RSZ-0074), even after a fresh global routing. Setup is now
+repaired by sizing alone. The first attempt at ``eco_shift`` failed to
+legalize six hold buffers inside the west corner's region, so new cells
+there now join the region's group; ``eco_func``'s two hold buffers lie
+outside any region, so its database stands as made before that change.
+Each stage's incremental detailed routing ran all its iterations over the
+die, about 30 to 40 minutes each on a loaded machine.
+
+Sign-off (run 22)
+-----------------
+
+Sign-off ran every group but ``drc``, and ``rebuilt`` in a run of its own
+after the skew schedule was built (it passed). The verdict is FAIL on
+``slack`` and ``clocks``; ``routing``, ``ir``, ``electrical`` and ``levels``
+are open under ``signoff/pending``.
+
+===================================  =====================================  =====================================
+item                                 run 20                                 run 22
+===================================  =====================================  =====================================
+setup, functional, SS                -144.9 ps, 109 endpoints               -18.0 ps, 4 of 14,136 endpoints
+hold, functional, every corner       -67.6 to -72.0 ps                      +0.1 ps at FF, better elsewhere
+hold, shift, FF                      -72.0 ps                               -12.2 ps, 20 endpoints; -8.3 ps on
+                                                                            32 ``reg_rdata`` outputs
+clock-pin slew at TT                 104.8 ps, 21 pins                      62.7 ps, 9 of 6,514 pins
+port skew                            71.0 ps on ``u_flux_stream/busy``      passes
+Liberty slew                         282 to 466 pins, the gates' test       62 to 316 pins, worst 0.54 ns, on
+                                     enables (0.92 ns)                      the lanes' sum nets across the strip
+router markers                       32, M5 at the lanes' clock pins        29, M4 and M5 spacing between the
+                                                                            trunk and signal nets in the strip
+IR drop                              3.07% / 5.51%                          3.07% / 5.51% (same grid)
+cells, hold buffers                  34,887, 6,844                          34,868, 5,729
+===================================  =====================================  =====================================
+
+The SRAM clock pins came 84.3 to 96.4 ps before their launching registers
+at SS on the routed top (43.3 to 54.7 ps at FF), all within 20 ps of the
+planned 100 ps. The lanes' pins spread over 356.5 to 408.1 ps at SS on the
+routed trunk (``doc/skew_schedule.rst``), where the placement estimate had
+them within 4 ps: the balance is chosen on placement wires, and the routed
+trunk's layers and widths differ from the estimate's single M5 wire.
+
+Latency by sink class
+---------------------
+
+``make latency-table`` reads the flat timing of top run 22 with lane run
+17's netlist and extracted wires (the own checks' sessions in functional
+mode) and gives each sink class's core_clk latency from the corner pin.
+The top's registers meet the lanes' at their medians at every corner (within
+0.4 to 3.6 ps at SS, 5.0 to 7.7 ps at TT and 9.3 to 11.5 ps at FF, the top
+a little early), and the top's own
+spread at SS is 528.7 to 622.4 ps. The lanes' latest registers, in lane 1,
+come 647.2 ps after the corner pin, since the routed trunk reaches lane 1's
+pin 51.6 ps after lane 7's, and the skew through the hierarchy is 122.6 ps.
+
+====================  =====  ==========================  ==========================  ==========================
+sink class            sinks  SS min / median / max (ps)  TT min / median / max (ps)  FF min / median / max (ps)
+====================  =====  ==========================  ==========================  ==========================
+lane SRAM clock pins  64     460.0 / 501.7 / 539.0       375.6 / 412.3 / 448.2       331.0 / 365.4 / 400.6
+lane clock gates      520    420.6 / 542.6 / 582.0       345.1 / 442.1 / 479.3       306.2 / 390.0 / 427.1
+lane registers        34936  524.8 / 587.3 / 647.2       421.6 / 474.2 / 532.6       367.1 / 414.1 / 473.0
+top SRAM clock pins   4      477.5 / 482.4 / 489.6       385.3 / 389.4 / 399.6       335.2 / 339.6 / 351.4
+top other registers   2875   528.7 / 583.7 / 622.4       419.6 / 466.5 / 504.4       360.0 / 402.6 / 439.9
+top slot gates        256    486.8 / 533.9 / 554.1       389.6 / 431.5 / 443.0       337.0 / 376.0 / 383.5
+top slot registers    3552   524.6 / 587.7 / 615.1       416.3 / 469.2 / 486.2       357.6 / 404.8 / 418.4
+====================  =====  ==========================  ==========================  ==========================
+
+The own checks on the same pair: flat setup at SS -60.3 ps and flat hold
+in shift mode at FF -26.3 ps; insertion delay, skew and 24 offsets through
+the hierarchy miss; hold-buffer area (9.06%), SLVT share (17.4%), lane
+utilization and clock slew pass.

@@ -120,3 +120,14 @@ with ``-clock_path``. Where one is set, every clock network pin of every flat
 session must be within it. Where none is set, the check reports the Liberty
 limit and sign-off's own clock-pin limit at the typical corner, which
 ``signoff`` judges.
+
+Latency by sink class
+---------------------
+
+``make latency-table`` writes ``latency_table.rst`` into the checks folder
+from the flat sessions in functional mode at SS, TT and FF: the minimum,
+median and maximum core_clk latency from the corner pin of each sink class
+(the lanes' registers, clock gates and SRAM clock pins, and the top's slot
+registers, slot gates, other registers and SRAM clock pins). It judges no
+limit, but fails when a class has no sink at one of the corners, as on its
+bad case, which drops the top's SRAM clock pins from the FF table.

@@ -48,7 +48,7 @@ flat timing check reads both levels' netlists and extracted wires together.
 | clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); top 62.7 ps, 9 of 6,514 pins over (run 22) | runs 22, 23 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.319% VDD, 0.306% VSS (run 23); top 3.07% VDD, 5.51% VSS on run 20's grid (run 22); the grid of commit 786d36a gives 1.46% and 1.15% in the flow's own analysis, not in sign-off | runs 22, 23 |
 | DRC | clean | lane clean (run 23); top: 29 router markers, M4 and M5 spacing between the lanes' trunk and signal nets in the strip; the DRC group was not run on run 22 | runs 22, 23 |
-| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,067/2,067/2,068 core_clk and 85 reg_clk; the shift and four-state simulations pass on lane run 23 (4 chains, 4,910 flops); on top run 22 with lane run 17's netlist the shift simulation through all 36 chains (45,790 flops) had not finished when these figures were written | runs 9, 10, 22, 23 |
+| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,067/2,067/2,068 core_clk and 85 reg_clk; the shift and four-state simulations pass on lane run 23 (4 chains, 4,910 flops); on top run 22 with lane run 17's netlist the shift simulation through all 36 chains (45,790 flops) and the four-state run pass | runs 9, 10, 22, 23 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |
 | coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |

@@ -502,7 +502,10 @@ side of the row and not on the other, which spread the lanes' pins over
 52 ps. Keeping all the top's clocks on M5 to M7 put the leaf nets' runs on
 M6, and the global router did not clear its overflow (run 24), so the
 clocks route on M4 to M7 and the trunk's balance on routed wires stays
-open. No chain of
+open. The trunk's rule keeps the spacing that the layer's table asks of a
+wire of its width, 72 nm on M4 to M7, which is more than twice the minimum
+spacing: with the rule's double spacing alone, sign-off's routing check
+found 20 M4 spacing markers against the trunk (run 24). No chain of
 delay cells stands in for wire on the core clock.
 
 The register port's registers are delayed by a chain of buffers to the
@@ -544,12 +547,15 @@ Clock gates are sized to their load, because the clock-pin slew limit at
 typical is 60 ps: ICGx4 for each register-file row, two ICGx4 for each FIFO
 entry, and a buffered subtree under the frame-scan accumulators' gate. At the
 top, each of the readout arbiter's 16 slot gates, with about 200 registers
-each, is cloned into groups of at most 16 registers by place. The copies
+each, is cloned into groups of at most 12 registers by place. The copies
 hang on their column's gate tree, whose tap makes up for the gate's own
 delay of about 40 ps at SS. Trees behind the whole gates stood up to
 300 ps apart. The copies share their original's test enable, which case
 analysis holds in both modes, so that the repairs leave it alone; it is
-buffered by place, at most eight pins a buffer, when the gates are cloned.
+buffered by place, at most eight pins a buffer, when the gates are cloned,
+and further levels of two by place are added until each level's drivers
+lie within 100 um, since eight last-level buffers along 290 um of one net
+saw 0.73 ns of slew at SS (run 24).
 
 Power
 -----
@@ -570,8 +576,13 @@ Each lane has four scan chains, three in core_clk and one in evt_clk, and the
 top has four of its own, three in core_clk and one in reg_clk, 36 in all at
 the top's pins. Lane l's chains run from ``scan_in[4l+3:4l]`` to
 ``scan_out[4l+3:4l]``, and the top's own from bits 35 to 32. The flops are
-swapped for scan flops at the floorplan and the chains are stitched by
-location after global placement. The lane's event chain leaves the lane
+swapped for scan flops at the floorplan and the chains are stitched after
+global placement, clock gate by clock gate and then by location, so that a
+scan hop joins registers behind the same gate wherever it can. Stitching by
+location alone put 1,838 of the lane's 4,906 hops between registers of
+different gates, whose clock arrivals differ, and the hold repair then
+needed 5,327 buffers; stitched by gate, 92 hops cross and 3,238 buffers are
+left (lane run 25). The lane's event chain leaves the lane
 through one more scan flop on core_clk (``scan_retime_3``), so that the
 lane's timing view launches ``scan_out[3]`` from core_clk, which carries
 scan_clk in shift mode. ASAP7's scan flop has

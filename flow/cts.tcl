@@ -103,6 +103,49 @@ proc split_by_place {iterms limit} {
     [split_by_place [lrange $sorted $half end] $limit]]
 }
 
+# Half-perimeter of the places of a list of pins, in database units
+proc pin_span {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# One level of enable buffers: the pins in groups of at most limit by
+# place, each group behind a buffer at its centre on the enable net.
+# Returns the new buffers' inputs.
+proc buffer_enable_groups {iterms limit net_name level} {
+  global block enable_master enable_buffers
+  set drivers {}
+  set index 0
+  foreach group [split_by_place $iterms $limit] {
+    set buffer [odb::dbInst_create $block $enable_master ${net_name}_enable_${level}_$index]
+    set buffer_net [odb::dbNet_create $block ${net_name}_enable_${level}_${index}_out]
+    [$buffer findITerm Y] connect $buffer_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $buffer_net
+    }
+    [$buffer findITerm A] connect [$block findNet $net_name]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend drivers [$buffer findITerm A]
+    incr index
+    incr enable_buffers
+  }
+  return $drivers
+}
+
 # The registers behind a gate, through the buffers that the repairs put
 # on its long net; the buffers are returned for removal
 proc gated_sinks {net} {
@@ -192,12 +235,16 @@ if {[info exists gate_clone_sinks]} {
   # enable_group_size pins, grouped by place.
   set enable_master [[ord::get_db] findMaster $enable_buffer]
   set enable_nets {}
+  set test_enable_nets {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
       foreach pin {SE ENA} {
         set enable_net [[$inst findITerm $pin] getNet]
         if {$enable_net ne "NULL"} {
           dict lappend enable_nets [$enable_net getName] [$inst findITerm $pin]
+          if {$pin eq "SE"} {
+            dict set test_enable_nets [$enable_net getName] 1
+          }
         }
       }
     }
@@ -206,30 +253,20 @@ if {[info exists gate_clone_sinks]} {
   dict for {net_name iterms} $enable_nets {
     set level 0
     while {[llength $iterms] > $enable_group_size} {
-      set drivers {}
-      set index 0
-      foreach group [split_by_place $iterms $enable_group_size] {
-        set buffer [odb::dbInst_create $block $enable_master ${net_name}_enable_${level}_$index]
-        set buffer_net [odb::dbNet_create $block ${net_name}_enable_${level}_${index}_out]
-        [$buffer findITerm Y] connect $buffer_net
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-          lassign [[$iterm getInst] getLocation] x y
-          incr sum_x $x
-          incr sum_y $y
-          $iterm disconnect
-          $iterm connect $buffer_net
-        }
-        [$buffer findITerm A] connect [$block findNet $net_name]
-        $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $buffer setPlacementStatus PLACED
-        lappend drivers [$buffer findITerm A]
-        incr index
-        incr enable_buffers
-      }
-      set iterms $drivers
+      set iterms [buffer_enable_groups $iterms $enable_group_size $net_name $level]
       incr level
+    }
+    # Test enables whose drivers spread wider than enable_max_span get
+    # further levels of two by place, each buffer at the middle of its
+    # pair. In run 24 the last level's eight buffers lay along 290 um of
+    # one scan-enable net whose driver stood at its east end: 0.73 ns of
+    # slew at SS. The functional enables are left to the timing repairs,
+    # which see them switch.
+    if {[info exists enable_max_span] && [dict exists $test_enable_nets $net_name]} {
+      while {[llength $iterms] > 1 && [pin_span $iterms] > $enable_max_span * $dbu} {
+        set iterms [buffer_enable_groups $iterms 2 $net_name $level]
+        incr level
+      }
     }
   }
   puts "Buffered the clock gates' enables with $enable_buffers buffers"
@@ -389,7 +426,17 @@ set ndr_spacings {}
 foreach layer_name $clock_ndr_layers {
   set layer [$tech findLayer $layer_name]
   lappend ndr_widths $layer_name [expr {3.0 * [$layer getWidth] / $dbu}]
-  lappend ndr_spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  set spacing [expr {2 * [$layer getSpacing]}]
+  # A level with clock_ndr_wide_spacing set also keeps the spacing that
+  # the layer's table asks of a wire of the rule's width. On M4 to M7 a
+  # wire wider than the minimum needs 72 nm to its neighbours, more than
+  # twice the minimum spacing; the router held the rule's spacing and
+  # sign-off's routing check found 20 M4 spacing markers against the
+  # trunk in run 24.
+  if {[info exists clock_ndr_wide_spacing] && $clock_ndr_wide_spacing} {
+    set spacing [expr {max($spacing, [$layer getSpacing [expr {3 * [$layer getWidth]}] 0])}]
+  }
+  lappend ndr_spacings $layer_name [expr {double($spacing) / $dbu}]
 }
 create_ndr -name clock_trunk -width $ndr_widths -spacing $ndr_spacings
 set trunk_rule [$block findNonDefaultRule clock_trunk]

@@ -18,7 +18,14 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 # scan_en and test_mode are held by case analysis in this mode, so the
 # repair would leave their nets unbuffered. It sees them switch here.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# A level may repair with a margin on the slew and capacitance limits,
+# in percent, where its routed wires run longer and higher in resistance
+# than the placement estimate
+if {[info exists design_slew_margin]} {
+  repair_design -slew_margin $design_slew_margin -cap_margin $design_slew_margin
+} else {
+  repair_design
+}
 
 # Split the wide nets where the level asks for it
 if {[info exists split_fanout]} {

@@ -3,34 +3,106 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Order a list of flops along a loop through their area
-# The west half is taken northward and the east half back southward, in
-# rows of four cell heights, so that both ends of the chain lie at the
-# south edge next to the scan pins.
-proc scan_order {flops} {
-  global dbu
-  set placed {}
+# Clock gate of a register, traced back through buffers
+# A register behind no gate, on the free tree, gets an empty name.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return [$driver getName]
+    }
+    if {![string match BUF* $master_name]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Chain unit of registers with their centre
+proc chain_unit {flops} {
+  set sum_x 0
+  set sum_y 0
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    lappend placed [list $inst $x $y]
+    incr sum_x $x
+    incr sum_y $y
   }
-  set placed [lsort -integer -index 1 $placed]
-  set half [expr {[llength $placed] / 2}]
+  return [list $flops [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+}
+
+# Order units along a loop through their area, by their centres
+# The west half of the registers is taken northward and the east half
+# back southward, in rows of four cell heights, so that both ends of the
+# chain lie at the south edge next to the scan pins.
+proc loop_order {units} {
+  global dbu
+  set units [lsort -integer -index 1 $units]
+  set count 0
+  foreach unit $units {
+    incr count [llength [lindex $unit 0]]
+  }
   set row [expr {round(4 * 0.27 * $dbu)}]
-  set order {}
-  foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] direction {1 -1} {
-    set keyed {}
-    foreach entry $part {
-      lassign $entry inst x y
-      set band [expr {$direction * ($y / $row)}]
-      set along [expr {($band % 2 == 0) ? $x : -$x}]
-      lappend keyed [list $inst $band $along]
-    }
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
-      lappend order [lindex $entry 0]
+  set keyed {}
+  set taken 0
+  foreach unit $units {
+    lassign $unit flops x y
+    set direction [expr {$taken < $count / 2 ? 1 : -1}]
+    set band [expr {$direction * ($y / $row)}]
+    set along [expr {($band % 2 == 0) ? $x : -$x}]
+    lappend keyed [list $unit $direction $band $along]
+    incr taken [llength $flops]
+  }
+  set keyed [lsort -integer -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -decreasing -index 1 $keyed]
+  return [lmap entry $keyed {lindex $entry 0}]
+}
+
+# Order a gate's registers by halving
+# Each half is cut along the longer side of the registers' spread, as the
+# clock tree stage cuts a large gate into copies, so that the registers
+# of each copy stay together in the chain.
+proc halving_order {flops} {
+  if {[llength $flops] < 2} {
+    return $flops
+  }
+  set xs {}
+  set ys {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 0 : 1}]
+  set keyed [lmap inst $flops {list $inst [lindex [$inst getLocation] $axis]}]
+  set sorted [lmap entry [lsort -integer -index 1 $keyed] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  set first [halving_order [lrange $sorted 0 [expr {$half - 1}]]]
+  set second [halving_order [lrange $sorted $half end]]
+
+  # Join the halves at their nearest ends
+  set best {}
+  foreach head [list $first [lreverse $first]] {
+    foreach tail [list $second [lreverse $second]] {
+      set distance [flop_distance [lindex $head end] [lindex $tail 0]]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance [concat $head $tail]]
+      }
     }
   }
-  return $order
+  return [lindex $best 1]
+}
+
+# Distance between two registers in database units
+proc flop_distance {first second} {
+  lassign [$first getLocation] first_x first_y
+  lassign [$second getLocation] second_x second_y
+  return [expr {abs($first_x - $second_x) + abs($first_y - $second_y)}]
 }
 
 # Remove the buffers and tie that drove a scan_out port in the RTL
@@ -92,16 +164,66 @@ foreach inst [$block getInsts] {
   dict lappend domain_flops [dict get $domain_of [$inst getName]] $inst
 }
 
-# Split each domain into chains of equal length by x, then order each chain
+# Group each domain's registers by clock gate
+# The scan flop keeps its scan-input hold check in functional mode, and
+# registers behind different gates are clocked apart, so every hop
+# between two gates costs hold buffers. The registers of each gate form
+# one unit of the chain, and each register on the free tree a unit of
+# its own.
 set scan_tie_net [$block findNet scan_input_tie]
+set gate_of {}
 foreach {clock ports} $scan_chains {
-  set flops [lsort -integer -index 1 [lmap inst [dict get $domain_flops $clock] {list $inst [lindex [$inst getLocation] 0]}]]
-  set count [llength $flops]
+  set gate_flops {}
+  set units {}
+  foreach inst [dict get $domain_flops $clock] {
+    set gate [clock_gate_of $inst]
+    dict set gate_of $inst $gate
+    if {$gate eq ""} {
+      lappend units [chain_unit [list $inst]]
+    } else {
+      dict lappend gate_flops $gate $inst
+    }
+  }
+  dict for {gate flops} $gate_flops {
+    lappend units [chain_unit $flops]
+  }
+
+  # Cut the units into chains of equal length by x
+  # A gate whose registers straddle a cut is split there by x.
+  set count [llength [dict get $domain_flops $clock]]
   set chain_count [llength $ports]
+  set chain_units [dict create]
+  set chain 0
+  set taken 0
+  foreach unit [lsort -integer -index 1 $units] {
+    set flops [lindex $unit 0]
+    while {[llength $flops]} {
+      set room [expr {($chain + 1) * $count / $chain_count - $taken}]
+      if {$room <= 0} {
+        incr chain
+        continue
+      }
+      if {[llength $flops] > $room} {
+        set flops [lmap entry [lsort -integer -index 1 [lmap inst $flops {list $inst [lindex [$inst getLocation] 0]}]] {lindex $entry 0}]
+      }
+      set part [lrange $flops 0 [expr {$room - 1}]]
+      dict lappend chain_units $chain [chain_unit $part]
+      incr taken [llength $part]
+      set flops [lrange $flops [llength $part] end]
+    }
+  }
+
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $count / $chain_count}]
-    set last [expr {($chain + 1) * $count / $chain_count - 1}]
-    set order [scan_order [lmap entry [lrange $flops $first $last] {lindex $entry 0}]]
+    # Order the units by place, and each gate's registers within its unit
+    # A gate's registers start at the end nearer the previous register.
+    set order {}
+    foreach unit [loop_order [dict get $chain_units $chain]] {
+      set flops [halving_order [lindex $unit 0]]
+      if {[llength $order] && [flop_distance [lindex $order end] [lindex $flops end]] < [flop_distance [lindex $order end] [lindex $flops 0]]} {
+        set flops [lreverse $flops]
+      }
+      lappend order {*}$flops
+    }
 
     # Move the last flop that is not a synchronizer's first stage to the end
     # A chain that ended on a first stage would join two clocks there.
@@ -114,6 +236,14 @@ foreach {clock ports} $scan_chains {
       error "chain on scan_in\[[lindex $ports $chain]\] holds only synchronizer first stages"
     }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+    # Count the hops between registers of different gates
+    set gate_hops 0
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+      if {[dict get $gate_of $previous] ne [dict get $gate_of $inst]} {
+        incr gate_hops
+      }
+    }
 
     # Connect each scan input to the port or to the previous flop
     set port [lindex $ports $chain]
@@ -178,7 +308,7 @@ foreach {clock ports} $scan_chains {
       remove_old_driver $old_net
     }
     $scan_out_term connect $previous_net
-    puts "Chain scan_in\[$port\] to scan_out\[$port\] on $clock: [llength $order] flops, ending at [[lindex $order end] getName]"
+    puts "Chain scan_in\[$port\] to scan_out\[$port\] on $clock: [llength $order] flops, $gate_hops hops between clock gates, ending at [[lindex $order end] getName]"
   }
 }
 

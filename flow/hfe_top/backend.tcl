@@ -8,6 +8,8 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_cluster_size 10
 set clock_cluster_diameter 15
 set clock_ndr_layers {M4 M5 M6 M7}
+# The rule keeps the layer's spacing for a wire of its width (72 nm)
+set clock_ndr_wide_spacing 1
 set gate_cell ICGx5_ASAP7_75t_L
 set gate_direct_sinks 32
 # Larger gates are cloned into groups of at most gate_clone_sinks
@@ -19,6 +21,11 @@ set gate_direct_sinks 32
 set gate_clone_sinks 12
 set enable_buffer BUFx4_ASAP7_75t_L
 set enable_group_size 8
+# The gates' test enables get further levels until their drivers lie
+# within 100 um: a BUFx4 takes about 0.2 ns of slew at SS over 150 um of
+# M2 to M3 wire, and run 24's eight last-level buffers over 290 um saw
+# 0.73 ns
+set enable_max_span 100.0
 set sram_clock_pins {clk}
 set sram_clock_buffer BUFx24_ASAP7_75t_L
 set sram_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}

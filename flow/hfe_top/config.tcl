@@ -87,12 +87,19 @@ set place_density 0.60
 # Setup is repaired to 40 ps of margin at placement and after the tree,
 # since run 20 lost its slack on the routed wires
 set setup_margin 40.0
+# The repair before the tree keeps 30% of margin on the slew and
+# capacitance limits: in run 24 the routed slew of the lanes' sum nets
+# across the strip and of their repair buffers reached 0.45 to 0.55 ns
+# against the 0.32 ns limit, on wires that the placement estimate took
+# at an average layer's resistance
+set design_slew_margin 30
 set signal_layers M2-M7
-# The clocks route on M5 to M7, above the signal traffic of M2 to M4. In
-# run 22 the lanes' trunk, routed on M4 and M5 among the signal nets,
-# jogged between them (111 vias on the centre's net, 13 on its mirror
-# image), reached the lanes' pins 356.5 to 408.1 ps after the corner pin
-# where its placement estimate had 375.6 to 379.6, and kept 29 spacing
-# markers against signal nets on M4 and M5.
-set clock_layers M5-M7
+# The clocks route on M4 to M7. In run 22 the lanes' trunk, routed on
+# M4 and M5 among the signal nets, jogged between them and kept 29
+# spacing markers against signal nets; with M5 to M7 alone (run 24), the
+# leaf nets of about 7,000 clock pins took their horizontal runs on M6
+# and the global router was still removing overflow after 25 of its 50
+# extra rounds, against 10 in run 22. The trunk's spacing markers are
+# met by the rule's wide spacing instead (clock_ndr_wide_spacing).
+set clock_layers M4-M7
 set top_routing_layer M7

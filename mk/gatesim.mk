@@ -29,13 +29,23 @@ endef
 $(GATESIM)/%.v: $(GATESIM)/%.odb scripts/gatesim/write_netlist.tcl
 	DATABASE=$< NETLIST=$@ $(OPENROAD) scripts/gatesim/write_netlist.tcl
 
+# Netlist keys
+# The netlists are read by content, since a sign-off folder copied in
+# keeps its files' dates: a run's sim.v newer than a new netlist would
+# otherwise be taken as up to date.
+$(GATESIM)/hfe_lane/netlist.key: $(LANE_NETLIST) FORCE
+	@$(KEY) $@ $(LANE_NETLIST) $(GATESIM_SCRIPTS)
+
+$(GATESIM)/hfe_top/netlist.key: $(TOP_NETLIST) $(LANE_NETLIST) FORCE
+	@$(KEY) $@ $(TOP_NETLIST) $(LANE_NETLIST) $(GATESIM_SCRIPTS)
+
 # Lane chains, netlist and benches
-$(GATESIM)/hfe_lane/chains.mem: $(LANE_NETLIST) $(GATESIM_SCRIPTS)
+$(GATESIM)/hfe_lane/chains.mem: $(GATESIM)/hfe_lane/netlist.key
 	@mkdir -p $(@D)
 	python3 scripts/gatesim/scan_chains.py --netlist $(LANE_NETLIST) --top hfe_lane \
 		--report $(@D)/chains.txt --memory $@
 
-$(GATESIM)/hfe_lane/sim.v: $(LANE_NETLIST) $(GATESIM_SCRIPTS)
+$(GATESIM)/hfe_lane/sim.v: $(GATESIM)/hfe_lane/netlist.key
 	@mkdir -p $(@D)
 	python3 scripts/gatesim/prepare_netlist.py --netlist $(LANE_NETLIST) --output $@ --wrappers $(@D)/flops.v \
 		--cells $(@D)/cells.txt
@@ -49,12 +59,12 @@ $(GATESIM)/hfe_lane/reset.vvp: $(GATESIM)/hfe_lane/sim.v tb/gl/hfe_lane_reset_tb
 		$(GATESIM_CELLS) > $(@D)/reset_compile.log 2>&1 || { cat $(@D)/reset_compile.log; exit 1; }
 
 # Top chains, flat netlist with the lanes, and benches
-$(GATESIM)/hfe_top/chains.mem: $(TOP_NETLIST) $(LANE_NETLIST) $(GATESIM_SCRIPTS)
+$(GATESIM)/hfe_top/chains.mem: $(GATESIM)/hfe_top/netlist.key
 	@mkdir -p $(@D)
 	python3 scripts/gatesim/scan_chains.py --netlist $(TOP_NETLIST) --netlist $(LANE_NETLIST) --top hfe_top \
 		--report $(@D)/chains.txt --memory $@
 
-$(GATESIM)/hfe_top/sim.v: $(TOP_NETLIST) $(LANE_NETLIST) $(GATESIM_SCRIPTS)
+$(GATESIM)/hfe_top/sim.v: $(GATESIM)/hfe_top/netlist.key
 	@mkdir -p $(@D)
 	python3 scripts/gatesim/prepare_netlist.py --netlist $(TOP_NETLIST) --netlist $(LANE_NETLIST) --output $@ \
 		--wrappers $(@D)/flops.v --cells $(@D)/cells.txt

@@ -8,15 +8,16 @@ power grid inside. You connect its signal pins on the north and south edges
 and its supply on M9, and you clock it from the tier's PLL at its south-west
 corner.
 
-The figures below come from the routed top of run 20 with the routed lane of
-run 17, read from the views that ``make views`` builds from them. Neither
-level is signed off yet, and the open items are listed at the end.
+The figures below come from the routed top of run 26 with the routed lane of
+run 25, read from the views that ``make views`` builds from them (commit
+d176261). The lane is signed off; the top is not, and its open items are
+listed at the end.
 
 Pins
 ----
 
 Every signal pin is 0.024 x 0.240 um on M5 and reaches 0.240 um in from the
-die edge (top run 20). The south edge holds the clock entry, the register port,
+die edge (top run 26). The south edge holds the clock entry, the register port,
 the flux stream and the test pins. Pins run west to east in the order below,
 and a bus runs from its lowest bit up.
 
@@ -85,7 +86,7 @@ sample ``flux_valid``, ``flux_last`` and ``flux_data`` and launch
 ``flux_ready`` with a clock that reaches its registers with that latency
 after the edge at the ``core_clk`` pin, and the register master does the same
 against ``reg_clk``. The table gives the latency at each corner and the window
-into which your clock must fall, from the slack of the port paths (top run 20,
+into which your clock must fall, from the slack of the port paths (top run 26,
 extracted wires, one session a corner). Your clock may arrive early by at most
 the smaller of the outputs' setup slack and the inputs' hold slack, and late
 by at most the smaller of the outputs' hold slack and the inputs' setup
@@ -95,22 +96,23 @@ slack.
 ports      corner  latency (ps)  early by at    late by at    your clock's
                                  most (ps)      most (ps)     latency (ps)
 =========  ======  ============  =============  ============  =============
-flux       SS      557.1         66.8           -46.8         490.3 to 510.3
-flux       TT      431.4         22.2           43.6          409.2 to 475.0
-flux       FF      360.0         -3.0           23.2          363.0 to 383.2
-register   SS      553.6         44.4           116.6         509.2 to 670.2
-register   TT      408.2         20.6           77.7          387.6 to 485.9
-register   FF      322.0         9.0            54.7          313.0 to 376.7
+flux       SS      536.0         57.7           46.1          478.3 to 582.1
+flux       TT      427.6         34.9           54.2          392.7 to 481.8
+flux       FF      368.5         20.2           36.5          348.3 to 405.0
+register   SS      519.2         43.9           130.8         475.3 to 650.0
+register   TT      383.2         22.1           87.1          361.1 to 470.3
+register   FF      302.4         8.9            61.9          293.5 to 364.3
 =========  ======  ============  =============  ============  =============
 
-A negative entry comes from a miss of run 20. ``flux_ready`` misses setup at
-SS by 46.8 ps and hold at FF by 3.0 ps, so at those corners the window does
-not contain the block's own latency. The delivered SDC names the reference
-register of each clock. ``make views`` writes these figures again with the
+Every window contains the block's own latency. The narrowest margins are
+the register port's input hold at FF (8.9 ps) and the flux port's input
+hold at FF (20.2 ps). The delivered SDC names the reference register of each
+clock, the register that the constraints take at the mean clock arrival;
+it differs between corners. ``make views`` writes these figures again with the
 views.
 
-Inside the block, core_clk reaches the lanes' clock pins 354.8 to 373.7 ps
-after the corner pin at SS and 219.2 to 233.9 ps at FF (top run 20). The skew
+Inside the block, core_clk reaches the lanes' clock pins 346.2 to 383.0 ps
+after the corner pin at SS and 210.4 to 240.8 ps at FF (top run 26). The skew
 schedule lists every SRAM clock pin's latency from the corner pin.
 
 Resets
@@ -143,7 +145,7 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, at 0.70 V (0.63 V at SS and
 0.77 V at FF). Both pins are on M9, each 63 straps of 1.6 um that run the full
 height of the core (y = 1.341 to 210.609 um) at a pitch of 10 um, the two nets
-5 um apart (top run 20).
+5 um apart (top run 26).
 The block's IR analysis feeds each rail at 16 um bonding pads on a 50 um grid
 over these straps, so your bonding points must be at least that dense.
 
@@ -157,19 +159,20 @@ lane   M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins  M1 to M6
 =====  ========================================================  ==========
 
 The static IR drop limit of 3% a rail is shared between the levels, since
-their drops add. The block uses all of it, counted from the bonding pads, so
-nothing is left for the drop ahead of the pads. The block draws 378.3 mW at
-TT on the workload (top run 20 sign-off).
+their drops add. The two shares take all of it, counted from the bonding
+pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.2 mW at
+TT on the workload (top run 26 sign-off).
 
 =====  ======  ===============================  =================
 level  share   measured, VDD and VSS            run
 =====  ======  ===============================  =================
-lane   0.5%    0.93% and 0.95%                  lane run 17
-top    2.5%    3.07% and 5.51%, worst in lane   top run 20
-               7 at its east edge
+lane   0.5%    0.32% and 0.31%                  lane run 25
+top    2.5%    1.19% and 1.10%                  top run 26
 =====  ======  ===============================  =================
 
-Both levels miss their share at present.
+Both levels meet their share. Adding each level's worst point, the block
+uses at most 1.51% of the 3% on VDD and 1.41% on VSS, counted from the
+bonding pads.
 
 Test
 ----
@@ -180,8 +183,10 @@ clock gate and bypasses the reset synchronizers, and you shift at 100 MHz at
 most. Inputs and outputs each have 3 ns outside the block, counted from the
 reference register that the shift SDC names. Every scan flop passes its bit
 on inverted, so a chain of odd length returns the complement of what you
-shifted in. The lengths are those of the routed netlists (lane run 17, top
-run 20), 45,567 flops in all.
+shifted in. The lengths are those of the routed netlists (lane run 25, top
+run 26), 45,790 flops in all. Each chain is stitched clock gate by clock
+gate, so that a hop between registers behind different gates is rare: 92
+in each lane and 24 at the top.
 
 ===================  ==========  ============================  ============
 chains               clock       flops                         inverts
@@ -189,7 +194,7 @@ chains               clock       flops                         inverts
 4l, 4l+1, 4l+2       core_clk    1,455, 1,455 and 1,456        the first two
 (lane l)
 4l+3 (lane l)        evt_clk     544, the last on core_clk     no
-32, 33, 34           core_clk    2,067, 2,067 and 2,068        the first two
+32, 33, 34           core_clk    2,141, 2,142 and 2,142        the first
 35                   reg_clk     85                            yes
 ===================  ==========  ============================  ============
 
@@ -236,38 +241,39 @@ Pending
 -------
 
 These items stand open in sign-off and in the project's own checks (lane run
-17, top run 20).
+25, top run 26). The lane is signed off.
 
 ===============================  ============================  ==================================
 item                             figure                        cause
 ===============================  ============================  ==================================
-top setup at SS                  -144.9 ps, 109 endpoints,     slot select through the 16-way
-                                 ``flux_ready`` among the      entry multiplexer into the slope
-                                 misses                        unit
-top hold, every corner           -67.6 ps at SS to -72.0 ps    the cloned gates' tree starts with
-                                 at FF                         300 um of unrepeated wire, so the
-                                                               slot registers come late at FF
-core_clk insertion delay         689.7 ps against 600          late ungated registers of the
-                                                               slope unit and an SRAM clock
-skew through the hierarchy       237.9 ps against 100          ``u_buffer1``'s SRAM clock
-scheduled SRAM offsets           27 of 68 pins miss 20 ps      the lanes' banks 2 and 3, and the
-                                                               top's flux map buffers
-port register skew               ``u_flux_stream/busy``        the one flux port register over
-                                 71.0 ps after the mean,       the limit, not traced yet
-                                 44.4 allowed
-clock-pin slew at TT             lane 99.7 ps, top 104.8 ps,   clock gates driving their
-                                 60 allowed                    registers directly
-Liberty slew                     lane 19 to 24 pins in the     not traced in the lane, and at the
-                                 register file, top 282 to     top the cloned gates' test enables,
-                                 466 pins                      left unbuffered under case analysis
-event data port buffers          432 ports without a buffer    the lanes buffer these ports
-                                 of the top's own              inside, 1.35 um from the pins
-static IR drop                   see Power                     lane banks 2 and 3 on one M5 strap
-                                                               pair, and fewer VSS than VDD feed
-                                                               points at the top (352 and 384)
-top routing and DRC              32 router markers and 10      the lanes' clock tree keeps its
-                                 M5 bends                      wide-wire rule up to the lanes'
-                                                               pins
+top setup at SS                  -23.0 ps, 11 endpoints        slot select into the registered
+                                                               entry, launched by one column's
+                                                               registers 74 ps after the next
+                                                               column's capture; lane 0's
+                                                               ``sum_valid`` into slot 0's gate
+                                                               enables
+top output hold at FF, shift     -5.0 ps on 10 ``reg_rdata``   the register port's delay chain
+mode                             outputs                       puts their registers late against
+                                                               the port budget's reference
+Liberty slew at SS               119 pins over, worst 0.43 ns  the lanes' sum nets to the slot
+                                                               registers, whose routed wires the
+                                                               repair before routing underestimates
+top routing check                77 spacing markers on M4 to   signal wires 48 nm from the trunk's
+                                 M6                            wide wires, where 72 nm is asked
+top DRC                          973 M4.W.3 markers in the     the lane grid's M4 to M5 via
+                                 sampled windows               arrays, whose M4 landing is four
+                                                               times the minimum width
+core_clk insertion delay         635.1 ps at the latest sink   lane 4's pin, which the routed trunk
+                                 against 600; 3,105 sinks      reaches 17 to 37 ps after the other
+                                 over                          lanes'
+skew through the hierarchy       130.1 ps against 100          the same lane 4 registers
+flat hold in shift mode at FF    -21.8 ps, event data inputs   lane 4's late clock pin; the
+                                 into lane 4's capture         hierarchical sign-off, which times
+                                 registers                     each lane on its own view, passes
+scheduled SRAM offsets           17 of 68 pins more than       see the skew schedule; the lanes'
+                                 20 ps from the plan           bank 3 at 76.5 ps and the top's
+                                                               dark calibration SRAM at 57.8 ps
+                                                               against 100
 ===============================  ============================  ==================================
 
 The block is not signed off. The timing views carry the misses above, and the

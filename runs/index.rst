@@ -37,7 +37,8 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 22   top    GDS, sign-off       -18.0        -70       +0.3      0         0        34,868       5,436
 23   lane   GDS, sign-off       +134.2       0         +3.7      0         0        32,323       4,391
 24   top    GDS, sign-off       -14.3        -34       +4.4      0         0        35,594       5,523
-25   lane   GDS                 +135.8       0         +4.6      0         0        30,234       4,238
+25   lane   GDS, sign-off       +135.8       0         +4.6      0         0        30,234       4,238
+26   top    GDS, sign-off       -23.0        -122      +6.4      0         0        32,777       5,461
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -83,7 +84,15 @@ tree on with the same scripts, and its database, netlist and layout stream
 came out byte for byte the same. Run 25 is a trial of the lane with its
 scan chains stitched clock gate by clock gate, in a build folder of its
 own, from the scripts of commit dd4ff84 and that change
-(``top_routed_second.rst``); it is not in the main checkout's scripts.
+(``top_routed_second.rst``). That change is in the main checkout's scripts
+from commit 0b4eb83, and run 25's build is the main build folder's lane:
+``make lane-views`` there reran only the tree step, whose database came
+out the same, and the lane was signed off again with ``--record``.
+
+Run 26 is the top in the main build folder on lane run 25's views, rebuilt
+from its floorplan with the scripts of commit 0b4eb83
+(``top_routed_third.rst``); its row is the final stage after both routed
+repair stages.
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -95,11 +104,11 @@ Pictures
 placed lane and top of runs 17 and 20 (``make pictures``). Units are coloured
 by module, SRAMs are dark and their keep-outs are outlined.
 ``pictures/hfe_lane_final.png`` and ``pictures/hfe_top_final.png`` show the
-routed lane of run 23 and the routed top of run 24, with the fill left out
-(the commands of ``make pictures-final``, run on each level's database).
-``pictures/hfe_lane_drop.png`` and ``pictures/hfe_top_drop.png`` are the
-static drop maps of each rail from sign-off's voltage files of lane run 23
-and top run 22 (``scripts/drop_map.py``); the top's is on run 20's grid.
+routed lane of run 25 and the routed top of run 26, with the fill left out
+(``make pictures-final``). ``pictures/hfe_lane_drop.png`` and
+``pictures/hfe_top_drop.png`` are the static drop maps of each rail from
+sign-off's voltage files of lane run 25 and top run 26
+(``scripts/drop_map.py``, at 0.7 V with the level's share as the limit).
 
 Records
 -------
@@ -121,6 +130,8 @@ Records
   nets (run 23)
 - ``top_routed_second.rst``, Top: port buffer row, new grid and routed
   repair (run 24), with the lane's stitch by clock gate (run 25)
+- ``top_routed_third.rst``, Top: chains stitched by clock gate, wide trunk
+  spacing and slew margin (run 26)
 
 Mutants
 -------

@@ -9,7 +9,7 @@ one flux value, which is streamed to the ISP. The block is built as eight
 hardened lane partitions (`hfe_lane`, 64 pixels each) and the top
 (`hfe_top`), with 36 SRAM macros in all.
 
-![Routed top (run 24) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
+![Routed top (run 26) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -18,39 +18,39 @@ Runs and their records are in `runs/`.
 ## State
 
 Figures are from the runs named in `runs/index.rst`. Runs 9 and 10 (scan
-flops and chains, placed) were made from commit aa1d953. Lane run 23 (routed,
-with a GDS and a whole sign-off run) was made from the lane scripts of commit
-49fbcd5, in a build folder of its own, on the RTL of 98ea5ad; rebuilt in the
-main build folder with the scripts of commit 24ba15d, its database, netlist
-and layout stream came out byte for byte the same. Top run 24 (routed, with a
-GDS and a sign-off run without the DRC group) was made from the scripts of
-commit 24ba15d on the RTL of df1eb22, with lane run 23's views; its sign-off
-run left out the bench, coverage, mutant and fault groups, which passed in a
-run of their own on the same sources. Run 22 and earlier top runs are
-described in their records. `make ci` repeats the lane's placement on a clean
-checkout. SRAM timing rests on typical-only
-Liberty, and the top's sign-off timing rests on the lane's abstract; the
-flat timing check reads both levels' netlists and extracted wires together.
+flops and chains, placed) were made from commit aa1d953. Lane run 25
+(routed, chains stitched by clock gate) was made in a build folder of its
+own and is the main build folder's lane: `make lane-views` on commit
+0b4eb83 reran only its tree step, which wrote the same database. Its whole
+sign-off run with `--record` passed on commit d176261. Top run 26 (routed,
+with a GDS and a whole sign-off run with `--record`) was made from the
+scripts of commit 0b4eb83 on the RTL of df1eb22, with lane run 25's views;
+its sign-off run, the views, the simulations and the own checks are from
+commit d176261, which changes no script of the flow. Run 24 and earlier top
+runs are described in their records. `make ci` repeats the lane's placement
+on a clean checkout. SRAM timing rests on typical-only Liberty, and the
+top's sign-off timing rests on the lane's abstract; the flat timing check
+reads both levels' netlists and extracted wires together.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup WNS at SS, lane, functional mode | 0 ps or better | +134.2 ps (sign-off) | run 23 |
-| routed hold, lane, every corner and mode | 0 ps or better | +4.4 ps (sign-off), both modes at every corner | run 23 |
-| routed setup WNS at SS, top, functional mode | 0 ps or better | -14.3 ps (sign-off), 4 of 14,392 endpoints, the readout arbiter's slot select into the registered entry; run 22 missed by 18.0 ps | run 24 |
-| routed hold, top, every corner and mode | 0 ps or better | -3.8 ps at FF in both modes (1 and 3 endpoints, scan hops between slot registers) and -5.8 ps on 6 `reg_rdata` outputs in shift mode (sign-off); run 22 missed by 12.2 ps | run 24 |
-| lane cells, PIXELS = 64 | about 26,100 placed (the measured size, see the specification's size section) | 26,107 placed; 32,323 routed, with 5,327 hold buffers | runs 9, 23 |
-| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers; 35,594 routed, the 8 lanes and 4 SRAMs among them, with 6,085 hold buffers | runs 22, 24 |
-| lane utilization | 52% at the start | 52.4% at the floorplan, 58.5% routed (own check) | run 23 |
-| top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels 8.42 um | run 24 |
-| SLVT share | 35% of cells at most | 17.4% over all levels (not run on runs 23 and 24) | own check, runs 17 and 22 |
-| hold-buffer area | under 10% of cell area, all levels | 9.06% over all levels (lane run 17 with top run 22; not run on runs 23 and 24); lane run 23 alone 8.84%; lane run 25, stitched by clock gate, 5.57% | own check, runs 17 and 22; runs 23, 25 |
-| core_clk insertion delay | 600 ps from the corner pin | not run on runs 23 and 24; on runs 17 and 22, 647.2 ps at the latest sink, a register in lane 1, and 622.4 ps at the top's latest (flat timing at SS); 11,644 sinks over; the lanes' and the top's registers meet at medians of 587.3 and 583.7 to 587.7 ps (`latency-table`) | own check, runs 17 and 22 |
-| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 122.6 ps through the hierarchy, to the same lane 1 register, whose lane pin the routed trunk reaches 51.6 ps after lane 7's; not run on run 24, whose routed trunk reaches the lanes' pins over 368.5 to 416.1 ps at SS | own check, runs 17 and 22 |
-| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps of their plan through the hierarchy, at SS and FF (`doc/skew_schedule.rst`, lane run 23 in top run 24) | runs 23, 24 |
-| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); top passes (run 24), with slot-gate copies of at most 12 registers | runs 23, 24 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.319% VDD, 0.306% VSS (run 23); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (run 24) | runs 23, 24 |
-| DRC | clean | lane clean (run 23); top: the detailed router left no marker, and sign-off's routing check found 20 M4 spacing markers between the trunk's west branch and signal nets (run 24; 29 in run 22); the DRC group was not run on the top | runs 23, 24 |
-| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,067/2,067/2,068 core_clk and 85 reg_clk; the shift and four-state simulations pass on lane run 23 (4 chains, 4,910 flops); on top run 22 with lane run 17's netlist the shift simulation through all 36 chains (45,790 flops) and the four-state run pass | runs 9, 10, 22, 23 |
+| routed setup WNS at SS, lane, functional mode | 0 ps or better | +135.8 ps (sign-off) | run 25 |
+| routed hold, lane, every corner and mode | 0 ps or better | +5.3 ps (sign-off), both modes at every corner | run 25 |
+| routed setup WNS at SS, top, functional mode | 0 ps or better | -23.0 ps (sign-off), 11 of 14,392 endpoints: the readout arbiter's slot select into the registered entry, launched by column 5's registers 74 ps after column 4's capture, and lane 0's `sum_valid` into slot 0's gate enables; run 24 missed by 14.3 ps | run 26 |
+| routed hold, top, every corner and mode | 0 ps or better | register paths pass in both modes at every corner (sign-off); output hold misses by 5.0 ps on 10 `reg_rdata` outputs in shift mode at FF; run 24 missed by 3.8 ps on scan hops and 5.8 ps on the outputs | run 26 |
+| lane cells, PIXELS = 64 | about 26,100 placed (the measured size, see the specification's size section) | 26,107 placed (run 9); 30,234 routed, with 3,238 hold buffers (run 25) | runs 9, 25 |
+| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers (run 22); 32,777 routed, the 8 lanes and 4 SRAMs among them, with 2,225 hold buffers (run 26) | runs 22, 26 |
+| lane utilization | 52% at the start | 52.4% at the floorplan, 56.9% routed (own check) | run 25 |
+| top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels 8.42 um | run 26 |
+| SLVT share | 35% of cells at most | 18.5% over all levels (own check) | runs 25, 26 |
+| hold-buffer area | under 10% of cell area, all levels | 5.21% over all levels (own check; 9.06% on runs 17 and 22); lane run 25 alone 5.57% | runs 25, 26 |
+| core_clk insertion delay | 600 ps from the corner pin | 635.1 ps at the latest sink, a register in lane 4, whose pin the routed trunk reaches 17 to 37 ps after the other lanes'; 3,105 sinks over (flat timing at SS); the lanes' registers reach a median of 564.8 ps, the top's slot registers 579.6 ps and its other registers 575.6 ps (`latency-table`) | own check, runs 25 and 26 |
+| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 130.1 ps through the hierarchy, to the same lane 4 registers; the routed trunk reaches the lanes' pins over 346.2 to 383.0 ps at SS (368.5 to 416.1 in run 24) | own check, runs 25 and 26 |
+| scheduled SRAM offsets | within 20 ps of the plan | 17 of 68 SRAM clock pins more than 20 ps off: each lane's bank 3 (76.5 ps against 100) and the top's dark calibration SRAM (57.8 ps); every offset reached lies between 57.8 and 97.2 ps at SS (`doc/skew_schedule.rst`); run 24 with lane run 23 had none off | own check, runs 25 and 26 |
+| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); lane run 25 and top run 26 pass in sign-off | runs 23, 25, 26 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 25); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (run 26) | runs 25, 26 |
+| DRC | clean | lane clean in its sampled windows (run 25); top: the DRC group found 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via arrays (landing 96 nm tall, four times the minimum width), and sign-off's routing check found 77 spacing markers on M4 to M6 between the trunk and signal nets (run 26; 20 in run 24) | runs 25, 26 |
+| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate (92 and 24 hops between gates); on lane run 25 and top run 26 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 25, 26 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |
 | coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |
@@ -60,28 +60,28 @@ Closed: RTL of every unit at full size; bit-true model; both testbenches pass
 with the hazard, reset, review, worst-readout and reset-during-readout cases; coverage and mutants
 at both levels in CI; both levels synthesized, scan-stitched, placed,
 clock-tree built, routed and streamed to GDS at 888.9 ps on their designed
-floorplans. The lane is signed off (run 23: SIGNOFF PASS with `--record`;
-its lock check was not applicable there, since that checkout has no lock
-beside it; in the main checkout the lock check passes, as in top run 24's
-sign-off run; its report serves the top's level check, since the rebuilt
-lane's layout is the same byte for byte). The top's clock hangs every sink
-class on one repeated trunk (`runs/top_clock_third.rst`). In top run 24
-(`runs/top_routed_second.rst`) the event data ports have buffers of the
-top's own, the IR drop, the clock-pin slew and the port skew pass, and
-every SRAM clock pin meets its planned offset through the hierarchy. The
-skew schedule, the hand-off views (`make views`) and the integration guide
-(`doc/integration.rst`) are built.
+floorplans. The lane is signed off: lane run 25, with its chains stitched
+clock gate by clock gate, gave SIGNOFF PASS with `--record` in the main
+build folder on commit d176261, and its scan shift and four-state
+simulations pass. In top run 26 (`runs/top_routed_third.rst`) hold passes
+on every register path in both modes at every corner in sign-off, the IR
+drop, the clock-pin slew, the port skew and the port buffers pass, the
+hold-buffer area is 5.21% over all levels, and the scan shift simulation
+through all 36 chains and the four-state run pass. The skew schedule, the
+hand-off views (`make views`) and the integration guide
+(`doc/integration.rst`, with run 26's port latencies) are built.
 
-Open: the top is not signed off. Run 24 misses setup by 14.3 ps on 4
-endpoints, hold by 3.8 ps at FF on scan hops between slot registers in
-both modes and by 5.8 ps on 6 `reg_rdata` outputs in shift mode, and
-leaves 367 pins over the Liberty slew limit at SS and 20 M4 spacing markers at the trunk; DRC was not run on it.
-The own checks (flat timing, insertion delay, skew, hold-buffer area, SLVT
-share) and the gate-level simulations were not run on runs 23 and 24; their
-rows give runs 17 and 22. The routed trunk reaches the lanes' pins over
-368.5 to 416.1 ps, so the insertion and skew checks would miss again. See
-`signoff/pending`, `runs/top_routed_second.rst` and `doc/design_review.rst`,
-fourth round. Release 1.0 is not made. Nothing at the top is signed off.
+Open: the top is not signed off. Top run 26's sign-off verdict is FAIL: it
+misses setup by 23.0 ps on 11 endpoints and output hold by 5.0 ps on 10
+`reg_rdata` outputs in shift mode at FF, leaves 119 pins over the Liberty
+slew limit at SS and 77 spacing markers between the trunk and signal nets,
+and its DRC group finds 973 M4.W.3 markers at the lane grid's via arrays.
+The own checks fail on insertion delay (635.1 ps), skew through the
+hierarchy (130.1 ps), 17 scheduled SRAM offsets, and flat timing in
+functional mode at SS (setup -26.4 ps) and in shift mode at FF (hold
+-21.8 ps on event data inputs into lane 4). See `signoff/pending`,
+`runs/top_routed_third.rst` and `doc/design_review.rst`, fourth round.
+Release 1.0 is not made. Nothing at the top is signed off.
 
 ### RTL freeze
 
@@ -119,25 +119,28 @@ for size. Both stay within the locked size bars.
 
 Other open items:
 
-- The lanes' pins spread over 368.5 to 416.1 ps on the routed trunk of run
-  24 (356.5 to 408.1 in run 22), where the placement estimate had them
-  within 4 ps; the leaf nets to the lane pins keep the default rule and
-  route among the signal nets on M2 to M4, where one took a 60 um detour
-  on M3. The balance is chosen on placement wires only.
-- Most hold buffers sit on scan hops between registers of different clock
-  gates. Stitching each chain gate by gate (lane run 25) took the lane's
-  hold buffers from 5,327 to 3,238; that stitch is not yet in the main
-  scripts, since the top must then be built again on the new lane.
+- The lanes' pins spread over 346.2 to 383.0 ps on the routed trunk of
+  run 26 (368.5 to 416.1 in run 24), where the placement estimate had them
+  within 4 ps; lane 4 comes 17 ps after lanes 0 to 3 and 5, and 37 ps
+  after lanes 6 and 7. The leaf nets to the lane pins keep the default
+  rule and route among the signal nets on M2 to M4. The balance is chosen
+  on placement wires only. Lane 4's late pin sets the insertion delay, the
+  skew and the flat shift-mode hold misses.
+- The lane's grid of run 23 puts 2 x 1 via arrays from M4 to M5 whose M4
+  landing breaks M4.W.3. The lane's own DRC group passed on its 36 sampled
+  windows; the top's found them. The fix is a lane grid change, and then
+  both levels are built again.
+- The column groups of the top's own registers land up to 74 ps apart on
+  routed wires (column 5's slot select at 577.7 ps, column 4's entry
+  registers at 503.3 ps at SS), which sets the setup miss.
 - The routed repair sizes cells but does not rebuffer, since rebuffering on
   the routed top stopped on a net whose global route reached one of its
   three pins (RSZ-0074). Its Liberty-limit repair is off in make, since on
   run 22 its rerouted nets cost 158 ps of setup. Each routed repair stage
   reroutes in about 30 to 40 minutes at the top.
-- The top's repair before routing leaves Liberty slew misses on long nets,
-  whose routed vias the placement estimate does not see; the lane splits its
-  wide nets by place for the same reason (run 23).
-- The flux port's clock latency at each corner is measured in the
-  integration guide from run 20; runs 22 and 24 changed the tree.
+- The top's repair before routing, even with 30% of slew margin, leaves
+  Liberty slew misses on the lanes' sum nets, whose routed wires the
+  placement estimate underestimates.
 - The top bench's `test=stream` run covers the stream's spare word only
   while the stream reads at most two words ahead. A change to the stream's
   timing needs that run's hold pattern checked again.

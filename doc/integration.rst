@@ -258,8 +258,9 @@ mode                             outputs                       puts their regist
 Liberty slew at SS               119 pins over, worst 0.43 ns  the lanes' sum nets to the slot
                                                                registers, whose routed wires the
                                                                repair before routing underestimates
-top routing check                77 spacing markers on M4 to   signal wires 48 nm from the trunk's
-                                 M6                            wide wires, where 72 nm is asked
+top routing check                77 spacing markers on M4 to   signal wires that the routed repair
+                                 M6                            rerouted, 48 nm from the trunk's
+                                                               wide wires, where 72 nm is asked
 top DRC                          973 M4.W.3 markers in the     the lane grid's M4 to M5 via
                                  sampled windows               arrays, whose M4 landing is four
                                                                times the minimum width

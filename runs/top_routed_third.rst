@@ -125,8 +125,12 @@ The wide spacing did not remove the trunk's spacing markers: the rule in
 the database carries 72 nm on M4 to M7, and the detailed router left no
 marker of its own, yet the 77 markers are signal wires 48 nm from trunk
 wires, most of them beside the corner's branch (``block_clock_core_clock_out``,
-50 markers). Whether the detailed router or the routed repair's
-rerouting put them there was not traced.
+50 markers). Written out in DEF and compared with the detailed-routing
+database, every marker's signal net is one that the routed repair
+created (28) or rerouted (49); the trunk's own wires are the same in
+both. The repair's incremental detailed routing therefore does not keep
+the trunk's spacing, and the detailed routing stage itself leaves none
+of these markers.
 
 The M4.W.3 markers all sit on one via array of the lane's grid, a 2 x 1
 array from M4 to M5 whose M4 landing is 0.216 x 0.096 um, and 0.096 um is
@@ -212,6 +216,7 @@ Next steps
 * The trunk's leaf nets to the lane pins on the rule, or a routed stage
   that measures the lane pins on extracted wires and retaps or resizes
   their last buffers.
-* The trunk's spacing markers: trace whether the detailed router or the
-  routed repair's rerouting puts signal wires 48 nm from the trunk.
+* The trunk's spacing markers: make the routed repair's incremental
+  detailed routing keep the trunk's spacing, or check its rerouted nets
+  against the trunk and reroute them again.
 * The column groups' landing on routed wires, which sets the setup miss.

@@ -49,7 +49,7 @@ reads both levels' netlists and extracted wires together.
 | scheduled SRAM offsets | within 20 ps of the plan | 17 of 68 SRAM clock pins more than 20 ps off: each lane's bank 3 (76.5 ps against 100) and the top's dark calibration SRAM (57.8 ps); every offset reached lies between 57.8 and 97.2 ps at SS (`doc/skew_schedule.rst`); run 24 with lane run 23 had none off | own check, runs 25 and 26 |
 | clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); lane run 25 and top run 26 pass in sign-off | runs 23, 25, 26 |
 | static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 25); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (run 26) | runs 25, 26 |
-| DRC | clean | lane clean in its sampled windows (run 25); top: the DRC group found 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via arrays (landing 96 nm tall, four times the minimum width), and sign-off's routing check found 77 spacing markers on M4 to M6 between the trunk and signal nets (run 26; 20 in run 24) | runs 25, 26 |
+| DRC | clean | lane clean in its sampled windows (run 25); top: the DRC group found 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via arrays (landing 96 nm tall, four times the minimum width), and sign-off's routing check found 77 spacing markers on M4 to M6 between the trunk and signal nets that the routed repair created or rerouted (run 26; 20 in run 24) | runs 25, 26 |
 | scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate (92 and 24 hops between gates); on lane run 25 and top run 26 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 25, 26 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |

@@ -220,3 +220,11 @@ Next steps
   detailed routing keep the trunk's spacing, or check its rerouted nets
   against the trunk and reroute them again.
 * The column groups' landing on routed wires, which sets the setup miss.
+
+Release runs
+------------
+
+``signoff run signoff/hfe_lane.toml --release`` on commit 845dccc, in a
+folder of its own, gave SIGNOFF PASS at the lane (30 groups passed, none
+open). No release run of the top was made, since its sign-off run above
+already fails, and release 1.0 is not declared.

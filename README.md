@@ -81,7 +81,9 @@ hierarchy (130.1 ps), 17 scheduled SRAM offsets, and flat timing in
 functional mode at SS (setup -26.4 ps) and in shift mode at FF (hold
 -21.8 ps on event data inputs into lane 4). See `signoff/pending`,
 `runs/top_routed_third.rst` and `doc/design_review.rst`, fourth round.
-Release 1.0 is not made. Nothing at the top is signed off.
+Release 1.0 is not made: the lane's release run (`--release`) passed on
+commit 845dccc, and the top's sign-off fails. Nothing at the top is signed
+off.
 
 ### RTL freeze
 

@@ -29,7 +29,8 @@ read_spef $out_dir/$eco_from.spef
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
 set repair_limits [expr {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_REPAIR_LIMITS)] && $::env(ECO_REPAIR_LIMITS) == 1}]
-set slew_misses [expr {$repair_limits ? [sta::max_slew_violation_count] : 0}]
+set slew_sizing [expr {$::env(ECO_MODE) eq "func" && [info exists ::env(ECO_SLEW_SIZING)] && $::env(ECO_SLEW_SIZING) == 1}]
+set slew_misses [expr {$repair_limits || $slew_sizing ? [sta::max_slew_violation_count] : 0}]
 set cap_misses [expr {$repair_limits ? [sta::max_capacitance_violation_count] : 0}]
 puts [format "Routed slack in %s mode: setup %.1f ps, hold %.1f ps; %d slew and %d capacitance misses" \
   $::env(ECO_MODE) $setup_slack $hold_slack $slew_misses $cap_misses]
@@ -64,7 +65,7 @@ if {[file exists $level_routing]} {
   }
 }
 global_route -start_incremental
-if {$slew_misses > 0 || $cap_misses > 0} {
+if {$repair_limits && ($slew_misses > 0 || $cap_misses > 0)} {
   # Leave the nets of paths within ECO_LIMIT_GUARD of their setup limit to
   # the sizing below. On run 22 the limit repair took the slew misses from
   # 316 to 58, but the buffers that it put on a slot-gate enable net came
@@ -89,6 +90,18 @@ if {$slew_misses > 0 || $cap_misses > 0} {
   }
   puts [format "After the limit repair: %d slew and %d capacitance misses on the estimate" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set setup_slack [worst_slack -max]
+}
+# With ECO_SLEW_SIZING set to 1, the functional stage sizes the drivers
+# of pins over their Liberty slew limit on the routed wires, and leaves
+# every net as it is
+if {$slew_sizing && $slew_misses > 0} {
+  source $flow_dir/slew_sizing.tcl
+  size_for_slew $dont_use_cells
+  # The sizing leaves the parasitics state behind it for the repairs
+  # (EST-0104): the estimate and the extracted wires are read again
+  estimate_parasitics -placement
+  read_spef $out_dir/$eco_from.spef
   set setup_slack [worst_slack -max]
 }
 # The sizing keeps ECO_SETUP_MARGIN, since the nets that it reroutes come
@@ -195,6 +208,18 @@ if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"} {
   puts "Took the wires off $cleared more nets for a whole detailed route"
 }
 
+# Keep the rerouted nets off the band beside the trunk's wide wires
+# The incremental detailed router holds new wires to the minimum spacing
+# beside the trunk's wide wires, where the layer's table asks 72 nm. A
+# level with clock_ndr_wide_spacing set puts keep-out strips over that
+# band for the routing and takes them off after it.
+source $flow_dir/trunk_keepout.tcl
+set keepout {}
+if {[info exists clock_ndr_wide_spacing] && $clock_ndr_wide_spacing} {
+  set keepout [trunk_keepout_add $block $clock_ndr_layers clock_trunk]
+}
+set clock_lengths [clock_wire_lengths $block]
+
 # Route the changed nets
 # The router can stop on a pin without an access point (DRT-1231) on a
 # net whose wire was kept, as it did on run 22's limit repair. The wires
@@ -232,6 +257,8 @@ while 1 {
 if {![design_is_routed]} {
   error "unrouted nets left after the repair"
 }
+trunk_keepout_remove $keepout
+report_clock_reroutes $clock_lengths [clock_wire_lengths $block]
 
 write_db $out_dir/$eco_stage.odb
 read_extracted_parasitics $out_dir/$eco_stage.spef

@@ -163,6 +163,12 @@ ECO_SETUP_MARGIN := 20.0
 ECO_REPAIR_LIMITS := 0
 ECO_LIMIT_GUARD := 40.0
 
+# With ECO_SLEW_SIZING set to 1, the functional stages size the drivers of
+# pins over their Liberty slew limit on the routed wires, and insert no
+# buffer: on run 32's trial from its shift-mode stage, sizing took the
+# pins over the limit at SS from 122 to 23 on the extracted wires.
+ECO_SLEW_SIZING := 1
+
 # The functional stage routes only the changed nets in detail. With
 # ECO_FUNC_ROUTE set to full it routes the whole level again from its
 # global routes, which the incremental global router had changed: on run
@@ -179,7 +185,7 @@ $(TOP)/sram_offsets.odb: $(TOP)/sram_offsets.key
 	$(TOP_ENV) $(OPENROAD) flow/sram_offset_eco.tcl 2>&1 | tee $(TOP)/logs/sram_offsets.log
 
 $(TOP)/eco_shift.key: $(TOP)/sram_offsets.odb FORCE
-	@$(KEY) $@ $< $(TOP)/sram_offsets.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl \
+	@$(KEY) $@ $< $(TOP)/sram_offsets.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/trunk_keepout.tcl \
 		flow/parasitics.tcl constraints/hfe_top.shift.sdc "$(ECO_HOLD_MARGIN)" "$(ECO_SHIFT_CORNERS)" "$(ECO_SETUP_MARGIN)"
 
 $(TOP)/eco_shift.odb: $(TOP)/eco_shift.key
@@ -187,25 +193,25 @@ $(TOP)/eco_shift.odb: $(TOP)/eco_shift.key
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_shift.log
 
 $(TOP)/eco_func.key: $(TOP)/eco_shift.odb FORCE
-	@$(KEY) $@ $< $(TOP)/eco_shift.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl \
-		flow/parasitics.tcl constraints/hfe_top.func.sdc "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_REPAIR_LIMITS)" "$(ECO_LIMIT_GUARD)" "$(ECO_FUNC_ROUTE)"
+	@$(KEY) $@ $< $(TOP)/eco_shift.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/trunk_keepout.tcl flow/slew_sizing.tcl \
+		flow/parasitics.tcl constraints/hfe_top.func.sdc "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_REPAIR_LIMITS)" "$(ECO_LIMIT_GUARD)" "$(ECO_FUNC_ROUTE)" "$(ECO_SLEW_SIZING)"
 
 $(TOP)/eco_func.odb: $(TOP)/eco_func.key
 	$(TOP_ENV) ECO_FROM=eco_shift ECO_STAGE=eco_func ECO_MODE=func ECO_SDC=constraints/hfe_top.func.sdc \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_LIMITS=$(ECO_REPAIR_LIMITS) \
-		ECO_LIMIT_GUARD=$(ECO_LIMIT_GUARD) ECO_ROUTE=$(ECO_FUNC_ROUTE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_func.log
+		ECO_LIMIT_GUARD=$(ECO_LIMIT_GUARD) ECO_ROUTE=$(ECO_FUNC_ROUTE) ECO_SLEW_SIZING=$(ECO_SLEW_SIZING) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_func.log
 
 # A second functional round sizes the paths that the first one's
 # rerouted wires left short: on run 29 the first round reached +20.2 ps
 # on the estimate and -24.0 ps on its rerouted wires.
 $(TOP)/eco_setup.key: $(TOP)/eco_func.odb FORCE
-	@$(KEY) $@ $< $(TOP)/eco_func.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl \
-		flow/parasitics.tcl constraints/hfe_top.func.sdc "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_REPAIR_LIMITS)" "$(ECO_LIMIT_GUARD)" "$(ECO_FUNC_ROUTE)"
+	@$(KEY) $@ $< $(TOP)/eco_func.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/trunk_keepout.tcl flow/slew_sizing.tcl \
+		flow/parasitics.tcl constraints/hfe_top.func.sdc "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_REPAIR_LIMITS)" "$(ECO_LIMIT_GUARD)" "$(ECO_FUNC_ROUTE)" "$(ECO_SLEW_SIZING)"
 
 $(TOP)/eco_setup.odb: $(TOP)/eco_setup.key
 	$(TOP_ENV) ECO_FROM=eco_func ECO_STAGE=eco_setup ECO_MODE=func ECO_SDC=constraints/hfe_top.func.sdc \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_LIMITS=$(ECO_REPAIR_LIMITS) \
-		ECO_LIMIT_GUARD=$(ECO_LIMIT_GUARD) ECO_ROUTE=$(ECO_FUNC_ROUTE) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_setup.log
+		ECO_LIMIT_GUARD=$(ECO_LIMIT_GUARD) ECO_ROUTE=$(ECO_FUNC_ROUTE) ECO_SLEW_SIZING=$(ECO_SLEW_SIZING) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_setup.log
 
 # Top fill, final views and layout stream with the lanes' layout
 top-final: $(TOP)/final.gds

@@ -125,14 +125,18 @@ proc trunk_keepout_add {block layer_names rule_name} {
     set wide [$layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] 0]
     set near [expr {$wide - $width}]
     set horizontal [expr {($x1 - $x0) > ($y1 - $y0)}]
+    # The table holds from a parallel run of zero, so the strips reach past
+    # the wire's ends as far as a wire on the band still comes nearer than
+    # the wide spacing to the end's corner
+    set reach [expr {int(ceil(sqrt(double($wide) * $wide - double($near) * $near)))}]
     if {$horizontal} {
       set bands [list [list [expr {$y1 + $near}] [expr {$y1 + $wide}]] [list [expr {$y0 - $wide}] [expr {$y0 - $near}]]]
-      set lo $x0
-      set hi $x1
+      set lo [expr {$x0 - $reach}]
+      set hi [expr {$x1 + $reach}]
     } else {
       set bands [list [list [expr {$x1 + $near}] [expr {$x1 + $wide}]] [list [expr {$x0 - $wide}] [expr {$x0 - $near}]]]
-      set lo $y0
-      set hi $y1
+      set lo [expr {$y0 - $reach}]
+      set hi [expr {$y1 + $reach}]
     }
     foreach band $bands {
       lassign $band band_lo band_hi

@@ -13,8 +13,12 @@
 # as its effective width, so that the router keeps only the minimum
 # spacing to it. A strip that came nearer a trunk wire's corner gave the
 # router a marker that it mended by rerouting the trunk net, 47 um longer,
-# which cost the shift stage of run 32's first try 44 ps of hold. The
-# strips are taken off again before the database is written.
+# which cost the shift-mode stage of a trial 44 ps of hold. The strips
+# end with the trunk wire: strips that reached 54 nm past each wire's end,
+# where a wire on the band still stands nearer than the wide spacing to
+# the end's corner, led the router to reroute two trunk nets (10 and
+# 12 um longer, shift hold -47.8 ps on run 35's first try). The strips are
+# taken off again before the database is written.
 
 proc trunk_segments {block layer_names rule_name} {
   set segments {}
@@ -125,18 +129,14 @@ proc trunk_keepout_add {block layer_names rule_name} {
     set wide [$layer getSpacing [expr {min($x1 - $x0, $y1 - $y0)}] 0]
     set near [expr {$wide - $width}]
     set horizontal [expr {($x1 - $x0) > ($y1 - $y0)}]
-    # The table holds from a parallel run of zero, so the strips reach past
-    # the wire's ends as far as a wire on the band still comes nearer than
-    # the wide spacing to the end's corner
-    set reach [expr {int(ceil(sqrt(double($wide) * $wide - double($near) * $near)))}]
     if {$horizontal} {
       set bands [list [list [expr {$y1 + $near}] [expr {$y1 + $wide}]] [list [expr {$y0 - $wide}] [expr {$y0 - $near}]]]
-      set lo [expr {$x0 - $reach}]
-      set hi [expr {$x1 + $reach}]
+      set lo $x0
+      set hi $x1
     } else {
       set bands [list [list [expr {$x1 + $near}] [expr {$x1 + $wide}]] [list [expr {$x0 - $wide}] [expr {$x0 - $near}]]]
-      set lo [expr {$y0 - $reach}]
-      set hi [expr {$y1 + $reach}]
+      set lo $y0
+      set hi $y1
     }
     foreach band $bands {
       lassign $band band_lo band_hi

@@ -44,6 +44,10 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 29   top    GDS, sign-off       +13.4        0         +10.1     0         0        32,798       5,463
 30   lane   GDS                 +135.8       0         +4.6      0         0        30,234       4,238
 31   top    SRAM offsets        -76.3        -3,900    -14.3     -         0        32,536       5,443
+32   lane   GDS, sign-off       +135.8       0         +4.6      0         0        30,234       4,238
+33   top    routed repair       -25.3        -25       +9.0      -         0        32,709       5,458
+34   top    global routing      -126.1       -10,609   -24.2     0         -        34,933       5,773
+35   top    GDS, sign-off       +10.8        0         +10.3     0         0        32,710       5,459
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -109,7 +113,15 @@ with the routed repair of commit 4fe9412 (``top_routed_fourth.rst``); its
 row is the final stage after the three routed repair stages. Runs 30 and
 31 try the SRAM clock offset stage on the routed database, on lane run
 25's database and on run 29's detailed-routing database, in a build
-folder of their own (``top_routed_fourth.rst``).
+folder of their own (``top_routed_fourth.rst``). Run 32 is the lane in the main build
+folder through the routed SRAM offset stage of commit 23a1362, run 33
+stands for the routed repair trials with keep-out strips beside the trunk
+and with slew repair on the routed wires (its row is the functional stage
+with the slew sizing), run 34 for a trial of a maximum wire length in the
+top's repair before the tree, stopped at global routing in a build folder
+of its own, and run 35 is the top in the main build folder with the routed
+repair of commit 0c6b207 (``top_routed_fifth.rst``); its row is the final
+stage.
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -121,10 +133,10 @@ Pictures
 placed lane and top of runs 17 and 20 (``make pictures``). Units are coloured
 by module, SRAMs are dark and their keep-outs are outlined.
 ``pictures/hfe_lane_final.png`` and ``pictures/hfe_top_final.png`` show the
-routed lane of run 25 and the routed top of run 29, with the fill left out
+routed lane of run 32 and the routed top of run 35, with the fill left out
 (``make pictures-final``). ``pictures/hfe_lane_drop.png`` and
 ``pictures/hfe_top_drop.png`` are the static drop maps of each rail from
-sign-off's voltage files of lane run 25 and top run 29
+sign-off's voltage files of lane run 32 and top run 35
 (``scripts/drop_map.py``, at 0.7 V with the level's share as the limit).
 
 Records
@@ -151,6 +163,8 @@ Records
   spacing and slew margin (run 26)
 - ``top_routed_fourth.rst``, Top: routed repair rounds and the lane pins'
   balance (runs 27 to 29)
+- ``top_routed_fifth.rst``, Top: keep-out beside the trunk and slew sizing
+  in the routed repair (runs 32 to 35)
 
 Mutants
 -------

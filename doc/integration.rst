@@ -8,16 +8,16 @@ power grid inside. You connect its signal pins on the north and south edges
 and its supply on M9, and you clock it from the tier's PLL at its south-west
 corner.
 
-The figures below come from the routed top of run 29 with the routed lane of
-run 25, read from the views that ``make views`` builds from them (commit
-24faf96). The lane is signed off; the top is not, and its open items are
+The figures below come from the routed top of run 35 with the routed lane of
+run 32, read from the views that ``make views`` builds from them (commit
+7cb86db). The lane is signed off; the top is not, and its open items are
 listed at the end.
 
 Pins
 ----
 
 Every signal pin is 0.024 x 0.240 um on M5 and reaches 0.240 um in from the
-die edge (top run 29). The south edge holds the clock entry, the register port,
+die edge (top run 35). The south edge holds the clock entry, the register port,
 the flux stream and the test pins. Pins run west to east in the order below,
 and a bus runs from its lowest bit up.
 
@@ -86,7 +86,7 @@ sample ``flux_valid``, ``flux_last`` and ``flux_data`` and launch
 ``flux_ready`` with a clock that reaches its registers with that latency
 after the edge at the ``core_clk`` pin, and the register master does the same
 against ``reg_clk``. The table gives the latency at each corner and the window
-into which your clock must fall, from the slack of the port paths (top run 29,
+into which your clock must fall, from the slack of the port paths (top run 35,
 extracted wires, one session a corner). Your clock may arrive early by at most
 the smaller of the outputs' setup slack and the inputs' hold slack, and late
 by at most the smaller of the outputs' hold slack and the inputs' setup
@@ -96,23 +96,23 @@ slack.
 ports      corner  latency (ps)  early by at    late by at    your clock's
                                  most (ps)      most (ps)     latency (ps)
 =========  ======  ============  =============  ============  =============
-flux       SS      536.0         56.3           61.8          479.7 to 597.8
-flux       TT      427.6         37.4           52.0          390.2 to 479.6
-flux       FF      368.5         22.3           34.5          346.2 to 403.0
-register   SS      519.2         43.9           138.5         475.3 to 657.7
-register   TT      383.2         22.1           93.0          361.1 to 476.2
-register   FF      302.4         8.9            66.5          293.5 to 368.9
+flux       SS      531.1         52.9           69.8          478.2 to 600.9
+flux       TT      423.6         31.2           58.0          392.4 to 481.6
+flux       FF      365.0         17.3           39.4          347.7 to 404.4
+register   SS      519.2         43.9           140.3         475.3 to 659.5
+register   TT      383.2         22.1           94.2          361.1 to 477.4
+register   FF      302.4         8.9            67.4          293.5 to 369.8
 =========  ======  ============  =============  ============  =============
 
 Every window contains the block's own latency. The narrowest margins are
 the register port's input hold at FF (8.9 ps) and the flux port's input
-hold at FF (22.3 ps). The delivered SDC names the reference register of each
+hold at FF (17.3 ps). The delivered SDC names the reference register of each
 clock, the register that the constraints take at the mean clock arrival;
 it differs between corners. ``make views`` writes these figures again with the
 views.
 
-Inside the block, core_clk reaches the lanes' clock pins 346.1 to 382.9 ps
-after the corner pin at SS and 210.3 to 240.7 ps at FF (top run 29). The skew
+Inside the block, core_clk reaches the lanes' clock pins 345.0 to 382.1 ps
+after the corner pin at SS and 209.5 to 240.1 ps at FF (top run 35). The skew
 schedule lists every SRAM clock pin's latency from the corner pin.
 
 Resets
@@ -145,7 +145,7 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, at 0.70 V (0.63 V at SS and
 0.77 V at FF). Both pins are on M9, each 63 straps of 1.6 um that run the full
 height of the core (y = 1.341 to 210.609 um) at a pitch of 10 um, the two nets
-5 um apart (top run 29).
+5 um apart (top run 35).
 The block's IR analysis feeds each rail at 16 um bonding pads on a 50 um grid
 over these straps, so your bonding points must be at least that dense.
 
@@ -161,13 +161,13 @@ lane   M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins  M1 to M6
 The static IR drop limit of 3% a rail is shared between the levels, since
 their drops add. The two shares take all of it, counted from the bonding
 pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.2 mW at
-TT on the workload (top run 29 sign-off).
+TT on the workload (top run 35 sign-off).
 
 =====  ======  ===============================  =================
 level  share   measured, VDD and VSS            run
 =====  ======  ===============================  =================
-lane   0.5%    0.32% and 0.31%                  lane run 25
-top    2.5%    1.19% and 1.10%                  top run 29
+lane   0.5%    0.32% and 0.31%                  lane run 32
+top    2.5%    1.19% and 1.10%                  top run 35
 =====  ======  ===============================  =================
 
 Both levels meet their share. Adding each level's worst point, the block
@@ -183,8 +183,8 @@ clock gate and bypasses the reset synchronizers, and you shift at 100 MHz at
 most. Inputs and outputs each have 3 ns outside the block, counted from the
 reference register that the shift SDC names. Every scan flop passes its bit
 on inverted, so a chain of odd length returns the complement of what you
-shifted in. The lengths are those of the routed netlists (lane run 25, top
-run 29), 45,790 flops in all. Each chain is stitched clock gate by clock
+shifted in. The lengths are those of the routed netlists (lane run 32, top
+run 35), 45,790 flops in all. Each chain is stitched clock gate by clock
 gate, so that a hop between registers behind different gates is rare: 92
 in each lane and 24 at the top.
 
@@ -241,36 +241,35 @@ Pending
 -------
 
 These items stand open in sign-off and in the project's own checks (lane run
-25, top run 29). The lane is signed off.
+32, top run 35). The lane is signed off.
 
 ===============================  ============================  ==================================
 item                             figure                        cause
 ===============================  ============================  ==================================
-Liberty slew at SS               121 pins over, worst 0.44 ns  the lanes' sum nets to the slot
-                                                               registers, whose routed wires the
-                                                               repair before routing underestimates
-top routing check                75 spacing markers on M4 to   signal wires that the routed repair
-                                 M6                            rerouted, 48 nm from the trunk's
-                                                               wide wires, where 72 nm is asked
+Liberty slew at SS               18 pins over, worst 0.45 ns   five repair buffers' long nets,
+                                                               routed over M2 and M3, three
+                                                               OAI22x1 cells and three lanes'
+                                                               output pins; the routed repair
+                                                               sizes drivers and inserts nothing
+top routing check                1 spacing marker on M4        a signal wire that the routed
+                                                               repair rerouted, 48 nm beside and
+                                                               26 nm past the end of a trunk wire,
+                                                               where 72 nm is asked
 top DRC                          973 M4.W.3 markers in the     the lane grid's M4 landings on the
                                  sampled windows               banks' supply pins, which sign-off
                                                                does not draw at the top; each lies
                                                                inside a pin of its own net
-core_clk insertion delay         635.0 ps at the latest sink   lane 4's pin, which the routed trunk
-                                 against 600; 3,087 sinks      reaches 18 to 37 ps after the other
+core_clk insertion delay         633.9 ps at the latest sink   lane 4's pin, which the routed trunk
+                                 against 600; 2,478 sinks      reaches 18 to 37 ps after the other
                                  over                          lanes'
-skew through the hierarchy       130.1 ps against 100          the same lane 4 registers
-flat setup at SS                 -10.1 ps, lane 7's reset      three repair buffers on the top's
+skew through the hierarchy       129.7 ps against 100          the same lane 4 registers
+flat setup at SS                 -13.8 ps, lane 7's reset      three repair buffers on the top's
                                  input                         reset net to lane 7; the
                                                                hierarchical sign-off, which times
                                                                each lane on its own view, passes
-flat hold in shift mode at FF    -21.6 ps, event data inputs   lane 4's late clock pin; the
+flat hold in shift mode at FF    -24.2 ps, event data inputs   lane 4's late clock pin; the
                                  into lane 4's capture         hierarchical sign-off passes
                                  registers
-scheduled SRAM offsets           17 of 68 pins more than       see the skew schedule; the lanes'
-                                 20 ps from the plan           bank 3 at 76.5 ps and the top's
-                                                               dark calibration SRAM at 57.9 ps
-                                                               against 100
 ===============================  ============================  ==================================
 
 The block is not signed off. The timing views carry the misses above, and the

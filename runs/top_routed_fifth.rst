@@ -178,7 +178,7 @@ every other group passes:
   stage.
 * drc: the 973 M4.W.3 markers of the ``tool:`` item, as in run 29.
 * clocks: clock-pin slew at TT 51.6 ps (60 allowed), port skew 12.5 ps
-  (44.4 allowed); IR drop 1.19% VDD and 1.11% VSS (2.5% allowed); power
+  (44.4 allowed); IR drop 1.19% VDD and 1.10% VSS (2.5% allowed); power
   319.2 mW at TT on the workload.
 
 The own checks on run 35 and lane run 32 (``make own-checks latency-table

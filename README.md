@@ -48,7 +48,7 @@ timing check reads both levels' netlists and extracted wires together.
 | skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 129.7 ps through the hierarchy, to the same lane 4 registers; the routed trunk reaches the lanes' pins over 345.0 to 382.1 ps at SS | own check, runs 32 and 35 |
 | scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 11.5 ps) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`); 17 were off in run 29 | own check, runs 32, 35 |
 | clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); the lane and top run 35 pass in sign-off (top 51.6 ps) | runs 23, 32, 35 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.11% VSS with 384 bonding points on each rail (run 35) | runs 32, 35 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (run 35) | runs 32, 35 |
 | DRC | clean | lane clean in its sampled windows (runs 25, 32); top: the DRC group found 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place), and sign-off's routing check found 1 spacing marker on M4 between the trunk and a signal net (run 35; 75 in run 29) | runs 32, 35 |
 | scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate (92 and 24 hops between gates); on lane run 32 and top run 35 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 35 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |

@@ -200,4 +200,5 @@ scan shift, four-state   pass                        pass
 =======================  ==========================  ==========================
 
 Lane run 32's whole sign-off with ``--record`` on commit 7cb86db gave
-SIGNOFF PASS (setup +135.8 ps, hold +5.3 ps).
+SIGNOFF PASS (setup +135.8 ps, hold +5.3 ps), and its release run
+(``--release``) on the build of commit 7497c22 passed all 30 groups.

@@ -85,8 +85,9 @@ through the hierarchy (129.7 ps), and flat timing in functional mode at SS
 hierarchical sign-off does not see) and in shift mode at FF (hold -24.2 ps
 on event data inputs into lane 4). See `signoff/pending`,
 `runs/top_routed_fifth.rst` and `doc/design_review.rst`, fourth round.
-Release 1.0 is not made: the lane passes, and the top's sign-off is OPEN.
-Nothing at the top is signed off.
+Release 1.0 is not made: the lane's release run (`--release`) passed on
+the build of commit 7497c22, and the top's sign-off is OPEN. Nothing at
+the top is signed off.
 
 ### RTL freeze
 

@@ -83,7 +83,15 @@ of them against a fixed slot clock net) and unrouted nets, and stopped.
 Sign-off's routing check on the first functional stage's database found
 4,767 markers, 4,708 of them minimum-area markers on 1,044 clock nets:
 the trial's encoding had lost the clock nets' patch rectangles, so the
-trial does not judge the idea. It is not in the flow.
+trial does not judge the idea. With the encoding corrected (the patches
+taken from the wire's data; the router's own check then found the same 24
+markers in a 100 x 40 um window before and after encoding every clock net
+twice), the shift-mode stage held all 1,066 clock nets, changed none and
+ended at shift hold +7.3 ps, but sign-off's routing check on its database
+found 11 M4 spacing markers between the trunk nets and signal nets that
+the router had moved off the strips' ends. The trial was stopped there,
+and neither the fixed clock nets nor the strips past the ends are in the
+flow.
 
 A strip 26 nm wide, meant to escape the end-of-line rules of M4, gave the
 router's own check 1,042 markers, among them the trunk nets', and was not

@@ -146,9 +146,9 @@ Other open items:
   repair rerouted, 26 nm past a trunk wire's end. The keep-out strips that
   the routed repair puts along the trunk's wide wires took the other 74
   away; strips reaching past the wires' ends led the router to reroute two
-  trunk nets (shift hold -47.8 ps). Holding the clock nets' wires fixed
-  during the repair's routing is the next idea; its one trial lost the
-  nets' patch rectangles in its own encoding and judged nothing (run 33).
+  trunk nets (shift hold -47.8 ps). With the clock nets' wires held fixed
+  during the repair's routing, those strips left 11 markers after the
+  shift-mode stage, on signal nets moved off the strips' ends (run 33).
 - The column groups of the top's own registers land up to 74 ps apart on
   routed wires (column 5's slot select at 577.7 ps, column 4's entry
   registers at 503.3 ps at SS in run 26), and the setup margin of 10.8 ps

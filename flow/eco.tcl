@@ -36,6 +36,7 @@ puts [format "Routed slack in %s mode: setup %.1f ps, hold %.1f ps; %d slew and 
   $::env(ECO_MODE) $setup_slack $hold_slack $slew_misses $cap_misses]
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0 && $slew_misses == 0 && $cap_misses == 0} {
   puts "Nothing to repair"
+  close [open $out_dir/reports/$eco_stage.corner_nets.txt w]
   write_db $out_dir/$eco_stage.odb
   file copy -force $out_dir/$eco_from.spef $out_dir/$eco_stage.spef
   exit
@@ -272,6 +273,19 @@ if {![design_is_routed]} {
   error "unrouted nets left after the repair"
 }
 release_wires $block $held
+
+# Name the nets that stand corner to corner with the held wires
+# The stage's second session (flow/corner_round.tcl) routes them again
+# once the held nets are signal nets again. In this session the router
+# stopped on the restored guides of the blocks' tree (DRT-0218) when it
+# was called a second time.
+set corner_nets [held_corner_neighbours $block [dict keys $held] [dict keys $rerouted] 0.1]
+set corner_file [open $out_dir/reports/$eco_stage.corner_nets.txt w]
+foreach net $corner_nets {
+  puts $corner_file [$net getName]
+}
+close $corner_file
+puts "[llength $corner_nets] nets stand corner to corner with the held wires"
 trunk_keepout_remove $keepout
 report_clock_reroutes $clock_lengths [clock_wire_lengths $block]
 

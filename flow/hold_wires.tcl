@@ -145,3 +145,107 @@ proc release_wires {block held} {
     }
   }
 }
+
+# The metal of a net's wire as boxes {layer x0 y0 x1 y1}, with each via's
+# metal on the layers above and below its cut
+proc wire_metal_boxes {net} {
+  set boxes {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $boxes
+  }
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  while {[$itr getNextPath $path]} {
+    set path_shape [odb::dbWirePathShape]
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        foreach box [$via getBoxes] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+          }
+          lappend boxes [list [$layer getName] [expr {[$box xMin] + [$point getX]}] [expr {[$box yMin] + [$point getY]}] \
+            [expr {[$box xMax] + [$point getX]}] [expr {[$box yMax] + [$point getY]}]]
+        }
+      } else {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+# Nets among candidates whose metal stands corner to corner with a held
+# net's metal on one layer, nearer than reach (um)
+# The incremental detailed router keeps the spacing along a special wire's
+# shapes, but not the corner spacing to its vias: in run 39 the routed
+# repair left two M3 corner-spacing markers, each between a signal via
+# that it had placed and a via of a held net about 20 nm away, corner to
+# corner. Such nets are routed again once the held nets are signal nets
+# again, which the router then sees in full.
+proc held_corner_neighbours {block held_names candidates reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach * $dbu)}]
+  set bin [expr {2 * $dbu}]
+  set bins {}
+  set held {}
+  foreach name $held_names {
+    dict set held $name 1
+    foreach entry [wire_metal_boxes [$block findNet $name]] {
+      lassign $entry layer x0 y0 x1 y1
+      for {set bx [expr {($x0 - $reach) / $bin}]} {$bx <= ($x1 + $reach) / $bin} {incr bx} {
+        for {set by [expr {($y0 - $reach) / $bin}]} {$by <= ($y1 + $reach) / $bin} {incr by} {
+          dict lappend bins $layer,$bx,$by [list $x0 $y0 $x1 $y1 $name]
+        }
+      }
+    }
+  }
+  set near {}
+  foreach name $candidates {
+    if {[dict exists $held $name]} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set found ""
+    foreach entry [wire_metal_boxes $net] {
+      lassign $entry layer x0 y0 x1 y1
+      for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin && $found eq ""} {incr bx} {
+        for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin && $found eq ""} {incr by} {
+          if {![dict exists $bins $layer,$bx,$by]} {
+            continue
+          }
+          foreach other [dict get $bins $layer,$bx,$by] {
+            lassign $other hx0 hy0 hx1 hy1 held_name
+            set gap_x [expr {max($hx0 - $x1, $x0 - $hx1)}]
+            set gap_y [expr {max($hy0 - $y1, $y0 - $hy1)}]
+            if {$gap_x > 0 && $gap_y > 0 && hypot($gap_x, $gap_y) < $reach} {
+              set found [format "%s %s at (%.3f, %.3f), %.0f nm from %s" $name $layer \
+                [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+                [expr {hypot($gap_x, $gap_y) * 1000.0 / $dbu}] $held_name]
+              break
+            }
+          }
+        }
+      }
+      if {$found ne ""} {
+        break
+      }
+    }
+    if {$found ne ""} {
+      lappend near $net
+      puts "Corner beside a held net: $found"
+    }
+  }
+  return $near
+}

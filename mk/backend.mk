@@ -144,11 +144,14 @@ $(TOP)/detail_route.odb: $(TOP)/detail_route.key
 # Top timing repair on the routed database, one mode a stage
 # Hold is repaired to ECO_HOLD_MARGIN, since the routed repair's new wires
 # and sign-off's extraction took up to 18 ps of the 5 ps margin of run 22.
+# With 10 ps, run 39's flat timing found a lane 6 sum output into a slot
+# register 0.7 ps short at FF, where sign-off's timing of the top on the
+# lanes' views left every hold path +5.6 ps or more.
 # Shift mode comes first, so that the functional stage, which repairs
 # setup and the Liberty limits, has the last word on the functional paths:
 # in run 22 the shift stage's hold buffers left a register-port path
 # 12 ps short of its functional max_delay.
-ECO_HOLD_MARGIN := 10.0
+ECO_HOLD_MARGIN := 15.0
 
 # The shift stage loads the fast corner alone. Its output ports' budget
 # is set from the register clock pin nearest the mean arrival, which with
@@ -197,33 +200,39 @@ $(TOP)/sram_offsets.odb: $(TOP)/sram_offsets.key
 	$(TOP_ENV) $(OPENROAD) flow/sram_offset_eco.tcl 2>&1 | tee $(TOP)/logs/sram_offsets.log
 
 $(TOP)/eco_shift.key: $(TOP)/sram_offsets.odb FORCE
-	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/sram_offsets.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl \
+	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/sram_offsets.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl \
 		flow/parasitics.tcl constraints/hfe_top.shift.sdc "$(ECO_SHIFT_HOLD_MARGIN)" "$(ECO_SHIFT_CORNERS)" "$(ECO_SETUP_MARGIN)"
 
 $(TOP)/eco_shift.odb: $(TOP)/eco_shift.key
 	$(TOP_ENV) CORNERS="$(ECO_SHIFT_CORNERS)" ECO_FROM=sram_offsets ECO_STAGE=eco_shift ECO_MODE=shift ECO_SDC=constraints/hfe_top.shift.sdc \
 		ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_shift.log
+	$(TOP_ENV) CORNERS="$(ECO_SHIFT_CORNERS)" ECO_STAGE=eco_shift ECO_SDC=constraints/hfe_top.shift.sdc \
+		$(OPENROAD) flow/corner_round.tcl 2>&1 | tee $(TOP)/logs/eco_shift_corner.log
 
 $(TOP)/eco_func.key: $(TOP)/eco_shift.odb FORCE
-	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_shift.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl flow/slew_sizing.tcl \
+	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_shift.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl flow/slew_sizing.tcl \
 		flow/parasitics.tcl constraints/hfe_top.func.sdc "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_REPAIR_LIMITS)" "$(ECO_LIMIT_GUARD)" "$(ECO_FUNC_ROUTE)" "$(ECO_SLEW_SIZING)"
 
 $(TOP)/eco_func.odb: $(TOP)/eco_func.key
 	$(TOP_ENV) ECO_FROM=eco_shift ECO_STAGE=eco_func ECO_MODE=func ECO_SDC=constraints/hfe_top.func.sdc \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_LIMITS=$(ECO_REPAIR_LIMITS) \
 		ECO_LIMIT_GUARD=$(ECO_LIMIT_GUARD) ECO_ROUTE=$(ECO_FUNC_ROUTE) ECO_SLEW_SIZING=$(ECO_SLEW_SIZING) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_func.log
+	$(TOP_ENV) ECO_STAGE=eco_func ECO_SDC=constraints/hfe_top.func.sdc \
+		$(OPENROAD) flow/corner_round.tcl 2>&1 | tee $(TOP)/logs/eco_func_corner.log
 
 # A second functional round sizes the paths that the first one's
 # rerouted wires left short: on run 29 the first round reached +20.2 ps
 # on the estimate and -24.0 ps on its rerouted wires.
 $(TOP)/eco_setup.key: $(TOP)/eco_func.odb FORCE
-	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_func.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl flow/slew_sizing.tcl \
+	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_func.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl flow/slew_sizing.tcl \
 		flow/parasitics.tcl constraints/hfe_top.func.sdc "$(ECO_HOLD_MARGIN)" "$(ECO_SETUP_MARGIN)" "$(ECO_REPAIR_LIMITS)" "$(ECO_LIMIT_GUARD)" "$(ECO_FUNC_ROUTE)" "$(ECO_SLEW_SIZING)"
 
 $(TOP)/eco_setup.odb: $(TOP)/eco_setup.key
 	$(TOP_ENV) ECO_FROM=eco_func ECO_STAGE=eco_setup ECO_MODE=func ECO_SDC=constraints/hfe_top.func.sdc \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_LIMITS=$(ECO_REPAIR_LIMITS) \
 		ECO_LIMIT_GUARD=$(ECO_LIMIT_GUARD) ECO_ROUTE=$(ECO_FUNC_ROUTE) ECO_SLEW_SIZING=$(ECO_SLEW_SIZING) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_setup.log
+	$(TOP_ENV) ECO_STAGE=eco_setup ECO_SDC=constraints/hfe_top.func.sdc \
+		$(OPENROAD) flow/corner_round.tcl 2>&1 | tee $(TOP)/logs/eco_setup_corner.log
 
 # A threshold swap on the routed wires takes the paths that the rerouted
 # wires of the second functional round left short of ECO_VT_MARGIN (ps)

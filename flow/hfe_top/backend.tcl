@@ -52,7 +52,10 @@ set group_root_depth 6.0
 set column_feed_buffer BUFx8_ASAP7_75t_L
 set column_feed_stages 2
 set column_feed_depth 25.0
-set group_root_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Six root sizes give finer steps of latency than three: on run 39's
+# placement the gated groups of column 5 came 22.4 ps after the target
+# with three sizes and 14.6 ps with six
+set group_root_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set port_group_ports {flux_valid flux_last flux_data flux_ready}
 
 # The corner pin lies about 650 um of wire from the far lane's pin. In
@@ -62,6 +65,9 @@ set port_group_ports {flux_valid flux_last flux_data flux_ready}
 set block_tree_buffer BUFx12f_ASAP7_75t_SL
 # A BUFx12f stage costs about 26 ps and its M5 wire 0.0016 ps/um2 at SS,
 # which is least per um at about 120 um between repeaters
+# On run 39's placement a tree of BUFx16f came 14 ps later at the lanes'
+# pins and one of BUFx10 42 ps later, since the larger input loads each
+# stage and the smaller drives its wire more slowly
 set trunk_repeater_distance 120.0
 
 # The core clock's root multiplexer stands at the corner pin

@@ -116,10 +116,17 @@ dict for {role place} $sram_places {
 
 # Keep the register port and the clock and reset logic at the south-west
 # corner, by their pins and the core clock's entry
+# The region reaches as far into lane 0 as the lane's halo reaches out of
+# it, over the lane's pins on its south edge. A repair buffer put on one
+# of those pins then joins the region and is legalized just below the
+# pin: in run 39 the repairs put three buffers of the scan enable net on
+# lane 0's scan_en pin, just outside the region, and legalization moved
+# them 141 um to the row above the lanes, which left the pin at the end
+# of a 141 um M3 wire, over its slew limit at TT and FF.
 set corner_region [odb::dbRegion_create $block west_corner]
 $corner_region setRegionType INCLUSIVE
 odb::dbBox_create $corner_region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
-  [expr {round(($core_left + $west_region_width) * $dbu)}] [expr {round(($lane_bottom - $lane_halo) * $dbu)}]
+  [expr {round(($core_left + $west_region_width) * $dbu)}] [expr {round(($lane_bottom + $lane_halo) * $dbu)}]
 set corner_group [odb::dbGroup_create $corner_region west_corner]
 foreach inst [$block getInsts] {
   if {[regexp {^u_(register_port|clock_reset)/} [$inst getName]]} {
@@ -294,4 +301,20 @@ for {set bit 32} {$bit < 36} {incr bit} {
 place_south_run $chain_pins [expr {$flux_start + [llength $flux_pins] * $flux_pin_pitch + 2.0}] $west_pin_pitch
 
 check_pins_placed
+
+# The root multiplexers of the core and register clocks take SLVT gates,
+# as the blocks' tree does: every sink of the core clock, the lanes' pins
+# among them, and of the register clock lies behind two of their NAND
+# gates in either mode, which took 36.7 ps at SS in LVT in run 39.
+set root_gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_reset/u_(core|reg)_clock_mux\.u_(func|test|output)_gate$} [$inst getName]]} {
+    set master [regsub {_L$} [[$inst getMaster] getName] _SL]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr root_gates
+  }
+}
+if {$root_gates != 6} {
+  error "found $root_gates of the clock multiplexers' six gates"
+}
 save_checkpoint floorplan 0

@@ -14,7 +14,13 @@ set lane_halo 1.08
 # halo, so that every event data port gets a buffer of the top's own in
 # the top row, straight below its pin
 set port_buffer_rows 2
-set port_buffer_cell BUFx2_ASAP7_75t_R
+# The event ports' buffers are hold buffers. In shift mode a lane's event
+# registers run on the core clock through the lane's own multiplexer, 190
+# ps after its core registers at FF, which the lanes' views, written in
+# functional mode, do not show the top: run 39's flat timing found lanes 2
+# and 3's event inputs 1.7 ps short of hold at FF behind a BUFx2 (13.4 ps
+# at FF), where an HB2xp67 takes 20.5 ps; the inputs' setup has 485 ps.
+set port_buffer_cell HB2xp67_ASAP7_75t_R
 set macro_halo 1.08
 set macro_grid 0.048
 set pin_channel 8.0

@@ -183,6 +183,9 @@ Records
   runs of release 1.0
 - ``top_routed_seventh.rst``, Top: slew limits at the lanes' pins, repair
   on the global routes and clock spines (runs 38 and 39)
+- ``top_routed_eighth.rst``, Top: lane 0's scan enable, SLVT root
+  multiplexers, event port hold buffers and a corner round in the routed
+  repair (run 41, unfinished)
 
 Mutants
 -------

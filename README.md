@@ -17,6 +17,16 @@ Runs and their records are in `runs/`.
 
 ## State
 
+The flow at this commit differs from the one that built run 39: commits
+4ea7549 and a1ee9a3 change the top's floorplan (the corner region over
+lane 0's pins, SLVT root multiplexers, hold buffers at the event ports),
+its clock groups' root sizes, the functional routed repair's hold margin
+and add a second session to each routed repair stage for the nets beside
+the held blocks' tree. Top run 41 on that flow was unfinished when these
+figures were written (`runs/top_routed_eighth.rst`: through the
+shift-mode routed repair); no figure of it is a sign-off figure, and the
+targets below are still run 39's.
+
 Figures are from the runs named in `runs/index.rst`. Runs 9 and 10 (scan
 flops and chains, placed) were made from commit aa1d953. In the main build
 folder, `make` built lane run 32 through the routed SRAM clock offset stage

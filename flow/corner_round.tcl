@@ -45,6 +45,28 @@ set keepout {}
 if {[info exists clock_ndr_wide_spacing] && $clock_ndr_wide_spacing} {
   set keepout [trunk_keepout_add $block $clock_ndr_layers clock_trunk]
 }
+# Pins that a previous try of this session found without an access point
+# (DRT-1231, on nets that the round had not touched): their nets' wires
+# are taken off too, and the round is run again (mk/backend.mk).
+set pins_file $out_dir/reports/$eco_stage.access_pins.txt
+if {[file exists $pins_file]} {
+  set file [open $pins_file]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "pin $pin of the access list has no net"
+    }
+    if {[[$iterm getNet] getSigType] eq "CLOCK"} {
+      error "pin $pin of the access list is on clock net [[$iterm getNet] getName]"
+    }
+    set name [[$iterm getNet] getName]
+    if {[lsearch -exact $names $name] < 0} {
+      lappend names $name
+      puts "Net $name of pin $pin, which had no access point, is routed again too"
+    }
+  }
+  close $file
+}
 set clock_lengths [clock_wire_lengths $block]
 foreach name $names {
   set net [$block findNet $name]

@@ -199,6 +199,28 @@ $(TOP)/sram_offsets.key: $(TOP)/detail_route.odb FORCE
 $(TOP)/sram_offsets.odb: $(TOP)/sram_offsets.key
 	$(TOP_ENV) $(OPENROAD) flow/sram_offset_eco.tcl 2>&1 | tee $(TOP)/logs/sram_offsets.log
 
+# The second session of a routed repair stage (flow/corner_round.tcl)
+# The router can stop ten minutes in with DRT-1231, a pin without an
+# access point, on a net that the round had not touched (run 41's
+# functional stage, a scan enable pin). The pins that a try names go to
+# reports/<stage>.access_pins.txt, whose nets' wires the next try takes
+# off too; three tries at most, from the first session's database.
+# $(1): stage, $(2): SDC, $(3): further environment
+define corner_round
+	rm -f $(TOP)/reports/$(1).access_pins.txt $(TOP)/logs/$(1)_corner*.log
+	for try in 1 2 3; do \
+	  log=$(TOP)/logs/$(1)_corner$$( [ $$try -gt 1 ] && echo _$$try ).log; \
+	  if $(TOP_ENV) $(3) ECO_STAGE=$(1) ECO_SDC=$(2) $(OPENROAD) flow/corner_round.tcl > $$log 2>&1; then \
+	    tail -n 40 $$log; exit 0; \
+	  fi; \
+	  tail -n 40 $$log; \
+	  grep -q 'DRT-1231' $$log || exit 1; \
+	  sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log >> $(TOP)/reports/$(1).access_pins.txt; \
+	  [ -s $(TOP)/reports/$(1).access_pins.txt ] || exit 1; \
+	done; \
+	exit 1
+endef
+
 $(TOP)/eco_shift.key: $(TOP)/sram_offsets.odb FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/sram_offsets.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl \
 		flow/parasitics.tcl constraints/hfe_top.shift.sdc "$(ECO_SHIFT_HOLD_MARGIN)" "$(ECO_SHIFT_CORNERS)" "$(ECO_SETUP_MARGIN)"
@@ -206,8 +228,7 @@ $(TOP)/eco_shift.key: $(TOP)/sram_offsets.odb FORCE
 $(TOP)/eco_shift.odb: $(TOP)/eco_shift.key
 	$(TOP_ENV) CORNERS="$(ECO_SHIFT_CORNERS)" ECO_FROM=sram_offsets ECO_STAGE=eco_shift ECO_MODE=shift ECO_SDC=constraints/hfe_top.shift.sdc \
 		ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_shift.log
-	$(TOP_ENV) CORNERS="$(ECO_SHIFT_CORNERS)" ECO_STAGE=eco_shift ECO_SDC=constraints/hfe_top.shift.sdc \
-		$(OPENROAD) flow/corner_round.tcl 2>&1 | tee $(TOP)/logs/eco_shift_corner.log
+	$(call corner_round,eco_shift,constraints/hfe_top.shift.sdc,CORNERS="$(ECO_SHIFT_CORNERS)")
 
 $(TOP)/eco_func.key: $(TOP)/eco_shift.odb FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_shift.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl flow/slew_sizing.tcl \
@@ -217,8 +238,7 @@ $(TOP)/eco_func.odb: $(TOP)/eco_func.key
 	$(TOP_ENV) ECO_FROM=eco_shift ECO_STAGE=eco_func ECO_MODE=func ECO_SDC=constraints/hfe_top.func.sdc \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_LIMITS=$(ECO_REPAIR_LIMITS) \
 		ECO_LIMIT_GUARD=$(ECO_LIMIT_GUARD) ECO_ROUTE=$(ECO_FUNC_ROUTE) ECO_SLEW_SIZING=$(ECO_SLEW_SIZING) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_func.log
-	$(TOP_ENV) ECO_STAGE=eco_func ECO_SDC=constraints/hfe_top.func.sdc \
-		$(OPENROAD) flow/corner_round.tcl 2>&1 | tee $(TOP)/logs/eco_func_corner.log
+	$(call corner_round,eco_func,constraints/hfe_top.func.sdc,)
 
 # A second functional round sizes the paths that the first one's
 # rerouted wires left short: on run 29 the first round reached +20.2 ps
@@ -231,8 +251,7 @@ $(TOP)/eco_setup.odb: $(TOP)/eco_setup.key
 	$(TOP_ENV) ECO_FROM=eco_func ECO_STAGE=eco_setup ECO_MODE=func ECO_SDC=constraints/hfe_top.func.sdc \
 		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_REPAIR_LIMITS=$(ECO_REPAIR_LIMITS) \
 		ECO_LIMIT_GUARD=$(ECO_LIMIT_GUARD) ECO_ROUTE=$(ECO_FUNC_ROUTE) ECO_SLEW_SIZING=$(ECO_SLEW_SIZING) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_setup.log
-	$(TOP_ENV) ECO_STAGE=eco_setup ECO_SDC=constraints/hfe_top.func.sdc \
-		$(OPENROAD) flow/corner_round.tcl 2>&1 | tee $(TOP)/logs/eco_setup_corner.log
+	$(call corner_round,eco_setup,constraints/hfe_top.func.sdc,)
 
 # A threshold swap on the routed wires takes the paths that the rerouted
 # wires of the second functional round left short of ECO_VT_MARGIN (ps)

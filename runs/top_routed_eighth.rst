@@ -86,9 +86,15 @@ shift-mode repair           shift hold +10.4                  shift hold +11.6; 
                                                               again, no clock net changed
 ==========================  ================================  ================================
 
-Detailed routing of run 41 took 2 h 47 min (25 min in run 39): its
-router stayed at two markers from about the 25th to the 43rd round before
-it ended with none. The cause was not read.
+Detailed routing of run 41 took 2 h 44 min of the router's own time
+(23 min in run 39). Its log shows where: from the 5th round on, rounds of
+11 to 16 minutes in which the processor time about equals the elapsed
+time, that is one worker running alone, while the markers were 13 to 2 M6
+shorts (with 3 M4 "Rect Only" markers that run 39 also had, and 9 M4
+spacing markers for a few rounds); the router then stayed at two markers,
+M6 shorts, from about the 17th to the 43rd round before it ended with
+none. Where the M6 shorts stood was not written by any round, so their
+cause was not read; in run 39 the last M6 short was gone after the 5th round.
 
 Not done: the functional repairs, fill, GDS, the skew schedule, sign-off
 and the own checks on run 41.

@@ -267,14 +267,24 @@ $(TOP)/eco_vt.odb: $(TOP)/eco_vt.key
 	$(TOP_ENV) ECO_FROM=eco_setup ECO_STAGE=eco_vt ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(TOP)/logs/eco_vt.log
 
+# The metal of other nets nearer than the wide spacing to the trunk's wide
+# wires is routed again (flow/wide_corner.tcl): run 41's functional
+# routed repair left one via stack 71 nm from a trunk wire's end.
+$(TOP)/eco_wide.key: $(TOP)/eco_vt.odb FORCE
+	@$(KEY) $@ $< $(LANE_VIEWS) $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/wide_corner.tcl \
+		flow/trunk_keepout.tcl flow/hold_wires.tcl flow/parasitics.tcl constraints/hfe_top.func.sdc
+
+$(TOP)/eco_wide.odb: $(TOP)/eco_wide.key
+	$(TOP_ENV) ECO_FROM=eco_vt ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
+
 # Top fill, final views and layout stream with the lanes' layout
 top-final: $(TOP)/final.gds
 
-$(TOP)/final.key: $(TOP)/eco_vt.odb FORCE
+$(TOP)/final.key: $(TOP)/eco_wide.odb FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/finish.tcl flow/parasitics.tcl constraints/hfe_top.func.sdc
 
 $(TOP)/final.odb: $(TOP)/final.key
-	$(TOP_ENV) FINISH_FROM=eco_vt $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
+	$(TOP_ENV) FINISH_FROM=eco_wide $(OPENROAD) flow/finish.tcl 2>&1 | tee $(TOP)/logs/finish.log
 
 $(TOP)/final.gds.key: $(TOP)/final.odb $(LANE)/abstract/hfe_lane.gds FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(LANE)/abstract/hfe_lane.gds scripts/write_gds.py

@@ -8,10 +8,11 @@ power grid inside. You connect its signal pins on the north and south edges
 and its supply on M9, and you clock it from the tier's PLL at its south-west
 corner.
 
-The figures below come from the routed top of run 39 with the routed lane of
-run 32, read from the views that ``make views`` builds from them (commit
-e72b6e2). The lane is signed off; the top is not, and its open items are
-listed at the end.
+The figures below come from the routed top of run 41 with the routed lane of
+run 32, read from the views that ``make views`` builds from them (build of
+commit 8b40a34), unless a figure names run 39 or 37 (pins, grid, chains).
+The lane is signed off; the top is not, and its open items are listed at
+the end.
 
 Pins
 ----
@@ -86,7 +87,7 @@ sample ``flux_valid``, ``flux_last`` and ``flux_data`` and launch
 ``flux_ready`` with a clock that reaches its registers with that latency
 after the edge at the ``core_clk`` pin, and the register master does the same
 against ``reg_clk``. The table gives the latency at each corner and the window
-into which your clock must fall, from the slack of the port paths (top run 39,
+into which your clock must fall, from the slack of the port paths (top run 41,
 extracted wires, one session a corner). Your clock may arrive early by at most
 the smaller of the outputs' setup slack and the inputs' hold slack, and late
 by at most the smaller of the outputs' hold slack and the inputs' setup
@@ -96,23 +97,23 @@ slack.
 ports      corner  latency (ps)  early by at    late by at    your clock's
                                  most (ps)      most (ps)     latency (ps)
 =========  ======  ============  =============  ============  =============
-flux       SS      536.0         92.1           31.8          443.9 to 567.8
-flux       TT      427.0         57.7           55.3          369.3 to 482.3
-flux       FF      367.6         33.4           38.6          334.2 to 406.2
-register   SS      521.7         48.8           153.6         472.9 to 675.3
-register   TT      384.9         25.2           103.2         359.7 to 488.1
-register   FF      303.6         11.4           73.8          292.2 to 377.4
+flux       SS      533.2         58.9           44.2          474.3 to 577.4
+flux       TT      427.6         35.7           60.1          391.9 to 487.7
+flux       FF      370.2         19.1           41.6          351.1 to 411.8
+register   SS      490.6         59.1           205.9         431.5 to 696.5
+register   TT      363.0         33.2           136.9         329.8 to 499.9
+register   FF      287.5         17.4           97.7          270.1 to 385.2
 =========  ======  ============  =============  ============  =============
 
 Every window contains the block's own latency. The narrowest margins are
-the register port's input hold at FF (11.4 ps) and the flux port's input
-hold at FF (33.4 ps). The delivered SDC names the reference register of each
+the register port's input hold at FF (17.4 ps) and the flux port's input
+hold at FF (19.1 ps). The delivered SDC names the reference register of each
 clock, the register that the constraints take at the mean clock arrival;
 it differs between corners. ``make views`` writes these figures again with the
 views.
 
-Inside the block, core_clk reaches the lanes' clock pins 355.5 to 364.6 ps
-after the corner pin at SS and 217.3 to 224.3 ps at FF (top run 39). The skew
+Inside the block, core_clk reaches the lanes' clock pins 361.9 to 368.0 ps
+after the corner pin at SS and 225.5 to 231.0 ps at FF (top run 41). The skew
 schedule lists every SRAM clock pin's latency from the corner pin.
 
 Resets
@@ -161,17 +162,17 @@ lane   M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins  M1 to M6
 The static IR drop limit of 3% a rail is shared between the levels, since
 their drops add. The two shares take all of it, counted from the bonding
 pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.3 mW at
-TT on the workload (top run 39 sign-off).
+TT on the workload (top run 41 sign-off).
 
 =====  ======  ===============================  =================
 level  share   measured, VDD and VSS            run
 =====  ======  ===============================  =================
 lane   0.5%    0.32% and 0.31%                  lane run 32
-top    2.5%    1.19% and 1.11%                  top run 39
+top    2.5%    1.19% and 1.10%                  top run 41
 =====  ======  ===============================  =================
 
 Both levels meet their share. Adding each level's worst point, the block
-uses at most 1.51% of the 3% on VDD and 1.42% on VSS, counted from the
+uses at most 1.51% of the 3% on VDD and 1.41% on VSS, counted from the
 bonding pads.
 
 Test
@@ -184,7 +185,7 @@ most. Inputs and outputs each have 3 ns outside the block, counted from the
 reference register that the shift SDC names. Every scan flop passes its bit
 on inverted, so a chain of odd length returns the complement of what you
 shifted in. The lengths are those of the routed netlists (lane run 32, top
-run 37; run 39's shift simulation passes through the same 45,790 flops in
+run 37; run 41's shift simulation passes through the same 45,790 flops in
 all). Each chain is stitched clock gate by clock
 gate, so that a hop between registers behind different gates is rare: 92
 in each lane and 24 at the top.
@@ -246,34 +247,22 @@ Pending
 -------
 
 These items stand open in sign-off and in the project's own checks (lane run
-32, top run 39). The lane is signed off.
+32, top run 41). The lane is signed off; the top's sign-off ends SIGNOFF
+OPEN on the first item alone.
 
 ===============================  ============================  ==================================
 item                             figure                        cause
 ===============================  ============================  ==================================
-Liberty slew at TT and FF        1 pin over, lane 0's          a 141 um net from a repeater at
-                                 ``scan_en`` (307.2 ps at FF   the die's north-west corner; none
-                                 against 289.4)                at SS
-top routing check and DRC        2 M3 corner-spacing markers   rerouted signal vias beside vias
-                                 (M3.S.6)                      of the blocks' tree, which the
-                                                               routed repair held as special
-                                                               wires
 top DRC                          973 M4.W.3 markers in the     the lane grid's M4 landings on the
                                  sampled windows               banks' supply pins, which sign-off
                                                                does not draw at the top; each lies
                                                                inside a pin of its own net
-core_clk insertion delay         610.6 ps at the latest sink   the top's slot registers behind
-                                 against 600; 602 sinks over   their cloned gates, and registers
-                                                               in lanes 1 to 5 (up to 603.1 ps)
-flat hold at FF                  -0.7 ps in functional mode    below the hierarchical sign-off's
-                                 (lane 6's sum into a slot     figures, which pass
-                                 register); -1.7 ps in shift
-                                 mode (lane 3's event inputs)
-slew at the lanes' input cells   38 pins over in flat timing,  lane 0's ``scan_en`` net above;
-                                 worst 336.8 ps at FF          the lanes' view now gives every
-                                                               input pin a slew limit
+core_clk insertion delay         607.8 ps at the latest sink   the lanes' pins at 361.9 to
+                                 against 600; 344 sinks over   368.0 ps and their own tree's
+                                                               239.8 ps; the top's slot registers
+                                                               behind their cloned gates reach
+                                                               601.9 ps
 ===============================  ============================  ==================================
 
-The block is not signed off. The timing views carry the misses above, and the
-SRAM timing in them rests on the SRAMs' typical-only Liberty, so treat it as
-an estimate.
+The block is not signed off. The SRAM timing in the views rests on the
+SRAMs' typical-only Liberty, so treat it as an estimate.

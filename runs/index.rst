@@ -52,6 +52,7 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 37   top    GDS, sign-off       +10.9        0         +9.2      0         0        32,772       5,464
 38   top    GDS, sign-off       +16.9        0         +5.5      0         0        33,396       5,577
 39   top    GDS, sign-off       +21.3        0         +5.6      0         0        33,448       5,581
+41   top    GDS, sign-off       +21.2        0         +13.2     0         0        33,912       5,615
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -134,7 +135,11 @@ build folder from its global placement on the lane views with input slew
 limits, with the repair on the global routes and the clock spines (commits
 f7471c2, 1ff327d, 62fc710), and run 39 the same from its SRAM offset stage
 with the blocks' tree held through the routed repair (commit f2623ff;
-``top_routed_seventh.rst``, which describes the trials before them).
+``top_routed_seventh.rst``, which describes the trials before them). Run
+41 is the top in the main build folder from its floorplan on the flow of
+commit a1ee9a3, finished on that of commit 8b40a34 (corner round retry
+and wide-spacing stage; ``top_routed_eighth.rst``, with its trials). No
+run has the number 40.
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -146,7 +151,7 @@ Pictures
 placed lane and top of runs 17 and 20 (``make pictures``). Units are coloured
 by module, SRAMs are dark and their keep-outs are outlined.
 ``pictures/hfe_lane_final.png`` and ``pictures/hfe_top_final.png`` show the
-routed lane of run 32 and the routed top of run 39, with the fill left out
+routed lane of run 32 and the routed top of run 41, with the fill left out
 (``make pictures-final``). ``pictures/hfe_lane_drop.png`` and
 ``pictures/hfe_top_drop.png`` are the static drop maps of each rail from
 sign-off's voltage files of lane run 32 and top run 39
@@ -184,8 +189,8 @@ Records
 - ``top_routed_seventh.rst``, Top: slew limits at the lanes' pins, repair
   on the global routes and clock spines (runs 38 and 39)
 - ``top_routed_eighth.rst``, Top: lane 0's scan enable, SLVT root
-  multiplexers, event port hold buffers and a corner round in the routed
-  repair (run 41, unfinished)
+  multiplexers, event port hold buffers, a corner round in the routed
+  repair, and a wide-spacing stage (run 41)
 
 Mutants
 -------

@@ -1,11 +1,12 @@
-Top: lane 0's scan enable, SLVT root multiplexers, event port hold buffers and a corner round in the routed repair (run 41, unfinished)
-====================================================================================================================================
+Top: lane 0's scan enable, SLVT root multiplexers, event port hold buffers, a corner round and a wide-spacing stage in the routed repair (run 41)
+==============================================================================================================================================
 
 Run 41 is the top rebuilt by make in the main build folder from its
-floorplan on the flow of commit a1ee9a3, on lane run 32's views. It had
-reached the functional stage of the routed repair when this record was
-written; its final stages, its sign-off and the own checks on it were not
-run, so no figure below is a sign-off figure. Figures are the flow's own.
+floorplan on the flow of commit a1ee9a3, on lane run 32's views, carried
+to its GDS on the flow of commit 5005f59 (the corner round's DRT-1231
+retry) and then commit 8b40a34 (the wide-spacing stage), which change
+only the routed repair's later sessions. Figures are the flow's own
+unless they name sign-off or an own check.
 
 Why
 ---
@@ -69,8 +70,8 @@ session                                            none after; no clock net chan
                                                    +13.3 ps, as after the first session
 =================================================  ==========================================================
 
-Run 41 so far
--------------
+Run 41
+------
 
 ==========================  ================================  ================================
 stage                       run 39 (ps)                       run 41 (ps)
@@ -84,6 +85,18 @@ SRAM clock offsets          -23.2 / -5.6 (run 38)             -17.4 / +2.8
 shift-mode repair           shift hold +10.4                  shift hold +11.6; 2 nets corner to
                                                               corner with the held wires routed
                                                               again, no clock net changed
+functional repair           +9.4 / +5.6                       +21.2 / +13.2; 14 of the top's own
+                                                              clock nets changed by the first
+                                                              session, none of the blocks' tree;
+                                                              corner round: 2 nets, and a third
+                                                              after DRT-1231 (below); one leaf
+                                                              clock net of a slot 0.65 um longer
+second functional repair    nothing to repair                 nothing to repair (+21.2 / +13.2)
+threshold swap              7 swaps, +21.3 / +5.6             0 swaps
+wide-spacing stage          (none)                            1 net routed again in one round,
+                                                              no clock net changed, +21.2 / +13.2
+final                       +21.3 / +5.6; 33,448 cells,       +21.2 / +13.2; 33,912 cells,
+                            5,581 um2                         5,615 um2
 ==========================  ================================  ================================
 
 Detailed routing of run 41 took 2 h 44 min of the router's own time
@@ -96,5 +109,82 @@ M6 shorts, from about the 17th to the 43rd round before it ended with
 none. Where the M6 shorts stood was not written by any round, so their
 cause was not read; in run 39 the last M6 short was gone after the 5th round.
 
-Not done: the functional repairs, fill, GDS, the skew schedule, sign-off
-and the own checks on run 41.
+DRT-1231 in the corner round: the functional stage's corner round stopped
+ten minutes in on a pin without an access point, the scan enable pin of
+a slot register of the readout arbiter, on a net that the round had not
+touched. The round now names such pins and runs again from the first
+session's database with their nets' wires taken off too (commit
+5005f59): the second try routed the 2 listed nets and the scan enable net
+to no marker.
+
+Sign-off, first run (build of commit 99f0b7f, ``--record``)
+-----------------------------------------------------------
+
+SIGNOFF FAIL: 28 groups pass. Setup +21.2 ps at SS, hold +8.0 ps at FF
+(functional and shift mode; run 39: +21.3 and +0.6 ps), clock slew
+43.1 ps, port skew 92.3 ps, IR drop 1.19%, 319.3 mW. Electrical passes
+every item, lane 0's ``scan_en`` pin among them, and failed only because
+its pending row had nothing left to cover. No M3 corner-spacing marker is
+left (drc: the 973 M4.W.3 markers of the ``tool:`` row alone). Routing
+found one M4 spacing marker, between the trunk net
+``block_clock_core_clock_out`` and a signal net ``net16897`` at
+(390.187, 58.944) um: the net's M3 to M5 via stack, placed by a corner
+round's router beside the scan enable net that it routed again, stood
+48 nm below and 52 nm beside the end of a wide M4 trunk wire, 71 nm
+corner to corner against the table's 72 nm. The keep-out strips end with
+the trunk wires, and the router keeps only the minimum spacing at a wide
+wire's end.
+
+Change: a routed stage after the threshold swap (``flow/wide_corner.tcl``,
+commit 8b40a34) finds the metal of any other net nearer than the wide
+spacing to a wide trunk wire, corner to corner or alongside, takes those
+nets' wires off, puts an obstruction of the layer's width on each
+offending shape and routes them again with the keep-out strips, up to
+three rounds; a clock net found there stops it. On run 41 it found
+exactly sign-off's one net and rerouted it in one round, no clock net
+changed, slack unchanged.
+
+Sign-off, second run (commit 6a0d167, ``--record``)
+---------------------------------------------------
+
+The build with the wide-spacing stage (flow of commit 8b40a34), finish and
+GDS again, run on commit 6a0d167, which takes the pending rows of slew and
+routing off. The tool's lines, abridged:
+
+::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  OPEN  drc          3 of 4 items passed
+          fail rule/M4.W.3: 973 of 'M4 vertical width may not be an even
+          integer multiple of its minimum width' ... [open: tool: ...]
+  PASS  routing      6 of 6 items passed
+  SIGNOFF OPEN hfe_top (not signed off): 30 passed; open: drc; not
+  applicable: frozen, antenna, record
+
+Setup +21.2 ps at SS, hold +8.0 ps at FF in both modes, clock slew
+43.1 ps, port skew 92.3 ps, IR drop 1.19% on VDD and 1.10% on VSS,
+319.3 mW at TT on the workload, no router marker. What stays open is the
+``tool:`` row alone: sign-off's DRC at the top does not draw the lanes'
+SRAM banks as their LEF pins (973 M4.W.3 markers, as in runs 26, 29, 35,
+37 and 39; retried here with signoff 1.6d).
+
+Own checks on the first sign-off run's build
+--------------------------------------------
+
+Flat timing passes in both modes at every corner: setup +7.0 ps at SS,
+hold +5.3 ps at FF in functional mode and +3.0 ps in shift mode (run 39:
+-0.7 and -1.7 ps). The slew inside the lanes passes (run 39: 38 pins of
+lane 0's ``scan_en``). Skew through the hierarchy 86.2 ps, hold buffers
+5.31%, SLVT 18.5%, the offsets (worst 11.4 ps), the clock slew, the lane
+utilization and the bank landings pass; the scan shift simulation through
+all 36 chains and the four-state runs pass.
+
+Insertion delay fails: 344 sinks over 600 ps, the latest 607.8 ps in lane
+2 (run 39: 610.6 ps, 602 sinks). The routed trunk reaches the lanes' pins
+at 361.9 to 368.0 ps at SS (run 39: 355.5 to 364.6 ps), so the gain at
+the tree (7 ps earlier on the placement estimate) was lost in the routed
+wires, while the top's slot registers came 8.7 ps earlier (latest 601.9
+ps, 610.6 in run 39). The lanes' registers reach up to 239.8 ps after
+their pin, so the lanes' pins need 360 ps at most; why the routed trunk
+came later than the estimate this time was not traced.

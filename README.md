@@ -9,7 +9,7 @@ one flux value, which is streamed to the ISP. The block is built as eight
 hardened lane partitions (`hfe_lane`, 64 pixels each) and the top
 (`hfe_top`), with 36 SRAM macros in all.
 
-![Routed top (run 39) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
+![Routed top (run 41) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -17,56 +17,49 @@ Runs and their records are in `runs/`.
 
 ## State
 
-The flow at this commit differs from the one that built run 39: commits
-4ea7549 and a1ee9a3 change the top's floorplan (the corner region over
-lane 0's pins, SLVT root multiplexers, hold buffers at the event ports),
-its clock groups' root sizes, the functional routed repair's hold margin
-and add a second session to each routed repair stage for the nets beside
-the held blocks' tree. Top run 41 on that flow was unfinished when these
-figures were written (`runs/top_routed_eighth.rst`: through the
-shift-mode routed repair); no figure of it is a sign-off figure, and the
-targets below are still run 39's.
-
 Figures are from the runs named in `runs/index.rst`. Runs 9 and 10 (scan
 flops and chains, placed) were made from commit aa1d953. In the main build
 folder, `make` built lane run 32 through the routed SRAM clock offset stage
 (flow of commit 23a1362; from its routed database, which is lane run 25's
 built again with the same figures), its views again with a slew limit on
-every input pin (commit f7471c2), and top run 39 on those views: the top
-from its global placement with the repair on the global routes and the
-clock spines (commits 1ff327d and 62fc710, run 38), then from its SRAM
-offset stage with the blocks' tree held through the routed repair
-(commit f2623ff; `runs/top_routed_seventh.rst`). The skew schedule is from
-commit e72b6e2; the top's whole sign-off run with `--record`, the lane's
-whole sign-off run with `--record` (on the build of commit c630770, the
-same lane layout), the simulations, the own checks, the views and the pictures are
-from the build of that commit. Run 38's figures come from the build of
-commit c630770 and are in its record. Earlier runs are described in their
-records. `make ci` repeats the lane's placement on a clean checkout. SRAM
-timing rests on typical-only Liberty, and the top's sign-off timing rests
-on the lane's abstract; the flat timing check reads both levels' netlists
-and extracted wires together.
+every input pin (commit f7471c2), and top run 41 on those views: the top
+from its floorplan on the flow of commit a1ee9a3 (the corner region over
+lane 0's pins, SLVT root multiplexers, six root sizes for the column
+groups, hold buffers at the event ports, a corner round in the routed
+repair), carried to its GDS on the flow of commit 8b40a34 (the corner
+round's DRT-1231 retry and the wide-spacing stage;
+`runs/top_routed_eighth.rst`). The skew schedule is from commit 99f0b7f,
+on the same routed clock. The top's whole sign-off run with `--record`
+ran on commit 6a0d167 (the same flow, with the pending rows of slew and
+routing taken off), and the own checks, the simulations, the views and
+the pictures are from that build. The lane's whole sign-off run with
+`--record` was made on the build of commit c630770 (the same lane
+layout). Earlier runs are described in their records. `make ci` repeats
+the lane's placement on a clean checkout. SRAM timing rests on
+typical-only Liberty, and the top's sign-off timing rests on the lane's
+abstract; the flat timing check reads both levels' netlists and extracted
+wires together.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | routed setup WNS at SS, lane, functional mode | 0 ps or better | +135.8 ps (sign-off) | runs 25, 32 |
 | routed hold, lane, every corner and mode | 0 ps or better | +5.3 ps (sign-off), both modes at every corner | runs 25, 32 |
-| routed setup WNS at SS, top, functional mode | 0 ps or better | +21.3 ps (sign-off) | run 39 |
-| routed hold, top, every corner and mode | 0 ps or better | passes in both modes at every corner (sign-off; run 38 missed the `reg_rdata` outputs in shift mode at FF by 1.2 ps) | run 39 |
+| routed setup WNS at SS, top, functional mode | 0 ps or better | +21.2 ps (sign-off; run 39: +21.3 ps) | run 41 |
+| routed hold, top, every corner and mode | 0 ps or better | +8.0 ps at FF, passes in both modes at every corner (sign-off; run 39: +0.6 ps) | run 41 |
 | lane cells, PIXELS = 64 | about 26,100 placed (the measured size, see the specification's size section) | 26,107 placed (run 9); 30,234 routed, with 3,238 hold buffers (run 25) | runs 9, 25 |
-| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers (run 22); 33,448 routed, the 8 lanes and 4 SRAMs among them (run 39) | runs 22, 39 |
+| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers (run 22); 33,912 routed, the 8 lanes and 4 SRAMs among them (run 41) | runs 22, 41 |
 | lane utilization | 52% at the start | 52.4% at the floorplan, 56.9% routed (own check) | runs 25, 32 |
-| top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels 8.42 um | run 39 |
-| SLVT share | 35% of cells at most | 18.5% over all levels (own check) | runs 32, 39 |
-| hold-buffer area | under 10% of cell area, all levels | 5.22% over all levels (own check; 9.06% on runs 17 and 22) | runs 32, 39 |
-| core_clk insertion delay | 600 ps from the corner pin | 610.6 ps at the latest sink, a slot register of lane 6 at the top; 602 sinks over, the top's slot registers and registers in lanes 1 to 5 (up to 603.1 ps) (flat timing at SS; run 37: 604.4 ps, 50 over; run 38: 626.0 ps); the routed trunk reaches the lanes' pins at 355.5 to 364.6 ps, the lanes' registers reach a median of 561.0 ps, the top's slot registers 584.6 ps and its other registers 568.0 ps (`latency-table`) | own check, runs 32 and 39 |
-| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 95.5 ps through the hierarchy (run 37: 92.5 ps; run 38: 104.8 ps), 77.5 ps at most within a lane; the lanes' pins within 9.1 ps at SS (run 37: 14.5 ps) | own check, runs 32 and 39 |
-| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 11.4 ps) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`); in run 38 one was off by 20.5 ps | own check, runs 32, 39 |
-| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); the lane and top run 39 pass in sign-off | runs 23, 32, 39 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.11% VSS with 384 bonding points on each rail (run 39) | runs 32, 39 |
-| Liberty slew limits | none over | lane: none (sign-off); top run 39: none at SS (25 in run 37), one at TT and FF, lane 0's `scan_en` pin (sign-off); inside the lanes in flat timing only lane 0's `scan_en` cells (own check, 38 pins; 52 in run 37, up to 1,547 ps) | runs 32, 39 |
-| DRC | clean | lane clean in its sampled windows (runs 25, 32); top run 39: the DRC group finds 2 M3.S.6 corner-spacing markers where the routed repair's rerouted signal vias stand beside vias of the blocks' tree that it held (also the routing check's 2 markers; none of the 6 M4 spacing markers of run 37), and 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place) | runs 32, 39 |
-| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate; on lane run 32 and top run 39 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 39 |
+| top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels 8.42 um | runs 39, 41 |
+| SLVT share | 35% of cells at most | 18.5% over all levels (own check) | runs 32, 41 |
+| hold-buffer area | under 10% of cell area, all levels | 5.31% over all levels (own check; 5.22% in run 39, 9.06% on runs 17 and 22) | runs 32, 41 |
+| core_clk insertion delay | 600 ps from the corner pin | 607.8 ps at the latest sink, a register of lane 2; 344 sinks over, registers in lanes 0 to 5 (lanes 6 and 7 reach 599.3 and 599.1 ps) and the top's slot registers (up to 601.9 ps) (flat timing at SS; run 39: 610.6 ps, 602 over); the routed trunk reaches the lanes' pins at 361.9 to 368.0 ps (run 39: 355.5 to 364.6 ps), the lanes' registers reach a median of 564.9 ps, the top's slot registers 578.1 ps and its other registers 570.5 ps (`latency-table`) | own check, runs 32 and 41 |
+| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 86.2 ps through the hierarchy (run 39: 95.5 ps), 77.5 ps at most within a lane; the lanes' pins within 6.1 ps at SS (run 39: 9.1 ps) | own check, runs 32 and 41 |
+| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 11.4 ps) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`); in run 38 one was off by 20.5 ps | own check, runs 32, 41 |
+| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); the lane and top run 41 pass in sign-off (top 43.1 ps) | runs 23, 32, 41 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (run 41) | runs 32, 41 |
+| Liberty slew limits | none over | lane: none (sign-off); top run 41: none at any corner (sign-off; run 39: lane 0's `scan_en` pin at TT and FF), and none inside the lanes in flat timing (own check; run 39: 38 pins of lane 0's `scan_en`) | runs 32, 41 |
+| DRC | clean | lane clean in its sampled windows (runs 25, 32); top run 41: the routing check passes (no marker) and the DRC group finds only 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place); run 39 also had 2 M3.S.6 corner-spacing markers beside the held blocks' tree | runs 32, 41 |
+| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate; on lane run 32 and top run 41 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 41 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |
 | coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |
@@ -78,35 +71,30 @@ at both levels in CI; both levels synthesized, scan-stitched, placed,
 clock-tree built, routed and streamed to GDS at 888.9 ps on their designed
 floorplans. The lane is signed off: lane run 32 gave SIGNOFF PASS with
 `--record` on commit 7cb86db and with `--release` on the same build, and
-with `--record` again on the build of commit c630770, the same layout. In top run 39
-(`runs/top_routed_seventh.rst`) setup and hold pass in both modes at every
-corner in sign-off (setup +21.3 ps at SS), no pin is over its slew limit
-at SS, the clock-pin slew, the port skew, the IR drop and the port buffers
-pass, and the scan shift simulation through all 36 chains and the
-four-state run pass. Of the own checks, skew through the hierarchy, the
-scheduled offsets (all 68 SRAM clock pins), the hold-buffer area (5.22%),
-the SLVT share, the lane utilization, the clock-path slew, the bank
-landings and flat timing at SS and TT in both modes pass. The skew
-schedule, the hand-off views (`make views`) and the integration guide
-(`doc/integration.rst`) are built, the guide with run 39's port
-latencies (its pin placement and chain lengths are run 37's, on the same
-floorplan).
+with `--record` again on the build of commit c630770, the same layout. In
+top run 41 (`runs/top_routed_eighth.rst`) sign-off with `--record` ends
+SIGNOFF OPEN: 30 groups pass (setup +21.2 ps at SS, hold +8.0 ps at FF in
+both modes, electrical with no pin over its slew limit, routing with no
+marker, clock slew, port skew, IR drop, LVS, the bench, equivalence,
+mutants and faults among them), and only the drc group's `tool:` item is
+open. Of the own checks, flat timing in both modes at every corner (setup
++7.0 ps at SS, hold +5.3 ps and +3.0 ps at FF), the slew inside the
+lanes, skew through the hierarchy, the scheduled offsets (all 68 SRAM
+clock pins), the hold-buffer area (5.31%), the SLVT share, the lane
+utilization, the clock-path slew and the bank landings pass, and so do the
+scan shift simulation through all 36 chains and the four-state runs. The
+skew schedule, the hand-off views (`make views`) and the integration guide
+(`doc/integration.rst`) are built from run 41 (its pin placement, grid and
+chain lengths are those of runs 37 and 39, on the same floorplan).
 
-Open: the top is not signed off. Top run 39's whole sign-off with
-`--record` on the build of commit e72b6e2 ended SIGNOFF FAIL: 28 groups
-pass, slack among them; drc fails on 2 M3.S.6 corner-spacing markers
-beside the held blocks' tree, which no pending row covers; routing (the
-same 2 markers) and electrical (lane 0's `scan_en` pin at TT and FF) are
-open under pending rows, and drc's 973 M4.W.3 markers are the `tool:`
-item (own check `bank_landings` stands in and passes). Run 38's sign-off
-(build of commit c630770) ended SIGNOFF FAIL on the shift-mode output hold
-of six `reg_rdata` outputs (-1.2 ps at FF). The own checks fail on
-insertion delay (610.6 ps, 602 sinks over: the top's slot registers and registers in lanes 1 to 5), on flat
-timing at FF (hold -0.7 ps in functional mode on lane 6's sum into a slot
-register; -1.7 ps, TNS -6.4 ps, in shift mode on lane 3's event inputs),
-and on the slew at lane 0's `scan_en` cells at TT and FF (`lane_input_slew`,
-38 pins, worst 336.8 ps). See `signoff/pending`,
-`runs/top_routed_seventh.rst` and `doc/design_review.rst`, fourth round.
+Open: the top is not signed off. Its sign-off run ends SIGNOFF OPEN, not
+PASS, on the `tool:` item alone: sign-off's DRC at the top does not draw
+the lanes' SRAM banks as their LEF pins, and finds 973 M4.W.3 markers on
+the lane grid's landings on the banks' supply pins (own check
+`bank_landings` stands in and passes). The own check of insertion delay
+fails: 607.8 ps at SS against 600, 344 sinks over, in lanes 0 to 5 and at
+the top's slot registers (run 39: 610.6 ps). See `signoff/pending`,
+`runs/top_routed_eighth.rst` and `doc/design_review.rst`, fourth round.
 Nothing at the top is signed off.
 
 ### RTL freeze
@@ -145,24 +133,16 @@ for size. Both stay within the locked size bars.
 
 Other open items:
 
-- Lane 0's `scan_en` pin is over the slew limit of the lanes' view at TT
-  and FF (293.1 ps against 291.5, 307.2 ps against 289.4; at SS it passes)
-  in top run 39, and its cells inside the lane are over the kit's 320 ps in
-  flat timing (38 pins, up to 336.8 ps). The net comes 141 um from a
-  BUFx16f repeater that the repair after placement put at the die's
-  north-west corner. None of the flow's repairs buffered it, and why the
-  repair on the global routes (2 pins over on its new routes) left it was
-  not traced; a buffer beside the lane needs a rebuild from placement or
-  global routing.
-- Insertion delay is 610.6 ps at SS against 600: the lanes' pins come at
-  355.5 to 364.6 ps, the lanes' own tree adds up to 239 ps (lanes 1 to 5
-  reach 600.1 to 603.1 ps), and the readout arbiter's slot registers,
-  behind their cloned slot gates, reach 610.6 ps. The trunk from the corner
-  pin is SLVT BUFx12f at 120 um; the margin must come from the trunk or the
-  slot gates' branches.
-- Flat timing at FF is 0.7 ps short of hold on lane 6's sum into a slot
-  register (sign-off passes it through the lane's view) and 1.7 ps short
-  (TNS -6.4 ps) on lane 3's event inputs in shift mode.
+- Insertion delay is 607.8 ps at SS against 600 (top run 41): the lanes'
+  pins come at 361.9 to 368.0 ps and the lanes' own tree adds up to
+  239.8 ps, so the lanes' pins need 360 ps at most; the top's slot
+  registers, behind their cloned slot gates, reach 601.9 ps. The SLVT root
+  multiplexers took the lanes' pins 7 ps earlier on the tree's placement
+  estimate, but on the routed wires they came 3 to 6 ps later than in run
+  39, which was not traced. The trunk from the corner pin is SLVT BUFx12f
+  at 120 um (BUFx16f and BUFx10 came later in trials); the margin must come
+  from the trunk's routed wires or the slot gates' branches, with a rebuild
+  from the clock tree.
 - Sign-off's DRC at the top does not draw the lanes' banks, whose kit
   layout is empty, as their LEF pins, as it does in the lane's own run.
   The lane grid's M4 landings on the banks' supply pins then break
@@ -170,12 +150,16 @@ Other open items:
   `bank_landings`), and the lane's own DRC windows never fell on a bank in
   three draws, so the lane's run does not judge them either.
 - The routed repair holds the blocks' tree as special wires through its
-  incremental routing (run 39), which kept the trunk on its M4 runs and
-  took the M4 spacing markers beside it away, but the router did not hold
-  two rerouted signal vias to M3's 20 nm corner spacing against the held
-  vias (2 markers in the routing check and in the DRC group, M3.S.6). A
-  second incremental round on the nets beside the held wires, once they
-  are written back, is the next step.
+  incremental routing, and the router keeps neither the corner spacing to
+  the held vias nor the wide spacing at a trunk wire's end. Two later
+  sessions mend what it leaves: the corner round (`flow/corner_round.tcl`)
+  and the wide-spacing stage (`flow/wide_corner.tcl`); each names and
+  reroutes the nets it finds, and stops if a clock net would be taken off.
+  Both search by geometry, not by the kit's full rule deck; sign-off's
+  routing check and DRC judge the result.
+- Top run 41's detailed routing took 2 h 44 min (23 min in run 39), in
+  single-worker rounds on two M6 shorts that the router held for about 25
+  rounds; where they stood was not written, so the cause was not read.
 - The column groups of the top's own registers land up to 74 ps apart on
   routed wires (column 5's slot select at 577.7 ps, column 4's entry
   registers at 503.3 ps at SS in run 26). Run 39's threshold swap on the

@@ -186,5 +186,20 @@ at 361.9 to 368.0 ps at SS (run 39: 355.5 to 364.6 ps), so the gain at
 the tree (7 ps earlier on the placement estimate) was lost in the routed
 wires, while the top's slot registers came 8.7 ps earlier (latest 601.9
 ps, 610.6 in run 39). The lanes' registers reach up to 239.8 ps after
-their pin, so the lanes' pins need 360 ps at most; why the routed trunk
-came later than the estimate this time was not traced.
+their pin, so the lanes' pins need 360 ps at most.
+
+Why the routed trunk came later (``scripts/clock_path_trace.tcl``, the
+clock path to lanes 2 and 7 at SS on each run's final database and SPEF,
+one session a run; wire lengths read from the databases):
+the SLVT root multiplexers gave 6.2 ps (35.3 ps at the trunk's first
+buffer against 41.5 ps), but the wires after ``block_clock_core_clock``
+lost it and more: its output net reached the west repeater 22.0 ps after
+the buffer (17.4 ps in run 39) and the east repeater 28.4 ps after it
+(15.9 ps). In run 39 that net ran on one M4 track at y = 67.9 um, above
+the standard-cell rows (M4 156 um, 8 VIA34); in run 41 it runs at y =
+58.6 to 64.7 um among the rows, in 36 M4 pieces broken about every 5.4 um,
+at the power grid's via stacks from its M5 straps down to the rails, and
+hops under each on M2 and M3 (M2 18.4 um, 63 VIA23 and 63 VIA34). The
+detailed routing stage wrote it so; no later stage changed it. Next step:
+hold that net's guides, or its wire, to the channel above the rows, as
+run 39's routing had it, before detailed routing.

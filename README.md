@@ -137,12 +137,14 @@ Other open items:
   pins come at 361.9 to 368.0 ps and the lanes' own tree adds up to
   239.8 ps, so the lanes' pins need 360 ps at most; the top's slot
   registers, behind their cloned slot gates, reach 601.9 ps. The SLVT root
-  multiplexers took the lanes' pins 7 ps earlier on the tree's placement
-  estimate, but on the routed wires they came 3 to 6 ps later than in run
-  39, which was not traced. The trunk from the corner pin is SLVT BUFx12f
-  at 120 um (BUFx16f and BUFx10 came later in trials); the margin must come
-  from the trunk's routed wires or the slot gates' branches, with a rebuild
-  from the clock tree.
+  multiplexers took 6.2 ps off, but on the routed wires the lanes' pins
+  came 3 to 6 ps later than in run 39: the blocks' trunk net after
+  `block_clock_core_clock` runs among the standard-cell rows and hops
+  under the power grid's via stacks about every 5.4 um (63 M2 and M3
+  hops, 12.5 ps more to the east repeater), where run 39's ran on one M4
+  track above the rows (`runs/top_routed_eighth.rst`). The next run needs
+  that net held to the channel above the rows before detailed routing;
+  BUFx16f and BUFx10 trunks came later in trials.
 - Sign-off's DRC at the top does not draw the lanes' banks, whose kit
   layout is empty, as their LEF pins, as it does in the lane's own run.
   The lane grid's M4 landings on the banks' supply pins then break

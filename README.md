@@ -33,8 +33,8 @@ on the same routed clock. The top's whole sign-off run with `--record`
 ran on commit 6a0d167 (the same flow, with the pending rows of slew and
 routing taken off), and the own checks, the simulations, the views and
 the pictures are from that build. The lane's whole sign-off run with
-`--record` was made on the build of commit c630770 (the same lane
-layout). Earlier runs are described in their records. `make ci` repeats
+`--record` was made on the build of commit c630770 and again, SIGNOFF
+PASS, on commit 44f4a83 (the same lane layout, 29 groups passed). Earlier runs are described in their records. `make ci` repeats
 the lane's placement on a clean checkout. SRAM timing rests on
 typical-only Liberty, and the top's sign-off timing rests on the lane's
 abstract; the flat timing check reads both levels' netlists and extracted

@@ -200,6 +200,17 @@ the standard-cell rows (M4 156 um, 8 VIA34); in run 41 it runs at y =
 58.6 to 64.7 um among the rows, in 36 M4 pieces broken about every 5.4 um,
 at the power grid's via stacks from its M5 straps down to the rails, and
 hops under each on M2 and M3 (M2 18.4 um, 63 VIA23 and 63 VIA34). The
-detailed routing stage wrote it so; no later stage changed it. Next step:
-hold that net's guides, or its wire, to the channel above the rows, as
-run 39's routing had it, before detailed routing.
+detailed routing stage wrote it so; no later stage changed it.
+
+A trial on run 41's last routed database (in a folder of its own, not in
+the flow) gave that net guides up on M3 at each of its three pins and one
+M4 run in the channel above the rows (the cell row at y = 67.9 um), took
+its wire off and routed it again with the keep-out strips: it came back
+170.8 um long (185.0 um before), no other clock net changed, no marker,
+and the lanes' pins at SS (both corners loaded, as the flow's stage)
+moved to 371.0, 370.9, 374.1 and 373.1 ps for lanes 0 to 3 (6 ps later)
+and 362.8, 362.5, 359.3 and 359.1 ps for lanes 4 to 7 (3 ps earlier).
+The channel route alone is therefore not the fix: the west half got later
+on that route, which was not traced further. The margin for the 600 ps
+limit still has to come from the trunk's routing and the lanes' branches
+together, in a rebuild from global routing.

@@ -142,9 +142,12 @@ Other open items:
   `block_clock_core_clock` runs among the standard-cell rows and hops
   under the power grid's via stacks about every 5.4 um (63 M2 and M3
   hops, 12.5 ps more to the east repeater), where run 39's ran on one M4
-  track above the rows (`runs/top_routed_eighth.rst`). The next run needs
-  that net held to the channel above the rows before detailed routing;
-  BUFx16f and BUFx10 trunks came later in trials.
+  track above the rows (`runs/top_routed_eighth.rst`). A trial that
+  rerouted that net alone in the channel above the rows took lanes 4 to 7
+  3 ps earlier and lanes 0 to 3 6 ps later, so it is not the fix alone;
+  BUFx16f and BUFx10 trunks came later in trials. The margin needs a
+  rebuild from global routing with the trunk's routing and the lanes'
+  branches taken together.
 - Sign-off's DRC at the top does not draw the lanes' banks, whose kit
   layout is empty, as their LEF pins, as it does in the lane's own run.
   The lane grid's M4 landings on the banks' supply pins then break

@@ -267,15 +267,26 @@ $(TOP)/eco_vt.odb: $(TOP)/eco_vt.key
 	$(TOP_ENV) ECO_FROM=eco_setup ECO_STAGE=eco_vt ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(TOP)/logs/eco_vt.log
 
+# The repeated trunk's nets that hop under the grid's via stacks on M2
+# and M3 are routed again on M6 (flow/trunk_reroute.tcl): in run 41 the
+# first two took 15.2 and 18.0 ps of wire at SS and the insertion delay
+# missed 600 ps by 7.8 ps.
+$(TOP)/eco_trunk.key: $(TOP)/eco_vt.odb FORCE
+	@$(KEY) $@ $< $(LANE_VIEWS) $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/trunk_reroute.tcl \
+		flow/trunk_keepout.tcl flow/parasitics.tcl constraints/hfe_top.func.sdc
+
+$(TOP)/eco_trunk.odb: $(TOP)/eco_trunk.key
+	$(TOP_ENV) ECO_FROM=eco_vt ECO_STAGE=eco_trunk $(OPENROAD) flow/trunk_reroute.tcl 2>&1 | tee $(TOP)/logs/eco_trunk.log
+
 # The metal of other nets nearer than the wide spacing to the trunk's wide
 # wires is routed again (flow/wide_corner.tcl): run 41's functional
 # routed repair left one via stack 71 nm from a trunk wire's end.
-$(TOP)/eco_wide.key: $(TOP)/eco_vt.odb FORCE
+$(TOP)/eco_wide.key: $(TOP)/eco_trunk.odb FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/wide_corner.tcl \
 		flow/trunk_keepout.tcl flow/hold_wires.tcl flow/parasitics.tcl constraints/hfe_top.func.sdc
 
 $(TOP)/eco_wide.odb: $(TOP)/eco_wide.key
-	$(TOP_ENV) ECO_FROM=eco_vt ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
+	$(TOP_ENV) ECO_FROM=eco_trunk ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
 
 # Top fill, final views and layout stream with the lanes' layout
 top-final: $(TOP)/final.gds

@@ -126,6 +126,7 @@ lappend guide_gcell_x [[$block getDieArea] xMax]
 lappend guide_gcell_y [[$block getDieArea] yMax]
 
 # The repeated trunk's nets that hop
+set clock_lengths [clock_wire_lengths $block]
 set rerouted {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
@@ -171,7 +172,6 @@ foreach net [$block getNets] {
 puts "[llength $rerouted] trunk nets to route again"
 
 if {[llength $rerouted]} {
-  set clock_lengths [clock_wire_lengths $block]
   set strips [trunk_keepout_add $block $clock_ndr_layers clock_trunk]
   detailed_route -output_drc $out_dir/reports/$eco_stage.drc.rpt -verbose 1
   trunk_keepout_remove $strips

@@ -210,7 +210,9 @@ its wire off and routed it again with the keep-out strips: it came back
 and the lanes' pins at SS (both corners loaded, as the flow's stage)
 moved to 371.0, 370.9, 374.1 and 373.1 ps for lanes 0 to 3 (6 ps later)
 and 362.8, 362.5, 359.3 and 359.1 ps for lanes 4 to 7 (3 ps earlier).
-The channel route alone is therefore not the fix: the west half got later
-on that route, which was not traced further. The margin for the 600 ps
-limit still has to come from the trunk's routing and the lanes' branches
-together, in a rebuild from global routing.
+Correction, read from that trial's database in the next session
+(``top_routed_ninth.rst``): the router did not follow the channel guides.
+The net came back with 155.1 um of M2, 10.8 um of M3 and 4.0 um of M4,
+and 47 M2 to M3 cuts, so the trial did not try the channel route at all,
+and its figures say nothing about it. The insertion delay was taken up in
+run 42 on the repeated trunk before this net (``top_routed_ninth.rst``).

@@ -8,9 +8,10 @@ power grid inside. You connect its signal pins on the north and south edges
 and its supply on M9, and you clock it from the tier's PLL at its south-west
 corner.
 
-The figures below come from the routed top of run 41 with the routed lane of
+The figures below come from the routed top of run 42 with the routed lane of
 run 32, read from the views that ``make views`` builds from them (build of
-commit 8b40a34), unless a figure names run 39 or 37 (pins, grid, chains).
+commit 7808d2d), unless a figure names run 41, 39 or 37 (pins, grid,
+chains).
 The lane is signed off; the top is not, and its open items are listed at
 the end.
 
@@ -87,7 +88,7 @@ sample ``flux_valid``, ``flux_last`` and ``flux_data`` and launch
 ``flux_ready`` with a clock that reaches its registers with that latency
 after the edge at the ``core_clk`` pin, and the register master does the same
 against ``reg_clk``. The table gives the latency at each corner and the window
-into which your clock must fall, from the slack of the port paths (top run 41,
+into which your clock must fall, from the slack of the port paths (top run 42,
 extracted wires, one session a corner). Your clock may arrive early by at most
 the smaller of the outputs' setup slack and the inputs' hold slack, and late
 by at most the smaller of the outputs' hold slack and the inputs' setup
@@ -97,9 +98,9 @@ slack.
 ports      corner  latency (ps)  early by at    late by at    your clock's
                                  most (ps)      most (ps)     latency (ps)
 =========  ======  ============  =============  ============  =============
-flux       SS      533.2         58.9           44.2          474.3 to 577.4
-flux       TT      427.6         35.7           60.1          391.9 to 487.7
-flux       FF      370.2         19.1           41.6          351.1 to 411.8
+flux       SS      516.7         61.7           47.0          455.0 to 563.7
+flux       TT      410.9         38.5           60.1          372.4 to 471.0
+flux       FF      353.2         19.8           43.7          333.4 to 396.9
 register   SS      490.6         59.1           205.9         431.5 to 696.5
 register   TT      363.0         33.2           136.9         329.8 to 499.9
 register   FF      287.5         17.4           97.7          270.1 to 385.2
@@ -107,13 +108,13 @@ register   FF      287.5         17.4           97.7          270.1 to 385.2
 
 Every window contains the block's own latency. The narrowest margins are
 the register port's input hold at FF (17.4 ps) and the flux port's input
-hold at FF (19.1 ps). The delivered SDC names the reference register of each
+hold at FF (19.8 ps). The delivered SDC names the reference register of each
 clock, the register that the constraints take at the mean clock arrival;
 it differs between corners. ``make views`` writes these figures again with the
 views.
 
-Inside the block, core_clk reaches the lanes' clock pins 361.9 to 368.0 ps
-after the corner pin at SS and 225.5 to 231.0 ps at FF (top run 41). The skew
+Inside the block, core_clk reaches the lanes' clock pins 344.0 to 350.1 ps
+after the corner pin at SS and 211.2 to 216.7 ps at FF (top run 42). The skew
 schedule lists every SRAM clock pin's latency from the corner pin.
 
 Resets
@@ -162,13 +163,13 @@ lane   M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins  M1 to M6
 The static IR drop limit of 3% a rail is shared between the levels, since
 their drops add. The two shares take all of it, counted from the bonding
 pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.3 mW at
-TT on the workload (top run 41 sign-off).
+TT on the workload (top runs 41 and 42 sign-off).
 
 =====  ======  ===============================  =================
 level  share   measured, VDD and VSS            run
 =====  ======  ===============================  =================
 lane   0.5%    0.32% and 0.31%                  lane run 32
-top    2.5%    1.19% and 1.10%                  top run 41
+top    2.5%    1.19% and 1.10%                  top runs 41, 42
 =====  ======  ===============================  =================
 
 Both levels meet their share. Adding each level's worst point, the block
@@ -185,7 +186,7 @@ most. Inputs and outputs each have 3 ns outside the block, counted from the
 reference register that the shift SDC names. Every scan flop passes its bit
 on inverted, so a chain of odd length returns the complement of what you
 shifted in. The lengths are those of the routed netlists (lane run 32, top
-run 37; run 41's shift simulation passes through the same 45,790 flops in
+run 37; runs 41 and 42's shift simulations pass through the same 45,790 flops in
 all). Each chain is stitched clock gate by clock
 gate, so that a hop between registers behind different gates is rare: 92
 in each lane and 24 at the top.
@@ -246,9 +247,9 @@ the gates untimed unless you read the gate cells without that condition.
 Pending
 -------
 
-These items stand open in sign-off and in the project's own checks (lane run
-32, top run 41). The lane is signed off; the top's sign-off ends SIGNOFF
-OPEN on the first item alone.
+This item stands open in sign-off (lane run 32, top run 42); every own
+check passes. The lane is signed off; the top's sign-off ends SIGNOFF OPEN
+on this item alone.
 
 ===============================  ============================  ==================================
 item                             figure                        cause
@@ -257,11 +258,6 @@ top DRC                          973 M4.W.3 markers in the     the lane grid's M
                                  sampled windows               banks' supply pins, which sign-off
                                                                does not draw at the top; each lies
                                                                inside a pin of its own net
-core_clk insertion delay         607.8 ps at the latest sink   the lanes' pins at 361.9 to
-                                 against 600; 344 sinks over   368.0 ps and their own tree's
-                                                               239.8 ps; the top's slot registers
-                                                               behind their cloned gates reach
-                                                               601.9 ps
 ===============================  ============================  ==================================
 
 The block is not signed off. The SRAM timing in the views rests on the

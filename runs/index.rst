@@ -53,6 +53,7 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 38   top    GDS, sign-off       +16.9        0         +5.5      0         0        33,396       5,577
 39   top    GDS, sign-off       +21.3        0         +5.6      0         0        33,448       5,581
 41   top    GDS, sign-off       +21.2        0         +13.2     0         0        33,912       5,615
+42   top    GDS, sign-off       +21.2        0         +13.2     0         0        33,912       5,615
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -139,7 +140,10 @@ with the blocks' tree held through the routed repair (commit f2623ff;
 41 is the top in the main build folder from its floorplan on the flow of
 commit a1ee9a3, finished on that of commit 8b40a34 (corner round retry
 and wide-spacing stage; ``top_routed_eighth.rst``, with its trials). No
-run has the number 40.
+run has the number 40. Run 42 is run 41's routed database carried on from
+its threshold swap through the trunk stage of commits 54a5512 and c0d78a4,
+the wide-spacing stage and the finish (``top_routed_ninth.rst``, with its
+trials).
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -152,7 +156,9 @@ placed lane and top of runs 17 and 20 (``make pictures``). Units are coloured
 by module, SRAMs are dark and their keep-outs are outlined.
 ``pictures/hfe_lane_final.png`` and ``pictures/hfe_top_final.png`` show the
 routed lane of run 32 and the routed top of run 41, with the fill left out
-(``make pictures-final``). ``pictures/hfe_lane_drop.png`` and
+(``make pictures-final``); run 42's top picture came out byte for byte the
+same as run 41's, since the outline picture does not draw the two rerouted
+nets. ``pictures/hfe_lane_drop.png`` and
 ``pictures/hfe_top_drop.png`` are the static drop maps of each rail from
 sign-off's voltage files of lane run 32 and top run 39
 (``scripts/drop_map.py``, at 0.7 V with the level's share as the limit).
@@ -191,6 +197,8 @@ Records
 - ``top_routed_eighth.rst``, Top: lane 0's scan enable, SLVT root
   multiplexers, event port hold buffers, a corner round in the routed
   repair, and a wide-spacing stage (run 41)
+- ``top_routed_ninth.rst``, Top: the repeated trunk routed again on M6
+  (run 42)
 
 Mutants
 -------

@@ -28,9 +28,9 @@ hfe_top,exceptions,14
 hfe_top,hold_slack_ns,0.007983
 hfe_top,max_delays_ns,5.38889
 hfe_top,period_ns,0.88889
-hfe_top,power_mw,319.295
+hfe_top,power_mw,319.293
 hfe_top,setup_slack_ns,0.02122
 hfe_top,synth_cells,23796
 hfe_top,timed_endpoints,28620
 hfe_top,top_aspect,2.97274
-hfe_top,wire_length_um,725031
+hfe_top,wire_length_um,725032

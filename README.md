@@ -149,6 +149,12 @@ Other open items:
   to 66 M2 to M3 cuts each; M6 in that row carries 250 to 430 um of other wire on each
   track over their 480 um span, and a trial that gave them M6 guides saw
   the router take them down to M2 (`runs/top_routed_ninth.rst`).
+- In run 41's and run 42's final database the buffer that the clock
+  offsets stage splits off the core clock's root multiplexer
+  (`root_split_core_clock`) drives a chain of six more BUFx12f buffers
+  that the repairs inserted, and the last of them drives nothing: seven
+  clock buffers toggle at the core clock without a load. Where its loads
+  went was not traced, and the chain was not taken out.
 - Sign-off's DRC at the top does not draw the lanes' banks, whose kit
   layout is empty, as their LEF pins, as it does in the lane's own run.
   The lane grid's M4 landings on the banks' supply pins then break

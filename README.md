@@ -153,8 +153,13 @@ Other open items:
   offsets stage splits off the core clock's root multiplexer
   (`root_split_core_clock`) drives a chain of six more BUFx12f buffers
   that the repairs inserted, and the last of them drives nothing: seven
-  clock buffers toggle at the core clock without a load. Where its loads
-  went was not traced, and the chain was not taken out.
+  clock buffers toggle at the core clock without a load. The repair after
+  placement put the chain on the root's net; at the clock tree stage its
+  last buffer drove three column groups' roots, and the clock offsets
+  stage moved those onto the column branches off the trunk and left the
+  chain (read from run 41's stage databases). The stage does not take an
+  emptied chain out; `flow/clock_offsets.tcl` serves both levels, so the
+  change would rebuild the lane too, and it was not made.
 - Sign-off's DRC at the top does not draw the lanes' banks, whose kit
   layout is empty, as their LEF pins, as it does in the lane's own run.
   The lane grid's M4 landings on the banks' supply pins then break

@@ -278,15 +278,26 @@ $(TOP)/eco_trunk.key: $(TOP)/eco_vt.odb FORCE
 $(TOP)/eco_trunk.odb: $(TOP)/eco_trunk.key
 	$(TOP_ENV) ECO_FROM=eco_vt ECO_STAGE=eco_trunk $(OPENROAD) flow/trunk_reroute.tcl 2>&1 | tee $(TOP)/logs/eco_trunk.log
 
+# Clock buffers that drive nothing are taken out and the nets that fed
+# them routed again (flow/unloaded_clock.tcl): in run 42's database twelve
+# clock buffers that the clock offsets stage had emptied toggled without
+# a load.
+$(TOP)/eco_unloaded.key: $(TOP)/eco_trunk.odb FORCE
+	@$(KEY) $@ $< $(LANE_VIEWS) $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/unloaded_clock.tcl \
+		flow/trunk_keepout.tcl flow/parasitics.tcl constraints/hfe_top.func.sdc
+
+$(TOP)/eco_unloaded.odb: $(TOP)/eco_unloaded.key
+	$(TOP_ENV) ECO_FROM=eco_trunk ECO_STAGE=eco_unloaded $(OPENROAD) flow/unloaded_clock.tcl 2>&1 | tee $(TOP)/logs/eco_unloaded.log
+
 # The metal of other nets nearer than the wide spacing to the trunk's wide
 # wires is routed again (flow/wide_corner.tcl): run 41's functional
 # routed repair left one via stack 71 nm from a trunk wire's end.
-$(TOP)/eco_wide.key: $(TOP)/eco_trunk.odb FORCE
+$(TOP)/eco_wide.key: $(TOP)/eco_unloaded.odb FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/wide_corner.tcl \
 		flow/trunk_keepout.tcl flow/hold_wires.tcl flow/parasitics.tcl constraints/hfe_top.func.sdc
 
 $(TOP)/eco_wide.odb: $(TOP)/eco_wide.key
-	$(TOP_ENV) ECO_FROM=eco_trunk ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
+	$(TOP_ENV) ECO_FROM=eco_unloaded ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
 
 # Top fill, final views and layout stream with the lanes' layout
 top-final: $(TOP)/final.gds

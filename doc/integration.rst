@@ -8,9 +8,9 @@ power grid inside. You connect its signal pins on the north and south edges
 and its supply on M9, and you clock it from the tier's PLL at its south-west
 corner.
 
-The figures below come from the routed top of run 42 with the routed lane of
+The figures below come from the routed top of run 43 with the routed lane of
 run 32, read from the views that ``make views`` builds from them (build of
-commit 7808d2d), unless a figure names run 41, 39 or 37 (pins, grid,
+commit f70b473), unless a figure names run 42, 41, 39 or 37 (pins, grid,
 chains).
 The lane is signed off; the top is not, and its open items are listed at
 the end.
@@ -88,7 +88,7 @@ sample ``flux_valid``, ``flux_last`` and ``flux_data`` and launch
 ``flux_ready`` with a clock that reaches its registers with that latency
 after the edge at the ``core_clk`` pin, and the register master does the same
 against ``reg_clk``. The table gives the latency at each corner and the window
-into which your clock must fall, from the slack of the port paths (top run 42,
+into which your clock must fall, from the slack of the port paths (top run 43,
 extracted wires, one session a corner). Your clock may arrive early by at most
 the smaller of the outputs' setup slack and the inputs' hold slack, and late
 by at most the smaller of the outputs' hold slack and the inputs' setup
@@ -98,9 +98,9 @@ slack.
 ports      corner  latency (ps)  early by at    late by at    your clock's
                                  most (ps)      most (ps)     latency (ps)
 =========  ======  ============  =============  ============  =============
-flux       SS      516.7         61.7           47.0          455.0 to 563.7
-flux       TT      410.9         38.5           60.1          372.4 to 471.0
-flux       FF      353.2         19.8           43.7          333.4 to 396.9
+flux       SS      509.2         61.3           48.7          447.9 to 557.9
+flux       TT      405.4         39.3           60.6          366.1 to 466.0
+flux       FF      348.8         22.3           42.1          326.5 to 390.9
 register   SS      490.6         59.1           205.9         431.5 to 696.5
 register   TT      363.0         33.2           136.9         329.8 to 499.9
 register   FF      287.5         17.4           97.7          270.1 to 385.2
@@ -108,13 +108,13 @@ register   FF      287.5         17.4           97.7          270.1 to 385.2
 
 Every window contains the block's own latency. The narrowest margins are
 the register port's input hold at FF (17.4 ps) and the flux port's input
-hold at FF (19.8 ps). The delivered SDC names the reference register of each
+hold at FF (22.3 ps). The delivered SDC names the reference register of each
 clock, the register that the constraints take at the mean clock arrival;
 it differs between corners. ``make views`` writes these figures again with the
 views.
 
-Inside the block, core_clk reaches the lanes' clock pins 344.0 to 350.1 ps
-after the corner pin at SS and 211.2 to 216.7 ps at FF (top run 42). The skew
+Inside the block, core_clk reaches the lanes' clock pins 336.7 to 342.8 ps
+after the corner pin at SS and 208.1 to 213.6 ps at FF (top run 43). The skew
 schedule lists every SRAM clock pin's latency from the corner pin.
 
 Resets
@@ -162,14 +162,14 @@ lane   M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins  M1 to M6
 
 The static IR drop limit of 3% a rail is shared between the levels, since
 their drops add. The two shares take all of it, counted from the bonding
-pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.3 mW at
-TT on the workload (top runs 41 and 42 sign-off).
+pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.1 mW at
+TT on the workload (top run 43 sign-off; 319.3 mW in runs 41 and 42).
 
 =====  ======  ===============================  =================
 level  share   measured, VDD and VSS            run
 =====  ======  ===============================  =================
 lane   0.5%    0.32% and 0.31%                  lane run 32
-top    2.5%    1.19% and 1.10%                  top runs 41, 42
+top    2.5%    1.19% and 1.10%                  top runs 41 to 43
 =====  ======  ===============================  =================
 
 Both levels meet their share. Adding each level's worst point, the block
@@ -186,7 +186,7 @@ most. Inputs and outputs each have 3 ns outside the block, counted from the
 reference register that the shift SDC names. Every scan flop passes its bit
 on inverted, so a chain of odd length returns the complement of what you
 shifted in. The lengths are those of the routed netlists (lane run 32, top
-run 37; runs 41 and 42's shift simulations pass through the same 45,790 flops in
+run 37; runs 41 to 43's shift simulations pass through the same 45,790 flops in
 all). Each chain is stitched clock gate by clock
 gate, so that a hop between registers behind different gates is rare: 92
 in each lane and 24 at the top.
@@ -247,7 +247,7 @@ the gates untimed unless you read the gate cells without that condition.
 Pending
 -------
 
-This item stands open in sign-off (lane run 32, top run 42); every own
+This item stands open in sign-off (lane run 32, top run 43); every own
 check passes. The lane is signed off; the top's sign-off ends SIGNOFF OPEN
 on this item alone.
 

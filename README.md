@@ -9,7 +9,7 @@ one flux value, which is streamed to the ISP. The block is built as eight
 hardened lane partitions (`hfe_lane`, 64 pixels each) and the top
 (`hfe_top`), with 36 SRAM macros in all.
 
-![Routed top (run 42) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
+![Routed top (run 43) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -32,10 +32,14 @@ round's DRT-1231 retry and the wide-spacing stage;
 carried on from its threshold swap through the trunk stage of commits
 54a5512 and c0d78a4, which routes the repeated clock trunk's two hopping
 nets again on M6, and the wide-spacing stage and finish again
-(`runs/top_routed_ninth.rst`). The skew schedule is from commit 7808d2d,
-on run 42's routed clock. The top's whole sign-off run with `--record`
-ran on commit 7808d2d (run 42), and the own checks, the simulations, the
-views and the pictures are from that build. The lane's whole sign-off run with
+(`runs/top_routed_ninth.rst`). Top run 43 is run 42's routed database
+carried on from its trunk stage through the stage of commit b732a4d,
+which takes out twelve clock buffers that drove nothing, and the
+wide-spacing stage and finish again (`runs/top_routed_tenth.rst`). The
+skew schedule is from commit f70b473, on run 43's routed clock. The top's
+whole sign-off run with `--record` ran on commit f70b473 (run 43), and the
+own checks, the simulations, the views and the pictures are from that
+build. The lane's whole sign-off run with
 `--record` was made on the build of commit c630770 and again, SIGNOFF
 PASS, on commit 44f4a83 (the same lane layout, 29 groups passed). Earlier runs are described in their records. `make ci` repeats
 the lane's placement on a clean checkout. SRAM timing rests on
@@ -47,22 +51,22 @@ wires together.
 |---|---|---|---|
 | routed setup WNS at SS, lane, functional mode | 0 ps or better | +135.8 ps (sign-off) | runs 25, 32 |
 | routed hold, lane, every corner and mode | 0 ps or better | +5.3 ps (sign-off), both modes at every corner | runs 25, 32 |
-| routed setup WNS at SS, top, functional mode | 0 ps or better | +21.2 ps (sign-off; run 39: +21.3 ps) | runs 41, 42 |
-| routed hold, top, every corner and mode | 0 ps or better | +8.0 ps at FF, passes in both modes at every corner (sign-off; run 39: +0.6 ps) | runs 41, 42 |
+| routed setup WNS at SS, top, functional mode | 0 ps or better | +17.4 ps (sign-off; run 42: +21.2 ps); +3.1 ps in flat timing (own check; run 42: +7.0 ps) | runs 42, 43 |
+| routed hold, top, every corner and mode | 0 ps or better | +7.4 ps at SS in shift mode, +8.0 ps at FF in both modes; passes in both modes at every corner (sign-off; run 42: +8.0 ps, run 39: +0.6 ps) | runs 42, 43 |
 | lane cells, PIXELS = 64 | about 26,100 placed (the measured size, see the specification's size section) | 26,107 placed (run 9); 30,234 routed, with 3,238 hold buffers (run 25) | runs 9, 25 |
-| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers (run 22); 33,912 routed, the 8 lanes and 4 SRAMs among them (run 41) | runs 22, 41 |
+| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers (run 22); 33,900 routed, the 8 lanes and 4 SRAMs among them (run 43) | runs 22, 43 |
 | lane utilization | 52% at the start | 52.4% at the floorplan, 56.9% routed (own check) | runs 25, 32 |
 | top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels 8.42 um | runs 39, 41 |
-| SLVT share | 35% of cells at most | 18.5% over all levels (own check) | runs 32, 42 |
-| hold-buffer area | under 10% of cell area, all levels | 5.31% over all levels (own check; 5.22% in run 39, 9.06% on runs 17 and 22) | runs 32, 42 |
-| core_clk insertion delay | 600 ps from the corner pin | 589.9 ps at the latest sink, a register of lane 2; none over (flat timing at SS; run 41: 607.8 ps with 344 over, run 39: 610.6 ps); the routed trunk reaches the lanes' pins at 344.0 to 350.1 ps (run 41: 361.9 to 368.0 ps), the lanes' registers reach a median of 547.0 ps, the top's slot registers 560.2 ps (latest 584.0 ps) and its other registers 552.6 ps (`latency-table`) | own check, runs 32 and 42 |
-| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 86.2 ps through the hierarchy (run 39: 95.5 ps), 77.5 ps at most within a lane; the lanes' pins within 6.1 ps at SS (run 39: 9.1 ps) | own check, runs 32 and 42 |
-| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 11.4 ps) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`); in run 38 one was off by 20.5 ps | own check, runs 32, 42 |
-| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); the lane and top runs 41 and 42 pass in sign-off (top 43.1 ps) | runs 23, 32, 42 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (runs 41 and 42) | runs 32, 42 |
-| Liberty slew limits | none over | lane: none (sign-off); top runs 41 and 42: none at any corner (sign-off; run 39: lane 0's `scan_en` pin at TT and FF), and none inside the lanes in flat timing (own check; run 39: 38 pins of lane 0's `scan_en`) | runs 32, 42 |
-| DRC | clean | lane clean in its sampled windows (runs 25, 32); top runs 41 and 42: the routing check passes (no marker) and the DRC group finds only 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place); run 39 also had 2 M3.S.6 corner-spacing markers beside the held blocks' tree | runs 32, 41 |
-| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate; on lane run 32 and top runs 41 and 42 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 42 |
+| SLVT share | 35% of cells at most | 18.5% over all levels (own check) | runs 32, 43 |
+| hold-buffer area | under 10% of cell area, all levels | 5.31% over all levels (own check; 5.22% in run 39, 9.06% on runs 17 and 22) | runs 32, 43 |
+| core_clk insertion delay | 600 ps from the corner pin | 582.6 ps at the latest sink, a register of lane 2; none over (flat timing at SS; run 42: 589.9 ps, run 41: 607.8 ps with 344 over); the routed trunk reaches the lanes' pins at 336.7 to 342.8 ps (run 42: 344.0 to 350.1 ps), the lanes' registers reach a median of 539.7 ps, the top's slot registers 552.4 ps (latest 576.7 ps) and its other registers 545.3 ps (`latency-table`) | own check, runs 32 and 43 |
+| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 86.2 ps through the hierarchy (run 39: 95.5 ps), 77.5 ps at most within a lane; the lanes' pins within 6.1 ps at SS (run 39: 9.1 ps) | own check, runs 32 and 43 |
+| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 12.6 ps, the top's `u_cal_window` SRAM; 11.4 ps in run 42) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`); in run 38 one was off by 20.5 ps | own check, runs 32, 43 |
+| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); the lane and top runs 41 to 43 pass in sign-off (top 43.1 ps) | runs 23, 32, 43 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (runs 41 to 43) | runs 32, 43 |
+| Liberty slew limits | none over | lane: none (sign-off); top runs 41 to 43: none at any corner (sign-off; run 39: lane 0's `scan_en` pin at TT and FF), and none inside the lanes in flat timing (own check; run 39: 38 pins of lane 0's `scan_en`) | runs 32, 43 |
+| DRC | clean | lane clean in its sampled windows (runs 25, 32); top runs 41 to 43: the routing check passes (no marker) and the DRC group finds only 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place); run 39 also had 2 M3.S.6 corner-spacing markers beside the held blocks' tree | runs 32, 43 |
+| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate; on lane run 32 and top runs 41 to 43 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 43 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |
 | coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |
@@ -75,21 +79,22 @@ clock-tree built, routed and streamed to GDS at 888.9 ps on their designed
 floorplans. The lane is signed off: lane run 32 gave SIGNOFF PASS with
 `--record` on commit 7cb86db and with `--release` on the same build, and
 with `--record` again on the build of commit c630770 and on commit
-44f4a83, the same layout. In top run 42 (`runs/top_routed_ninth.rst`)
+44f4a83, the same layout. In top run 43 (`runs/top_routed_tenth.rst`)
 sign-off with `--record` ends SIGNOFF OPEN: 30 groups pass (setup
-+21.2 ps at SS, hold +8.0 ps at FF in both modes, electrical with no pin
-over its slew limit, routing with no marker, clock slew, port skew, IR
-drop, LVS, the bench, equivalence, mutants and faults among them), and
-only the drc group's `tool:` item is open, as in run 41. Every own check
-passes on run 42: insertion delay (589.9 ps at the latest sink; 607.8 ps
-in run 41), flat timing in both modes at every corner (setup +7.0 ps at
-SS, hold +5.3 ps at FF in both modes), the slew inside the lanes, skew
-through the hierarchy, the scheduled offsets (all 68 SRAM clock pins), the
-hold-buffer area (5.31%), the SLVT share, the lane utilization, the
-clock-path slew and the bank landings, and so do the scan shift
-simulation through all 36 chains and the four-state runs. The skew
-schedule, the hand-off views (`make views`) and the integration guide
-(`doc/integration.rst`) are built from run 42 (its pin placement, grid and
++17.4 ps at SS, hold +7.4 ps at SS in shift mode and +8.0 ps at FF in
+both modes, electrical with no pin over its slew limit, routing with no
+marker, clock slew, port skew, IR drop, LVS, the bench, equivalence,
+mutants and faults among them), and only the drc group's `tool:` item is
+open, as in runs 41 and 42. Every own check passes on run 43: insertion
+delay (582.6 ps at the latest sink; 589.9 ps in run 42), flat timing in
+both modes at every corner (setup +3.1 ps at SS, hold +5.3 ps at FF in
+both modes), the slew inside the lanes, skew through the hierarchy, the
+scheduled offsets (all 68 SRAM clock pins), the hold-buffer area (5.31%),
+the SLVT share, the lane utilization, the clock-path slew and the bank
+landings, and so do the scan shift simulation through all 36 chains and
+the four-state runs. The skew schedule, the hand-off views (`make views`)
+and the integration guide (`doc/integration.rst`) are built from run 43
+(its pin placement, grid and
 chain lengths are those of runs 37 and 39, on the same floorplan).
 
 Open: the top is not signed off. Its sign-off run ends SIGNOFF OPEN, not
@@ -97,7 +102,7 @@ PASS, on the `tool:` item alone: sign-off's DRC at the top does not draw
 the lanes' SRAM banks as their LEF pins, and finds 973 M4.W.3 markers on
 the lane grid's landings on the banks' supply pins (own check
 `bank_landings` stands in and passes). See `signoff/pending`,
-`runs/top_routed_ninth.rst` and `doc/design_review.rst`, fourth round.
+`runs/top_routed_tenth.rst` and `doc/design_review.rst`, fourth round.
 Nothing at the top is signed off.
 
 ### RTL freeze
@@ -136,7 +141,7 @@ for size. Both stay within the locked size bars.
 
 Other open items:
 
-- Insertion delay passes with 10.1 ps to spare (589.9 ps at SS, run 42)
+- Insertion delay passes with 17.4 ps to spare (582.6 ps at SS, run 43)
   only because a routed stage repairs what global routing laid: the global
   router still puts the repeated trunk's first two nets on M4 among the
   top's cell rows, where they hop under the grid's via stacks on M2 and M3
@@ -148,18 +153,25 @@ Other open items:
   (`block_clock_core_clock_out`, `_0_out`, `_1_out`) still hop, with 63
   to 66 M2 to M3 cuts each; M6 in that row carries 250 to 430 um of other wire on each
   track over their 480 um span, and a trial that gave them M6 guides saw
-  the router take them down to M2 (`runs/top_routed_ninth.rst`).
-- In run 41's and run 42's final database the buffer that the clock
-  offsets stage splits off the core clock's root multiplexer
-  (`root_split_core_clock`) drives a chain of six more BUFx12f buffers
-  that the repairs inserted, and the last of them drives nothing: seven
-  clock buffers toggle at the core clock without a load. The repair after
-  placement put the chain on the root's net; at the clock tree stage its
-  last buffer drove three column groups' roots, and the clock offsets
-  stage moved those onto the column branches off the trunk and left the
-  chain (read from run 41's stage databases). The stage does not take an
-  emptied chain out; `flow/clock_offsets.tcl` serves both levels, so the
-  change would rebuild the lane too, and it was not made.
+  the router take them down to M2 (`runs/top_routed_ninth.rst`). M7, the
+  next clock layer, runs north to south and does not serve a row.
+- The clock offsets stage (`flow/clock_offsets.tcl`) does not take out
+  the buffers that it empties: in run 42's database the buffer that it
+  splits off the core clock's root multiplexer (`root_split_core_clock`)
+  drove only a chain of seven BUFx12f buffers that the repair after
+  placement had put on the root's net, and the second feeders of columns
+  2, 3, 4 and 6 drove nothing, twelve clock buffers in all. Since run 43 a
+  routed stage (`flow/unloaded_clock.tcl`) takes them out and routes the
+  five nets that fed them again; the stage's cause stays in the clock
+  offsets stage, which serves both levels, so mending it there would
+  rebuild the lane too (`runs/top_routed_tenth.rst`).
+- Flat timing's setup at SS has 3.1 ps to spare (run 43; 7.0 ps in run
+  42), on the same path as sign-off's worst, `u_lane2/sum_valid` into a
+  cloned slot gate's enable: taking out the unloaded buffers brought that
+  gate's column clock 11.4 ps earlier and the lane's register 7.5 ps
+  earlier. Sign-off, which times the lanes from their abstract, reads
+  +17.4 ps on the same path; flat timing reads both netlists and their
+  extracted wires.
 - Sign-off's DRC at the top does not draw the lanes' banks, whose kit
   layout is empty, as their LEF pins, as it does in the lane's own run.
   The lane grid's M4 landings on the banks' supply pins then break
@@ -174,9 +186,13 @@ Other open items:
   reroutes the nets it finds, and stops if a clock net would be taken off.
   Both search by geometry, not by the kit's full rule deck; sign-off's
   routing check and DRC judge the result.
-- Top run 41's detailed routing took 2 h 44 min (23 min in run 39), in
-  single-worker rounds on two M6 shorts that the router held for about 25
-  rounds; where they stood was not written, so the cause was not read.
+- Top run 41's detailed routing took 2 h 44 min (23 min in run 39). Its
+  log, read again: the first five passes took 30 minutes (18,214 markers
+  to 52), the next twelve 96 minutes (52 to 5), six of them guide-tile
+  passes of 8.7 to 16.5 minutes with about one thread busy, and the last
+  thirty 38 minutes on two M6 shorts that stayed from pass 18 to pass 42.
+  The log and the router's report do not name the shorts' nets, so where
+  they stood was not read (`runs/top_routed_tenth.rst`).
 - The column groups of the top's own registers land up to 74 ps apart on
   routed wires (column 5's slot select at 577.7 ps, column 4's entry
   registers at 503.3 ps at SS in run 26). Run 39's threshold swap on the

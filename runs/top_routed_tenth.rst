@@ -73,8 +73,10 @@ unloaded stage              (none)                            12 cells removed, 
                                                               32.5 um), 2 markers at the first
                                                               round, none at the end;
                                                               +17.4 / +11.1
-wide-spacing stage          1 net routed again in one round   the same net, one round, no clock
-                                                              net changed; +17.4 / +11.1
+wide-spacing stage          1 net routed again in one round   the same net (71 nm from a
+                                                              ``block_clock_core_clock_out``
+                                                              wire), one round, no clock net
+                                                              changed; +17.4 / +11.1
 final                       +21.2 / +13.2; 33,912 cells,      +17.4 / +11.1; 33,900 cells,
                             5,615 um2                         5,612 um2
 lanes' pins from the        344.0 to 350.1 at SS,             336.7 to 342.8 at SS,
@@ -116,8 +118,8 @@ as in run 42 (``u_lane3/sum_y[22]`` into a slot register). Clock slew
 75.5 ps in run 42), IR drop 1.19% on VDD and 1.10% on VSS, 319.1 mW at TT
 on the workload (319.3 mW in run 42; the clock's share 6.23 mW), no
 routing marker. Open is the ``tool:`` row alone: 973 M4.W.3 markers, as
-in runs 26 to 42, and the same on a drc-only retry on run 42's layout
-with signoff 1.6d in this session.
+in runs 26 to 42, and the same in a drc-only retry (signoff 1.6d)
+started on run 42's layout before this run's GDS was written.
 
 The port tables of the views (``make views``): the flux port's reference
 latency 509.2 ps at SS, 405.4 ps at TT and 348.8 ps at FF (516.7, 410.9

@@ -289,15 +289,34 @@ $(TOP)/eco_unloaded.key: $(TOP)/eco_trunk.odb FORCE
 $(TOP)/eco_unloaded.odb: $(TOP)/eco_unloaded.key
 	$(TOP_ENV) ECO_FROM=eco_trunk ECO_STAGE=eco_unloaded $(OPENROAD) flow/unloaded_clock.tcl 2>&1 | tee $(TOP)/logs/eco_unloaded.log
 
+# A second threshold swap (flow/eco_vt.tcl) after the clock stages, to
+# ECO_VT_LATE_MARGIN ps at SS. The trunk and unloaded-buffer stages move
+# the clock after the first swap (run 43: setup on the views from +21.2
+# to +17.4 ps). The lane's timing view is written with no slew at its
+# core_clk pin, where the top's trunk arrives at 54 ps at SS, and its
+# clock-to-output arcs are indexed by load alone: run 43's flat timing
+# read the paths from the lanes' sum_valid outputs 12.3 to 14.3 ps
+# shorter than sign-off on the views (+3.1 against +17.4 ps). The margin
+# is ECO_VT_MARGIN with that error added.
+ECO_VT_LATE_MARGIN := 25.0
+
+$(TOP)/eco_vt_late.key: $(TOP)/eco_unloaded.odb FORCE
+	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_unloaded.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/eco_vt.tcl \
+		flow/parasitics.tcl constraints/hfe_top.func.sdc "$(ECO_VT_LATE_MARGIN)" "$(ECO_HOLD_MARGIN)"
+
+$(TOP)/eco_vt_late.odb: $(TOP)/eco_vt_late.key
+	$(TOP_ENV) ECO_FROM=eco_unloaded ECO_STAGE=eco_vt_late ECO_VT_MARGIN=$(ECO_VT_LATE_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(TOP)/logs/eco_vt_late.log
+
 # The metal of other nets nearer than the wide spacing to the trunk's wide
 # wires is routed again (flow/wide_corner.tcl): run 41's functional
 # routed repair left one via stack 71 nm from a trunk wire's end.
-$(TOP)/eco_wide.key: $(TOP)/eco_unloaded.odb FORCE
+$(TOP)/eco_wide.key: $(TOP)/eco_vt_late.odb FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/wide_corner.tcl \
 		flow/trunk_keepout.tcl flow/hold_wires.tcl flow/parasitics.tcl constraints/hfe_top.func.sdc
 
 $(TOP)/eco_wide.odb: $(TOP)/eco_wide.key
-	$(TOP_ENV) ECO_FROM=eco_unloaded ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
+	$(TOP_ENV) ECO_FROM=eco_vt_late ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
 
 # Top fill, final views and layout stream with the lanes' layout
 top-final: $(TOP)/final.gds

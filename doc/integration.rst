@@ -8,9 +8,9 @@ power grid inside. You connect its signal pins on the north and south edges
 and its supply on M9, and you clock it from the tier's PLL at its south-west
 corner.
 
-The figures below come from the routed top of run 43 with the routed lane of
+The figures below come from the routed top of run 44 with the routed lane of
 run 32, read from the views that ``make views`` builds from them (build of
-commit f70b473), unless a figure names run 42, 41, 39 or 37 (pins, grid,
+commit b3161b3), unless a figure names run 42, 41, 39 or 37 (pins, grid,
 chains).
 The lane is signed off; the top is not, and its open items are listed at
 the end.
@@ -88,7 +88,7 @@ sample ``flux_valid``, ``flux_last`` and ``flux_data`` and launch
 ``flux_ready`` with a clock that reaches its registers with that latency
 after the edge at the ``core_clk`` pin, and the register master does the same
 against ``reg_clk``. The table gives the latency at each corner and the window
-into which your clock must fall, from the slack of the port paths (top run 43,
+into which your clock must fall, from the slack of the port paths (top run 44,
 extracted wires, one session a corner). Your clock may arrive early by at most
 the smaller of the outputs' setup slack and the inputs' hold slack, and late
 by at most the smaller of the outputs' hold slack and the inputs' setup
@@ -114,7 +114,7 @@ it differs between corners. ``make views`` writes these figures again with the
 views.
 
 Inside the block, core_clk reaches the lanes' clock pins 336.7 to 342.8 ps
-after the corner pin at SS and 208.1 to 213.6 ps at FF (top run 43). The skew
+after the corner pin at SS and 208.1 to 213.6 ps at FF (top runs 43 and 44). The skew
 schedule lists every SRAM clock pin's latency from the corner pin.
 
 Resets
@@ -163,13 +163,13 @@ lane   M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins  M1 to M6
 The static IR drop limit of 3% a rail is shared between the levels, since
 their drops add. The two shares take all of it, counted from the bonding
 pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.1 mW at
-TT on the workload (top run 43 sign-off; 319.3 mW in runs 41 and 42).
+TT on the workload (top run 44 sign-off, as in run 43; 319.3 mW in runs 41 and 42).
 
 =====  ======  ===============================  =================
 level  share   measured, VDD and VSS            run
 =====  ======  ===============================  =================
 lane   0.5%    0.32% and 0.31%                  lane run 32
-top    2.5%    1.19% and 1.10%                  top runs 41 to 43
+top    2.5%    1.19% and 1.10%                  top runs 41 to 44
 =====  ======  ===============================  =================
 
 Both levels meet their share. Adding each level's worst point, the block
@@ -186,7 +186,7 @@ most. Inputs and outputs each have 3 ns outside the block, counted from the
 reference register that the shift SDC names. Every scan flop passes its bit
 on inverted, so a chain of odd length returns the complement of what you
 shifted in. The lengths are those of the routed netlists (lane run 32, top
-run 37; runs 41 to 43's shift simulations pass through the same 45,790 flops in
+run 37; runs 41 to 44's shift simulations pass through the same 45,790 flops in
 all). Each chain is stitched clock gate by clock
 gate, so that a hop between registers behind different gates is rare: 92
 in each lane and 24 at the top.
@@ -240,6 +240,22 @@ file                                  contents
                                       section, at each corner
 ====================================  ========================================
 
+The timing models are written with no slew at the clock pins, and each
+clock-to-output arc is indexed by the output's load alone, so a model does
+not follow the slew that your clock arrives with. At the top's pins the
+error is small, since each clock pin drives one small multiplexer gate: at
+SS, with 60 ps at ``core_clk`` and ``reg_clk`` in place of none, the flux
+port's outputs come 2.4 ps later and ``reg_rdata`` 5.9 ps later (top run
+44, ``scripts/view_clock_slew.tcl`` on the views' SDC and SPEF). Take
+that out of the flux port's and the register port's early and late
+allowances in the Clocks section if your clock's slew is of that order.
+The lane's models carry the same error, larger: about 14 ps at SS at the
+54 ps that the top's trunk gives their ``core_clk`` pins. The top's models
+are written on the lanes' models, so the ``evt_data`` checks in
+``hfe_top.*.lib``, which end at the lanes' registers, carry that error on
+each ``evt_clk[l]``; its size there was not measured. The flux and
+register ports' figures do not cross a lane's pins.
+
 Note that OpenSTA with the kit's Liberty passes no clock edge through a clock
 gate whose SE is held at 1, so in shift mode it leaves the registers behind
 the gates untimed unless you read the gate cells without that condition.
@@ -247,7 +263,7 @@ the gates untimed unless you read the gate cells without that condition.
 Pending
 -------
 
-This item stands open in sign-off (lane run 32, top run 43); every own
+This item stands open in sign-off (lane run 32, top run 44); every own
 check passes. The lane is signed off; the top's sign-off ends SIGNOFF OPEN
 on this item alone.
 

@@ -55,6 +55,7 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 41   top    GDS, sign-off       +21.2        0         +13.2     0         0        33,912       5,615
 42   top    GDS, sign-off       +21.2        0         +13.2     0         0        33,912       5,615
 43   top    GDS, sign-off       +17.4        0         +11.1     0         0        33,900       5,612
+44   top    GDS, sign-off       +27.5        0         +11.1     0         0        33,900       5,612
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -146,7 +147,10 @@ its threshold swap through the trunk stage of commits 54a5512 and c0d78a4,
 the wide-spacing stage and the finish (``top_routed_ninth.rst``, with its
 trials). Run 43 is run 42's routed database carried on from its trunk stage
 through the stage that takes out unloaded clock buffers (commit b732a4d),
-the wide-spacing stage and the finish (``top_routed_tenth.rst``).
+the wide-spacing stage and the finish (``top_routed_tenth.rst``). Run 44 is
+run 43's routed database carried on from that stage through a second
+threshold swap after the clock stages (commit 78bc90c), the wide-spacing
+stage and the finish (``top_routed_eleventh.rst``).
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -158,11 +162,12 @@ Pictures
 placed lane and top of runs 17 and 20 (``make pictures``). Units are coloured
 by module, SRAMs are dark and their keep-outs are outlined.
 ``pictures/hfe_lane_final.png`` and ``pictures/hfe_top_final.png`` show the
-routed lane of run 32 and the routed top of run 43, with the fill left out
+routed lane of run 32 and the routed top of runs 43 and 44, with the fill left out
 (``make pictures-final``); run 42's top picture had come out byte for byte
 the same as run 41's, since the outline picture does not draw the two
 rerouted nets, and run 43's differs from it by the twelve buffers taken
-out. ``pictures/hfe_lane_drop.png`` and
+out. Run 44's came out byte for byte the same as run 43's, since a
+threshold swap keeps each cell's outline. ``pictures/hfe_lane_drop.png`` and
 ``pictures/hfe_top_drop.png`` are the static drop maps of each rail from
 sign-off's voltage files of lane run 32 and top run 39
 (``scripts/drop_map.py``, at 0.7 V with the level's share as the limit).
@@ -205,6 +210,8 @@ Records
   (run 42)
 - ``top_routed_tenth.rst``, Top: unloaded clock buffers taken out on the
   routed database (run 43)
+- ``top_routed_eleventh.rst``, Top: a second threshold swap after the
+  clock stages, and the lanes' views at 0 ps clock slew (run 44)
 
 Mutants
 -------

@@ -28,8 +28,8 @@ hfe_top,exceptions,14
 hfe_top,hold_slack_ns,0.007369
 hfe_top,max_delays_ns,5.38889
 hfe_top,period_ns,0.88889
-hfe_top,power_mw,319.13
-hfe_top,setup_slack_ns,0.017375
+hfe_top,power_mw,319.131
+hfe_top,setup_slack_ns,0.027542
 hfe_top,synth_cells,23796
 hfe_top,timed_endpoints,28620
 hfe_top,top_aspect,2.97274

@@ -9,7 +9,7 @@ one flux value, which is streamed to the ISP. The block is built as eight
 hardened lane partitions (`hfe_lane`, 64 pixels each) and the top
 (`hfe_top`), with 36 SRAM macros in all.
 
-![Routed top (run 43) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
+![Routed top (runs 43 and 44, the same picture) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -35,11 +35,15 @@ nets again on M6, and the wide-spacing stage and finish again
 (`runs/top_routed_ninth.rst`). Top run 43 is run 42's routed database
 carried on from its trunk stage through the stage of commit b732a4d,
 which takes out twelve clock buffers that drove nothing, and the
-wide-spacing stage and finish again (`runs/top_routed_tenth.rst`). The
-skew schedule is from commit f70b473, on run 43's routed clock. The top's
-whole sign-off run with `--record` ran on commit f70b473 (run 43), and the
-own checks, the simulations, the views and the pictures are from that
-build. The lane's whole sign-off run with
+wide-spacing stage and finish again (`runs/top_routed_tenth.rst`). Top
+run 44 is run 43's routed database carried on from that stage through a
+second threshold swap after the clock stages (commit 78bc90c), and the
+wide-spacing stage and finish again (`runs/top_routed_eleventh.rst`). The
+skew schedule is from commit f70b473, on run 43's routed clock, which run
+44 did not change (`make skew-schedule` on run 44 wrote the same file).
+The top's whole sign-off run with `--record` ran on commit b3161b3 (run
+44), and the own checks, the simulations, the views and the pictures are
+from that build. The lane's whole sign-off run with
 `--record` was made on the build of commit c630770 and again, SIGNOFF
 PASS, on commit 44f4a83 (the same lane layout, 29 groups passed). Earlier runs are described in their records. `make ci` repeats
 the lane's placement on a clean checkout. SRAM timing rests on
@@ -51,22 +55,22 @@ wires together.
 |---|---|---|---|
 | routed setup WNS at SS, lane, functional mode | 0 ps or better | +135.8 ps (sign-off) | runs 25, 32 |
 | routed hold, lane, every corner and mode | 0 ps or better | +5.3 ps (sign-off), both modes at every corner | runs 25, 32 |
-| routed setup WNS at SS, top, functional mode | 0 ps or better | +17.4 ps (sign-off; run 42: +21.2 ps); +3.1 ps in flat timing (own check; run 42: +7.0 ps) | runs 42, 43 |
-| routed hold, top, every corner and mode | 0 ps or better | +7.4 ps at SS in shift mode, +8.0 ps at FF in both modes; passes in both modes at every corner (sign-off; run 42: +8.0 ps, run 39: +0.6 ps) | runs 42, 43 |
+| routed setup WNS at SS, top, functional mode | 0 ps or better | +27.5 ps (sign-off; run 43: +17.4 ps); +27.5 ps in flat timing, on the same path (own check; run 43: +3.1 ps) | runs 43, 44 |
+| routed hold, top, every corner and mode | 0 ps or better | +7.4 ps at SS in shift mode, +8.0 ps at FF in both modes; passes in both modes at every corner (sign-off; runs 42 and 43: the same, run 39: +0.6 ps) | runs 43, 44 |
 | lane cells, PIXELS = 64 | about 26,100 placed (the measured size, see the specification's size section) | 26,107 placed (run 9); 30,234 routed, with 3,238 hold buffers (run 25) | runs 9, 25 |
-| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers (run 22); 33,900 routed, the 8 lanes and 4 SRAMs among them (run 43) | runs 22, 43 |
+| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers (run 22); 33,900 routed, the 8 lanes and 4 SRAMs among them (runs 43 and 44) | runs 22, 44 |
 | lane utilization | 52% at the start | 52.4% at the floorplan, 56.9% routed (own check) | runs 25, 32 |
 | top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels 8.42 um | runs 39, 41 |
-| SLVT share | 35% of cells at most | 18.5% over all levels (own check) | runs 32, 43 |
-| hold-buffer area | under 10% of cell area, all levels | 5.31% over all levels (own check; 5.22% in run 39, 9.06% on runs 17 and 22) | runs 32, 43 |
-| core_clk insertion delay | 600 ps from the corner pin | 582.6 ps at the latest sink, a register of lane 2; none over (flat timing at SS; run 42: 589.9 ps, run 41: 607.8 ps with 344 over); the routed trunk reaches the lanes' pins at 336.7 to 342.8 ps (run 42: 344.0 to 350.1 ps), the lanes' registers reach a median of 539.7 ps, the top's slot registers 552.4 ps (latest 576.7 ps) and its other registers 545.3 ps (`latency-table`) | own check, runs 32 and 43 |
-| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 86.2 ps through the hierarchy (run 39: 95.5 ps), 77.5 ps at most within a lane; the lanes' pins within 6.1 ps at SS (run 39: 9.1 ps) | own check, runs 32 and 43 |
-| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 12.6 ps, the top's `u_cal_window` SRAM; 11.4 ps in run 42) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`); in run 38 one was off by 20.5 ps | own check, runs 32, 43 |
-| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); the lane and top runs 41 to 43 pass in sign-off (top 43.1 ps) | runs 23, 32, 43 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (runs 41 to 43) | runs 32, 43 |
-| Liberty slew limits | none over | lane: none (sign-off); top runs 41 to 43: none at any corner (sign-off; run 39: lane 0's `scan_en` pin at TT and FF), and none inside the lanes in flat timing (own check; run 39: 38 pins of lane 0's `scan_en`) | runs 32, 43 |
-| DRC | clean | lane clean in its sampled windows (runs 25, 32); top runs 41 to 43: the routing check passes (no marker) and the DRC group finds only 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place); run 39 also had 2 M3.S.6 corner-spacing markers beside the held blocks' tree | runs 32, 43 |
-| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate; on lane run 32 and top runs 41 to 43 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 43 |
+| SLVT share | 35% of cells at most | 18.5% over all levels, the top's own 9.1% (own check) | runs 32, 44 |
+| hold-buffer area | under 10% of cell area, all levels | 5.31% over all levels (own check; 5.22% in run 39, 9.06% on runs 17 and 22) | runs 32, 44 |
+| core_clk insertion delay | 600 ps from the corner pin | 582.6 ps at the latest sink, a register of lane 2; none over (flat timing at SS; run 42: 589.9 ps, run 41: 607.8 ps with 344 over); the routed trunk reaches the lanes' pins at 336.7 to 342.8 ps (run 42: 344.0 to 350.1 ps), the lanes' registers reach a median of 539.7 ps, the top's slot registers 552.4 ps (latest 576.7 ps) and its other registers 545.3 ps (`latency-table`; the same in run 44, whose clock did not change) | own check, runs 32, 43 and 44 |
+| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 86.2 ps through the hierarchy (run 39: 95.5 ps), 77.5 ps at most within a lane; the lanes' pins within 6.1 ps at SS (run 39: 9.1 ps) | own check, runs 32 and 44 |
+| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 12.6 ps, the top's `u_cal_window` SRAM; 11.4 ps in run 42; the same in run 44) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`); in run 38 one was off by 20.5 ps | own check, runs 32, 44 |
+| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); the lane and top runs 41 to 44 pass in sign-off (top 43.1 ps) | runs 23, 32, 44 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (runs 41 to 44) | runs 32, 44 |
+| Liberty slew limits | none over | lane: none (sign-off); top runs 41 to 44: none at any corner (sign-off; run 39: lane 0's `scan_en` pin at TT and FF), and none inside the lanes in flat timing (own check; run 39: 38 pins of lane 0's `scan_en`) | runs 32, 44 |
+| DRC | clean | lane clean in its sampled windows (runs 25, 32); top runs 41 to 44: the routing check passes (no marker) and the DRC group finds only 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place); run 39 also had 2 M3.S.6 corner-spacing markers beside the held blocks' tree | runs 32, 44 |
+| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate; on lane run 32 and top runs 41 to 44 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 44 |
 | updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |
 | coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |
@@ -79,21 +83,21 @@ clock-tree built, routed and streamed to GDS at 888.9 ps on their designed
 floorplans. The lane is signed off: lane run 32 gave SIGNOFF PASS with
 `--record` on commit 7cb86db and with `--release` on the same build, and
 with `--record` again on the build of commit c630770 and on commit
-44f4a83, the same layout. In top run 43 (`runs/top_routed_tenth.rst`)
+44f4a83, the same layout. In top run 44 (`runs/top_routed_eleventh.rst`)
 sign-off with `--record` ends SIGNOFF OPEN: 30 groups pass (setup
-+17.4 ps at SS, hold +7.4 ps at SS in shift mode and +8.0 ps at FF in
++27.5 ps at SS, hold +7.4 ps at SS in shift mode and +8.0 ps at FF in
 both modes, electrical with no pin over its slew limit, routing with no
 marker, clock slew, port skew, IR drop, LVS, the bench, equivalence,
 mutants and faults among them), and only the drc group's `tool:` item is
-open, as in runs 41 and 42. Every own check passes on run 43: insertion
-delay (582.6 ps at the latest sink; 589.9 ps in run 42), flat timing in
-both modes at every corner (setup +3.1 ps at SS, hold +5.3 ps at FF in
-both modes), the slew inside the lanes, skew through the hierarchy, the
+open, as in runs 41 to 43. Every own check passes on run 44: insertion
+delay (582.6 ps at the latest sink, as in run 43), flat timing in
+both modes at every corner (setup +27.5 ps at SS, +3.1 ps in run 43;
+hold +5.3 ps at FF in both modes), the slew inside the lanes, skew through the hierarchy, the
 scheduled offsets (all 68 SRAM clock pins), the hold-buffer area (5.31%),
 the SLVT share, the lane utilization, the clock-path slew and the bank
 landings, and so do the scan shift simulation through all 36 chains and
 the four-state runs. The skew schedule, the hand-off views (`make views`)
-and the integration guide (`doc/integration.rst`) are built from run 43
+and the integration guide (`doc/integration.rst`) are built from run 44
 (its pin placement, grid and
 chain lengths are those of runs 37 and 39, on the same floorplan).
 
@@ -102,7 +106,7 @@ PASS, on the `tool:` item alone: sign-off's DRC at the top does not draw
 the lanes' SRAM banks as their LEF pins, and finds 973 M4.W.3 markers on
 the lane grid's landings on the banks' supply pins (own check
 `bank_landings` stands in and passes). See `signoff/pending`,
-`runs/top_routed_tenth.rst` and `doc/design_review.rst`, fourth round.
+`runs/top_routed_eleventh.rst` and `doc/design_review.rst`, fourth round.
 Nothing at the top is signed off.
 
 ### RTL freeze
@@ -141,7 +145,7 @@ for size. Both stay within the locked size bars.
 
 Other open items:
 
-- Insertion delay passes with 17.4 ps to spare (582.6 ps at SS, run 43)
+- Insertion delay passes with 17.4 ps to spare (582.6 ps at SS, runs 43 and 44)
   only because a routed stage repairs what global routing laid: the global
   router still puts the repeated trunk's first two nets on M4 among the
   top's cell rows, where they hop under the grid's via stacks on M2 and M3
@@ -165,13 +169,28 @@ Other open items:
   five nets that fed them again; the stage's cause stays in the clock
   offsets stage, which serves both levels, so mending it there would
   rebuild the lane too (`runs/top_routed_tenth.rst`).
-- Flat timing's setup at SS has 3.1 ps to spare (run 43; 7.0 ps in run
-  42), on the same path as sign-off's worst, `u_lane2/sum_valid` into a
-  cloned slot gate's enable: taking out the unloaded buffers brought that
-  gate's column clock 11.4 ps earlier and the lane's register 7.5 ps
-  earlier. Sign-off, which times the lanes from their abstract, reads
-  +17.4 ps on the same path; flat timing reads both netlists and their
-  extracted wires.
+- The lane's timing views are written with no slew at their clock pins
+  (`flow/abstract.tcl` drops the SDC's driving cell), and their
+  clock-to-output arcs are indexed by load alone, while the top's trunk
+  reaches the lanes' `core_clk` pins at about 54 ps at SS. The views
+  therefore time the lanes' outputs about 14 ps early at SS and 7 to 9 ps
+  at FF (for 40 to 54 ps there), and they check the lanes' inputs
+  against a capture clock that is early by as much, so that their hold
+  checks are optimistic (probe
+  `scripts/view_clock_slew.tcl` on lane run 32: `sum_valid` 354.9 ps at
+  0 ps and 369.4 ps at 53.9 ps at SS). In run 43 flat timing read
+  +3.1 ps where sign-off read +17.4 ps, on `u_lane2/sum_valid` into a
+  cloned slot gate's enable. Since run 44 a second threshold swap after
+  the clock stages swaps the cells on every path short of 25 ps on the
+  views (41 cells on 7 paths in run 44), and flat
+  timing reads +27.5 ps at SS, on the same top path as sign-off; flat
+  hold at FF is +5.3 ps, inside the lanes. Writing the views at the top's
+  slew would take the cause away, but every top stage keys on the views,
+  so the top would be built again from its floorplan; that was not run
+  (`runs/top_routed_eleventh.rst`). The top's own views carry the same
+  kind of error, smaller: 2.4 ps on the flux port and 5.9 ps on the
+  register port for 60 ps at the clock pins (the integration guide's
+  Views section).
 - Sign-off's DRC at the top does not draw the lanes' banks, whose kit
   layout is empty, as their LEF pins, as it does in the lane's own run.
   The lane grid's M4 landings on the banks' supply pins then break

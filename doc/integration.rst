@@ -253,8 +253,14 @@ The lane's models carry the same error, larger: about 14 ps at SS at the
 54 ps that the top's trunk gives their ``core_clk`` pins. The top's models
 are written on the lanes' models, so the ``evt_data`` checks in
 ``hfe_top.*.lib``, which end at the lanes' registers, carry that error on
-each ``evt_clk[l]``; its size there was not measured. The flux and
-register ports' figures do not cross a lane's pins.
+each ``evt_clk[l]``. That error is small: flat timing reads 18.8 ps of
+slew at SS and 9.6 ps at FF at each lane's event clock gate, and the
+lane's model written at those slews in place of none moves its
+``evt_data`` hold checks by at most 3.9 ps at SS and 1.4 ps at FF, and its
+setup checks by as much the other way (lane run 32, the same script with
+``PROBE_MODEL_CLOCK=evt_clk``), against the 150 ps that the input window
+gives after the edge. The flux and register ports' figures do not cross a
+lane's pins.
 
 Note that OpenSTA with the kit's Liberty passes no clock edge through a clock
 gate whose SE is held at 1, so in shift mode it leaves the registers behind

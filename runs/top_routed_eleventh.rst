@@ -168,6 +168,23 @@ The top's clock pins each drive one small multiplexer gate, so the top's
 views move by 2.4 ps on the flux port and 5.9 ps on the register port for
 60 ps at the pin; the integration guide gives these figures.
 
+The top's views are written on the lanes' views, so their ``evt_data``
+checks carry the lanes' error on each event clock. Flat timing reads
+18.8 ps of slew at SS and 9.6 ps at FF at each lane's event clock gate
+(``u_evt_clock_mux.u_func_gate/A``). The same script with
+``PROBE_MODEL_CLOCK=evt_clk`` writes lane run 32's model at those slews
+and compares its checks with the model at none:
+
+::
+
+  evt_clk at 18.8 ps: setup_rising moves by at most -4.0 ps (evt_data[25] setup_rising fall)
+  evt_clk at 18.8 ps: hold_rising moves by at most 3.9 ps (evt_data[43] hold_rising fall)
+  evt_clk at 9.6 ps: setup_rising moves by at most -1.6 ps (evt_data[21] setup_rising fall)
+  evt_clk at 9.6 ps: hold_rising moves by at most 1.4 ps (evt_data[12] hold_rising rise)
+
+The first two lines are at SS, the last two at FF, out of 221 checks
+related to ``evt_clk``.
+
 What is left
 ------------
 

@@ -6,8 +6,11 @@
 # times one level at one corner from its database and SPEF with the
 # views' SDC, sets the slews of PROBE_SLEWS (ps) at the clock ports of
 # PROBE_CLOCKS in turn, and prints the late arrival at each output of
-# PROBE_PORTS, with and without the SDC's derates. Used for the run
-# records; it judges nothing.
+# PROBE_PORTS, with and without the SDC's derates. With
+# PROBE_MODEL_CLOCK it also writes the level's timing model at each slew
+# on that clock port and prints how far its setup and hold checks moved.
+# Used for the run records; it judges nothing, and stops with an error if
+# a port has no path or the model no check on the clock.
 #
 #   DESIGN=hfe_lane OUT_DIR=build/hfe_lane CORNERS=slow ... \
 #     PROBE_DB=final PROBE_SDC=build/hfe_lane/abstract/hfe_lane.slow.sdc \
@@ -65,4 +68,68 @@ foreach port $::env(PROBE_PORTS) {
 }
 if {$failed} {
   error "a port had no path"
+}
+
+# With PROBE_MODEL_CLOCK set, write the timing model at each slew on that
+# clock port alone, derated as the SDC has it, and print, for the setup
+# and hold checks related to it, the largest change from the model at
+# the first slew
+proc model_checks {file clock} {
+  set checks {}
+  set pin ""
+  set related ""
+  set type ""
+  set source [open $file]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {related_pin : "([^"]+)"} $line -> name]} {
+      set related $name
+    } elseif {[regexp {timing_type : (\w+);} $line -> name]} {
+      set type $name
+    } elseif {[regexp {^\s*(rise|fall)_constraint} $line -> edge]} {
+      gets $source values
+      if {$related eq $clock && [regexp {values\("([-0-9.]+)"\)} $values -> value]} {
+        dict set checks "$pin $type $edge" $value
+      }
+    }
+  }
+  close $source
+  return $checks
+}
+if {[info exists ::env(PROBE_MODEL_CLOCK)]} {
+  set clock $::env(PROBE_MODEL_CLOCK)
+  set corner [lindex $corners 0]
+  set first ""
+  foreach slew $slews {
+    settle 0 1
+    set_input_transition $slew [get_ports $clock]
+    set file [file join /tmp probe_model_[pid].lib]
+    write_timing_model -scene $corner -library_name probe -cell_name $design $file
+    set checks [model_checks $file $clock]
+    file delete $file
+    if {![dict size $checks]} {
+      error "no setup or hold check related to $clock in the model"
+    }
+    if {$first eq ""} {
+      set first $checks
+      puts [format "%s: %d checks in the model at %.1f ps" $clock [dict size $checks] $slew]
+      continue
+    }
+    foreach kind {setup_rising hold_rising} {
+      set worst 0.0
+      set where ""
+      dict for {key value} $checks {
+        if {[lindex $key 1] ne $kind || ![dict exists $first $key]} {
+          continue
+        }
+        set change [expr {$value - [dict get $first $key]}]
+        if {abs($change) > abs($worst)} {
+          set worst $change
+          set where $key
+        }
+      }
+      puts [format "%s at %.1f ps: %s moves by at most %.1f ps (%s)" $clock $slew $kind $worst $where]
+    }
+  }
 }

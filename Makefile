@@ -241,8 +241,8 @@ ci-early: early-lane
 	$(MAKE) early-top LANE_VIEW_SOURCE=place
 
 # The test command
-ci: model ci-bench ci-flow ci-early check-floorplan check-floorplan-bad
+ci: model ci-bench sim-reset-split sim-reset-split-bad ci-flow ci-early check-floorplan check-floorplan-bad
 	@echo "CI PASS"
 
 # Backend stages, sign-off and gate-level simulations
-include mk/backend.mk mk/signoff.mk mk/gatesim.mk mk/views.mk
+include mk/backend.mk mk/signoff.mk mk/gatesim.mk mk/views.mk mk/reset_split.mk

@@ -64,10 +64,13 @@ set_input_delay -clock evt_clk -max 900.0 [get_ports evt_data]
 set_input_delay -clock evt_clk -min 150.0 [get_ports evt_data]
 
 # Event reset
-# evt_rst_n is asynchronous and only reaches u_evt_reset_sync, which
-# asserts at once and releases on evt_clk. The input delay only gives
-# the pin an arrival. The bound keeps the wire so short that assertion
-# reaches both stages within a quarter of an event cycle.
+# evt_rst_n is asynchronous, at any time relative to evt_clk. It reaches
+# only the clears of u_evt_reset_sync's two stages, which assert at once
+# and release on evt_clk. The register evt_reset takes the synchronizer's
+# output on the next evt_clk edge, and only it feeds the event logic, so
+# every event register sees the reset on one edge. The input delay only
+# gives the pin an arrival. The bound keeps the wire so short that
+# assertion reaches both stages within a quarter of an event cycle.
 set_input_delay -clock evt_clk 0.0 [get_ports evt_rst_n]
 set_max_delay 500.0 -ignore_clock_latency -from [get_ports evt_rst_n]
 set_false_path -hold -from [get_ports evt_rst_n]

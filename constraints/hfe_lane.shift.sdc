@@ -58,7 +58,7 @@ set_output_delay {*}$scan_outside -min 0.0 $data_outputs
 
 # Event reset
 # With test_mode set, evt_rst_n bypasses its synchronizer and drives the
-# event registers' reset logic directly. It is asynchronous to scan_clk
+# D input of the event reset register evt_reset directly. It is asynchronous to scan_clk
 # and held still while the chains shift, so its paths get the tester's
 # port budget as a bound. The input delay only gives the pin an arrival.
 set_input_delay {*}$scan_outside 0.0 [get_ports evt_rst_n]

@@ -117,9 +117,12 @@ set_output_delay {*}$register_outside -max $core_budget [get_ports {scan_out[35]
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[35]}]
 
 # Resets
-# The three reset pins are asynchronous. Each asserts at once and is
-# released by a reset_sync in its own domain, so only the wire to the
-# synchronizers is bounded. The input delays only give the pins an
+# The three reset pins are asynchronous, at any time relative to their
+# clocks. Each reaches only the clears of a reset_sync in its own domain,
+# which asserts at once and releases on the clock, and a register of that
+# domain takes the synchronizer's output on the next edge before any logic
+# sees it (core_reset_root, reg_reset, each lane's evt_reset), so only the
+# wire to the synchronizers is bounded. The input delays only give the pins an
 # arrival, at the clock edge on the pin rather than at the registers'
 # mean arrival, which would put the tree's latency into the bound.
 # evt_rst_n crosses the whole row of lanes.

@@ -83,7 +83,7 @@ mode = "func"
 scheme = "reset"
 from = ["evt_rst_n"]
 modes = ["func"]
-reason = "outside pin, asserted at once and released through u_evt_reset_sync"
+reason = "outside pin, at any time relative to evt_clk; asserted at once and released through u_evt_reset_sync, whose output only the register evt_reset reads"
 
 [[crossing]]
 scheme = "other"
@@ -94,7 +94,7 @@ reason = "test_mode bypasses the synchronizer, and the pin is held still while t
 # Event to core synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo.g_write_pointer[*].u_write_pointer_sync.data_in", "u_fifo.flush_request", "u_fifo.lost_request", "u_evt_reset_sync.second_stage"]
+from = ["u_fifo.g_write_pointer[*].u_write_pointer_sync.data_in", "u_fifo.flush_request", "u_fifo.lost_request", "evt_reset"]
 reason = "Gray write pointer, flush request, lost-event snapshot request and the event reset, each through sync_cell"
 
 # Core to event synchronizers

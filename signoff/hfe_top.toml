@@ -861,7 +861,7 @@ sources.VSS = [
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "outside pins, each asserted at once and released through a reset_sync in its domain"
+reason = "outside pins, at any time relative to their clocks; each asserted at once and released through a reset_sync in its domain, whose output only one register of that domain reads (core_reset_root, reg_reset)"
 
 [[crossing]]
 scheme = "other"

@@ -505,7 +505,7 @@ module hfe_top_tb;
       logic [26:0] older;
       logic [26:0] newer;
       if (release_probe) begin
-        data <= (release_edges == 2) ? {27'b0, probe_slot[lane]} : '0;
+        data <= (release_edges == 3) ? {27'b0, probe_slot[lane]} : '0;
       end else begin
         older = next_slot(lane, 0);
         newer = next_slot(lane, 1);
@@ -1026,6 +1026,12 @@ module hfe_top_tb;
   logic previous_acknowledge = 1'b0;
   logic previous_register_reset = 1'b0;
   logic [31:0] previous_read_data = '0;
+  int register_reset_edges = 0;
+
+  // Count register clock edges since reg_rst_n fell
+  always @(posedge reg_clk or posedge scan_clk) begin
+    register_reset_edges <= reg_rst_n ? 0 : register_reset_edges + 1;
+  end
 
   always @(negedge reg_clk or negedge scan_clk) begin
     if (reg_rst_n && previous_register_reset && previous_request && previous_acknowledge && reg_req && !reg_ack) begin
@@ -1034,8 +1040,8 @@ module hfe_top_tb;
     if (previous_acknowledge && reg_ack && !reg_write && reg_req && reg_rst_n && reg_rdata !== previous_read_data) begin
       error("reg_rdata changed while reg_ack was high");
     end
-    if (!reg_rst_n && !previous_register_reset && reg_ack) begin
-      error("reg_ack high in register port reset");
+    if (!reg_rst_n && register_reset_edges >= 2 && reg_ack) begin
+      error("reg_ack high from the second reg_clk edge of a register port reset");
     end
     if (!previous_acknowledge && reg_ack && !core_rst_n && $realtime - core_reset_fall_time > 40.0) begin
       error("reg_ack rose while the core was in reset");
@@ -1524,7 +1530,7 @@ module hfe_top_tb;
     check_lost_events_zero();
   endtask
 
-  // Present one event at the third evt_clk edge after an event reset ends, which every lane must
+  // Present one event at the fourth evt_clk edge after an event reset ends, which every lane must
   // ignore. The scoreboard leaves it out, so the next frame fails if a lane takes it.
   task automatic event_reset_release_probe();
     int pixel;
@@ -1544,7 +1550,7 @@ module hfe_top_tb;
     end
     release_probe = 1'b1;
     wait_cycles(100);
-    note("event reset with an event at the third edge after its release");
+    note("event reset with an event at the fourth edge after its release");
     pulse_event_reset(EVENT_RESET_NS);
     #20.0;
     release_probe = 1'b0;

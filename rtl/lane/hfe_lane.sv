@@ -109,7 +109,14 @@ module hfe_lane #(
     .rst_n_out (evt_reset_n)
   );
 
-  assign evt_reset = ~evt_reset_n;
+  // Register the synchronizer's output in the event domain
+  // The synchronizer asserts when the pin falls, at any time relative to
+  // evt_clk. Every event register resets synchronously, so all of them
+  // must see the assertion on one edge: this register gives it to them
+  // one edge after the synchronizer, as the core reset's own register does.
+  always_ff @(posedge evt_clock) begin
+    evt_reset <= ~evt_reset_n;
+  end
 
   // Capture and cross the events
   event_capture #(

@@ -49,7 +49,14 @@ module clock_reset (
     .rst_n_out (reg_rst_n_synchronized)
   );
 
-  assign reg_reset = ~reg_rst_n_synchronized;
+  // Register the register-port reset in its own domain
+  // The synchronizer asserts when the pin falls, at any time relative to
+  // reg_clk. The port's registers reset synchronously, so all of them must
+  // see the assertion on one edge: this register gives it to them one edge
+  // after the synchronizer, as core_reset_root does for the core reset.
+  always_ff @(posedge reg_clock) begin
+    reg_reset <= ~reg_rst_n_synchronized;
+  end
 
   // Pipeline the core reset, two stages to every destination
   // Each lane has its own second-stage register, placed by its pins, so that all lanes

@@ -186,13 +186,40 @@ if {[info exists sram_clock_buffers]} {
     }
   }
 }
+# A cell of another threshold has the same pins, so the wires stay and
+# its figure is exact. It is kept whenever it lands within 20 ps of the
+# plan. Any other cell moves the buffer's pins, and the whole tap net is
+# routed again: on lane run 45 that rerouted clknet_0_core_clk and put
+# bank 2's pins 13 ps later than the cell's figure, 24 ps off the plan.
+proc same_pins {first second} {
+  if {[$first getWidth] != [$second getWidth] || [$first getHeight] != [$second getHeight]} {
+    return 0
+  }
+  foreach mterm [$first getMTerms] {
+    set other [$second findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes [lsort [lmap box [concat {*}[lmap mpin [$mterm getMPins] {$mpin getGeometry}]] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]
+    set other_shapes [lsort [lmap box [concat {*}[lmap mpin [$other getMPins] {$mpin getGeometry}]] {
+      list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]]
+    if {$shapes ne $other_shapes} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set chosen_cells {}
 set best_misses {}
 set trials {}
 foreach sram $srams {
   set buffer [dict get $clock_buffers $sram]
   set original [[$buffer getMaster] getName]
+  set original_master [$buffer getMaster]
   set best_miss 1e9
+  set kept_miss 1e9
   foreach cell $buffer_cells {
     $buffer swapMaster [[ord::get_db] findMaster $cell]
     set miss 0.0
@@ -209,6 +236,14 @@ foreach sram $srams {
       set best_miss $miss
       set best_cell $cell
     }
+    if {$miss < $kept_miss && [same_pins $original_master [[ord::get_db] findMaster $cell]]} {
+      set kept_miss $miss
+      set kept_cell $cell
+    }
+  }
+  if {$kept_miss <= 20.0} {
+    set best_miss $kept_miss
+    set best_cell $kept_cell
   }
   $buffer swapMaster [[ord::get_db] findMaster $original]
   dict set chosen_cells $sram $best_cell
@@ -281,6 +316,15 @@ if {[file exists $level_routing]} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
 }
+# A cell of another threshold is swapped before the incremental router
+# starts, since the router takes the wires off every net of a cell that
+# changes while it runs.
+dict for {sram cell} $chosen_cells {
+  set buffer [dict get $clock_buffers $sram]
+  if {![dict exists $new_taps $sram] && [same_pins [$buffer getMaster] [[ord::get_db] findMaster $cell]]} {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+}
 global_route -start_incremental
 dict for {sram cell} $chosen_cells {
   set buffer [dict get $clock_buffers $sram]
@@ -312,12 +356,14 @@ check_placement -verbose
 
 # Take the wires off every net of a changed or moved cell
 # A buffer's pins move with its master, so both its tap and its output
-# net are routed again, the tap with its own non-default rule.
+# net are routed again, the tap with its own non-default rule. A cell of
+# another threshold in the same place keeps its wires.
 set rerouted {}
 foreach inst [$block getInsts] {
   lassign [dict get $before_cells [$inst getName]] master x y
   lassign [$inst getLocation] new_x new_y
-  if {$master eq [[$inst getMaster] getName] && $x == $new_x && $y == $new_y} {
+  if {$x == $new_x && $y == $new_y && ($master eq [[$inst getMaster] getName]
+      || [same_pins [[ord::get_db] findMaster $master] [$inst getMaster]])} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -398,9 +444,15 @@ if {[info exists clock_ndr_wide_spacing] && $clock_ndr_wide_spacing} {
 # A pin without an access point (DRT-1231) can stop the router on a net
 # whose wire was kept. The wires of every net of that pin's cell are then
 # taken off and the routing runs again.
+# With no net changed, the router is not run, since it would route the
+# whole level again.
 set drc_report $out_dir/reports/$eco_stage.drc.rpt
+file delete -force $drc_report
 set attempts 0
-while 1 {
+if {![dict size $rerouted]} {
+  puts "No net changed, so the detailed router is not run and every wire stands"
+}
+while {[dict size $rerouted]} {
   incr attempts
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]

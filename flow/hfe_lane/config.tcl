@@ -1,11 +1,13 @@
 # Lane settings
 
 # Floorplan
-# The core is sized from the synthesized cell and SRAM area until the RTL
-# freeze fixes it as core_size {width height}.
+# The core was sized from the synthesized cell and SRAM area at 52%
+# utilization and an aspect of 2.0 until the RTL freeze, which fixed it
+# as core_size {width height}: the outline that the frozen RTL gave, kept
+# through the later RTL changes so that the top's floorplan stands.
 set utilization 0.52
 set aspect_height_over_width 2.0
-set core_size {}
+set core_size {68.904 137.970}
 set core_margin 1.08
 set bank_gap 1.08
 set macro_grid 0.048

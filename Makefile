@@ -245,4 +245,4 @@ ci: model ci-bench sim-reset-split sim-reset-split-bad ci-flow ci-early check-fl
 	@echo "CI PASS"
 
 # Backend stages, sign-off and gate-level simulations
-include mk/backend.mk mk/signoff.mk mk/gatesim.mk mk/views.mk mk/reset_split.mk
+include mk/backend.mk mk/signoff.mk mk/gatesim.mk mk/views.mk mk/probes.mk mk/reset_split.mk

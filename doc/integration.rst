@@ -87,30 +87,9 @@ clock reference and the design review in finding S5. The ISP must therefore
 sample ``flux_valid``, ``flux_last`` and ``flux_data`` and launch
 ``flux_ready`` with a clock that reaches its registers with that latency
 after the edge at the ``core_clk`` pin, and the register master does the same
-against ``reg_clk``. The table gives the latency at each corner and the window
-into which your clock must fall, from the slack of the port paths (top run 44,
-extracted wires, one session a corner). Your clock may arrive early by at most
-the smaller of the outputs' setup slack and the inputs' hold slack, and late
-by at most the smaller of the outputs' hold slack and the inputs' setup
-slack.
-
-=========  ======  ============  =============  ============  =============
-ports      corner  latency (ps)  early by at    late by at    your clock's
-                                 most (ps)      most (ps)     latency (ps)
-=========  ======  ============  =============  ============  =============
-flux       SS      509.2         61.3           48.7          447.9 to 557.9
-flux       TT      405.4         39.3           60.6          366.1 to 466.0
-flux       FF      348.8         22.3           42.1          326.5 to 390.9
-register   SS      490.6         59.1           205.9         431.5 to 696.5
-register   TT      363.0         33.2           136.9         329.8 to 499.9
-register   FF      287.5         17.4           97.7          270.1 to 385.2
-=========  ======  ============  =============  ============  =============
-
-Every window contains the block's own latency. The narrowest margins are
-the register port's input hold at FF (17.4 ps) and the flux port's input
-hold at FF (22.3 ps). The delivered SDC names the reference register of each
-clock, the register that the constraints take at the mean clock arrival;
-it differs between corners. ``make views`` writes these figures again with the
+against ``reg_clk``. The interface specification gives that latency at each
+corner and the window into which your clock must fall, in its section Flux
+port clock reference. ``make views`` writes these figures again with the
 views.
 
 Inside the block, core_clk reaches the lanes' clock pins 336.7 to 342.8 ps
@@ -121,9 +100,10 @@ Resets
 ------
 
 The three resets are active low. Each is asserted asynchronously and released
-through a synchronizer inside the block, so you can release it at any time
-relative to the clocks. Hold each low at least as long as the specification
-requires in its section Resets, with the clocks running.
+through a synchronizer inside the block, whose output a register of the same
+domain takes before any logic sees it, so you can assert and release it at
+any time relative to the clocks. Hold each low at least as long as the
+specification requires in its section Resets, with the clocks running.
 
 ==============  ==================  =========================================
 pin             edge                minimum low time
@@ -135,10 +115,10 @@ pin             edge                minimum low time
 ==============  ==================  =========================================
 
 You can assert the resets alone or together, in any order. After each core
-reset the lanes clear their histogram SRAMs, which takes about 130 core
-cycles without events. After any reset the first event samples are ignored
-while each lane's FIFO is flushed, as the interface specification gives in its
-section Acceptance after a reset. In shift mode ``test_mode`` bypasses the
+reset the lanes clear their histogram SRAMs, which takes 130 core cycles
+without events and up to 983 under event input. After any reset the first
+event samples are ignored while each lane's FIFO is flushed, as the interface
+specification gives in its section Acceptance after a reset. In shift mode ``test_mode`` bypasses the
 synchronizers, so hold the reset pins still while the chains shift.
 
 Power

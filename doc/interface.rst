@@ -144,17 +144,30 @@ reset released                  samples       first sample       every sample
                                 ignored       accepted in RTL    accepted from
                                               simulation
 ==============================  ============  =================  ===============
-evt_rst_n alone                 edges 1 to 3  edge 4             edge 5
-core_rst_n at the top           edges 1 to 6  edge 8 or 9        edge 10
+evt_rst_n alone                 edges 1 to 4  edge 5             edge 6
+core_rst_n at the top           edges 1 to 6  edge 7, 8 or 9     edge 10
 core_reset at the lane pin      edges 1 to 5  edge 6 or 7        edge 8
 ==============================  ============  =================  ===============
 
 These figures hold for a reset of at least its minimum length that starts
-while no flush is running. When both resets are released, count from the
-later release and take the larger bound. A reset that starts within ten
-evt_clk cycles after an earlier reset was released waits for the earlier
-handshake to end, and its first accepted sample can then come as late as
-edge 6 in RTL simulation and edge 12 in the worst case.
+while no flush is running. When both resets are asserted, each row holds
+from its own release, and a sample is taken only when both rows allow it.
+A reset that starts within ten evt_clk cycles after an earlier reset was
+released waits for the earlier handshake to end. The first sample accepted
+after an event reset can then come as late as edge 7 in RTL simulation and
+edge 13 in the worst case.
+
+Count the edges of the lane's ``evt_clk`` before ``evt_rst_n`` falls from
+the last edge before the fall (edge 0). A register takes the
+synchronizer's output on edge 1, and the event logic takes the reset on
+edge 2, where writes stop and the flush starts. At nominal clocks the FIFO
+holds at most two entries, and the read side has taken every entry up to
+the sample of edge 0 at least two core cycles (1.78 ns) before it starts
+flushing, with both slots of every sample in one bank (``make
+probe-lane-timing``). Every sample up to edge 0 is therefore processed,
+even when a synchronizer resolves a cycle late. The sample of edge 1, the
+first edge after the fall, and every later sample until the acceptance
+above are ignored.
 
 An accepted sample is written into the FIFO unless the FIFO is full.
 Samples that the lane ignores during a reset and its flush, and entries
@@ -217,20 +230,46 @@ at a frame end (rolling frame)       reaches its bank before that word's clear. 
                                      the old frame are therefore the earlier ones in
                                      arrival order. A pixel's eight words are cleared one
                                      after another, so you must allow one split point
-                                     for each word, not one for each pixel.
+                                     for each word, not one for each pixel. The timing
+                                     of both sides is given below.
 updates of one word up to three      Forwarded from the bank pipeline, so every update
 cycles apart                         counts exactly once.
 events during the reset sweep        Counted, unless the word's clear comes after them,
                                      in which case they are lost with the power-up
                                      contents.
 fit command during the reset sweep   Held in the fit queue and scanned after the sweep,
-                                     which takes about 130 core cycles without events
-                                     and longer under traffic. Its ``fit_credit`` pulse
-                                     comes when its scan starts.
+                                     which ends 130 core cycles after the release of
+                                     ``core_reset`` at the lane pin without events, and
+                                     at most 983 under event input (see the
+                                     specification, section Frame scan and regression
+                                     sums). Its ``fit_credit`` pulse comes when its
+                                     scan starts.
 a transfer and a credit pulse of     Both take effect and the sender's credit count is
 one channel in one cycle (fit or     unchanged. The entry that the receiver frees is
 sum, at either end)                  never the one being filled.
 ===================================  ===================================================
+
+At nominal clocks, an event's bank operation and a scan's clears fall in
+these windows (``make probe-lane-timing``, RTL simulation of the lane at
+twenty phases of evt_clk against core_clk):
+
+========================================  =========================================
+interval                                  core cycles
+========================================  =========================================
+from the evt_clk edge that samples an     9 to 11 core_clk edges later (7.3 to
+event to the edge that registers its      9.1 ns). The most comes with both slots
+bank operation                            valid in consecutive samples. Isolated
+                                          samples take 9 or 10.
+from a scan's ``fit_credit`` pulse to     its eighth clear is taken by the 66th
+the last of its eight clears              core cycle after the pulse with every
+                                          event on the scan's bank at the full
+                                          rate, and by the 34th without events
+sum credit                                the clears do not wait for one. A scan
+                                          starts, and its ``fit_credit`` pulse
+                                          comes, only after the previous command's
+                                          sums were sent, which waits for a sum
+                                          credit.
+========================================  =========================================
 
 Frame ends
 ----------
@@ -281,6 +320,8 @@ waits                                  value counts from the restart.
 CONTROL write clearing RUN             The timer stops where it is and goes on when RUN
                                        is set again. A waiting frame end is still
                                        taken, and commands still work.
+FRAME_PERIOD write at or below the     No request while RUN is 0. A frame end is
+count while RUN is 0                   requested when RUN is set again.
 CONTROL write with RUN and FRAME_END   Both act. The command restarts the timer.
 read of STATUS or FRAME_COUNT in the   Order free. The read returns the value before or
 cycle of a frame end                   after it.
@@ -350,7 +391,8 @@ while ``flux_valid`` is high and       ``flux_valid``, ``flux_last`` and ``flux_
                                        ``flux_ready``, and may be low between words of a
                                        frame
 rate with ``flux_ready`` held high     two words every four core cycles, a frame in 510
-                                       core cycles
+                                       core cycles from the first transfer to the
+                                       last, both counted
 frames                                 whole and in frame order, every word of a frame
                                        from one readout
 core reset                             ``flux_valid`` low from the third core_clk edge
@@ -380,21 +422,31 @@ of 888.9 ps, less 26.7 ps of uncertainty and the 400 ps outside, would make
 the outputs leave within 462 ps of the pin edge, before the port registers
 are even clocked.
 
-The latency at each corner comes from the routed clock tree, which is not
-built yet (the top is placed). The figures below are pending until it is.
-The ISP clock may arrive early by at most the smaller of the outputs' setup
-slack and ``flux_ready``'s hold slack, and late by at most the smaller of
-the outputs' hold slack and ``flux_ready``'s setup slack.
+The register master does the same against ``reg_clk`` for the register
+port's 4.5 ns budgets. The table gives the latency from the clock pin at
+each corner, from the routed clock tree of top run 44 with extracted wires,
+one session a corner, and the window into which your clock must fall. Your
+clock may arrive early by at most the smaller of the outputs' setup slack
+and the inputs' hold slack, and late by at most the smaller of the outputs'
+hold slack and the inputs' setup slack.
 
-==================================  ======  ============  ===========  ===========
-registers                           corner  mean latency  early by at  late by at
-                                                          most         most
-==================================  ======  ============  ===========  ===========
-flux port registers (core_clk)      SS      pending       pending      pending
-flux port registers (core_clk)      FF      pending       pending      pending
-register port registers (reg_clk)   SS      pending       pending      pending
-register port registers (reg_clk)   FF      pending       pending      pending
-==================================  ======  ============  ===========  ===========
+=========  ======  ============  =============  ============  =============
+ports      corner  latency (ps)  early by at    late by at    your clock's
+                                 most (ps)      most (ps)     latency (ps)
+=========  ======  ============  =============  ============  =============
+flux       SS      509.2         61.3           48.7          447.9 to 557.9
+flux       TT      405.4         39.3           60.6          366.1 to 466.0
+flux       FF      348.8         22.3           42.1          326.5 to 390.9
+register   SS      490.6         59.1           205.9         431.5 to 696.5
+register   TT      363.0         33.2           136.9         329.8 to 499.9
+register   FF      287.5         17.4           97.7          270.1 to 385.2
+=========  ======  ============  =============  ============  =============
+
+Every window contains the block's own latency. The narrowest margins are
+the register port's input hold at FF (17.4 ps) and the flux port's input
+hold at FF (22.3 ps). The delivered SDC names the reference register of
+each clock, the register that the constraints take at the mean clock
+arrival. It differs between corners.
 
 Register port
 -------------
@@ -425,7 +477,7 @@ CAL_WINDOW or CAL_DARK during a readout    the third to fifth edge after ``STATU
                                            bit 0 falls
 request held by a core reset               at most the eighth edge after ``core_rst_n``
                                            rises
-first request after reg_rst_n              sampled from the third or fourth edge
+first request after reg_rst_n              sampled from the fourth or fifth edge
                                            after ``reg_rst_n`` rises, then edge 3 as
                                            above
 =========================================  ==============================================
@@ -441,7 +493,9 @@ which the access completed. After a write it is zero.
 Register port and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``reg_ack`` is low from the first reg_clk edge of a register port reset
+A register takes the synchronized ``reg_rst_n`` on the first reg_clk edge
+after the pin falls, and the port takes the reset on the second, so
+``reg_ack`` is low from the second reg_clk edge of a register port reset
 until the reset ends. During a core reset the port acknowledges no new
 request, and its handling of a request depends on how far the request has
 gone.
@@ -465,4 +519,6 @@ A write or a frame-end command that is executed again after a core reset
 takes effect a second time, on state that the reset has cleared. A repeated
 ``CONTROL.FRAME_END`` therefore starts a frame after the reset. A register
 port reset abandons a request in flight, and if the core side had already
-seen it, the core side executes it once without an acknowledge.
+seen it, the core side executes it once without an acknowledge. A request
+first sampled on the edge that registers the reset is forwarded whole and
+then withdrawn, so the core side executes it as you sent it or not at all.

@@ -189,12 +189,17 @@ without a credit, and a receiver never holds more credits than its depth.
 After each core reset the frame scan first clears all 128 words of every bank
 through the clear operation and discards the results, since the bank SRAMs
 power up with arbitrary contents. Fit commands wait in the queue until this
-sweep has finished (about 130 cycles without events, longer under traffic,
-since events have priority for the banks). Events are accepted during the
-sweep, and a count that enters a word before its clear is lost with the
+sweep has finished. Counted from the first core_clk edge that samples
+``core_reset`` low at the lane pin, it ends after 130 cycles without
+events. Events have priority for the banks, so at nominal clocks the sweep
+can take up to 983 cycles under event input. That most was found in RTL
+simulation with both slots of every sample on one pixel, at twenty phases
+between the clocks (``make probe-lane-timing``). Events are accepted during
+the sweep, and a count that enters a word before its clear is lost with the
 power-up data. The lane accepts fit commands and sum credits from the first
 cycle in which ``core_reset`` is low. A fit command for a pixel at or above
-``PIXELS`` returns zero sums.
+``PIXELS`` returns zero sums. An event of a pixel at or above ``PIXELS`` is
+dropped at capture and not counted as lost.
 
 Slope and flux
 --------------
@@ -272,9 +277,13 @@ Resets
 
 There are three active-low asynchronous reset pins: ``core_rst_n``,
 ``evt_rst_n`` (all lanes) and ``reg_rst_n``. Each is asserted asynchronously
-and released through a ``reset_sync`` in its own domain. Every functional
-register uses a synchronous reset from that synchronizer, so that every flop
-has a scan equivalent. In ``test_mode`` the synchronizers are bypassed. The
+and released through a ``reset_sync`` in its own domain. The synchronizer's
+output changes when the pin falls, at any time relative to the clock, so a
+register of the same domain takes it on the next edge before any logic sees
+it (``core_reset_root``, ``reg_reset`` and each lane's ``evt_reset``). Every
+functional register uses a synchronous reset from that register, so that
+every flop has a scan equivalent and all of a domain's registers take the
+reset on one edge. In ``test_mode`` the synchronizers are bypassed. The
 core reset is pipelined from ``clock_reset`` to every lane with equal depth,
 so all lanes leave reset in the same cycle. Data registers that need no
 initial value have no reset.
@@ -300,8 +309,9 @@ evt_rst_n      Clears each lane's capture, FIFO write side and lost-event
                uncounted. The interface specification bounds the flush in
                evt_clk cycles. The core logic keeps running.
 reg_rst_n      Clears the register-port handshake on reg_clk. ``reg_ack`` is
-               low during the reset. A request in flight is abandoned, and
-               the core side completes it if it had started.
+               low from the second reg_clk edge of the reset until it
+               ends. A request in flight is abandoned, and the core side
+               completes it if it had started.
 =============  ==============================================================
 
 The FIFO flush is a handshake, so that a pointer never resolves apart from
@@ -344,7 +354,8 @@ Register map
 ------------
 
 Addresses are word addresses on ``reg_addr[11:0]``. Unmapped addresses read
-zero and ignore writes.
+zero and ignore writes. Bits that the table does not name read 0 and ignore
+writes.
 
 =========  =============  ======  ============================================
 address    name           access  contents
@@ -353,9 +364,11 @@ address    name           access  contents
 0x001      CONTROL        R/W     bit 0 RUN (frame timer runs), reset 0;
                                   bit 1 FRAME_END, write 1 for a frame-end
                                   command, reads 0
-0x002      STATUS         R, W    bit 0 readout running; bit 1 stream busy;
-                                  bit 2 frame end waiting; bits 31:16
-                                  OVERRUN. A write clears OVERRUN.
+0x002      STATUS         R, W    bit 0 readout running; bit 1 stream busy
+                                  (from the buffer's passing to the stream
+                                  until word 255 is transferred); bit 2
+                                  frame end waiting; bits 31:16 OVERRUN. A
+                                  write clears OVERRUN.
 0x003      FRAME_PERIOD   R/W     frame period in core cycles, reset 131,072;
                                   a value below 131,072 is stored as 131,072
 0x004      FLUX_SCALE     R/W     bits 15:0, reset 0x0100

@@ -47,8 +47,11 @@ lane input slew          no pin inside a lane      ``lane_input_slew.py``       
                          over its Liberty slew                                                                 every flat session
                          limit (the kit's
                          Liberty)
-bank landings            no M4 landing of an even  ``bank_landings.tcl``        ``bad_bank_landings.tcl``      the lane's final database and the
-                         multiple of the minimum                                                               banks' LEF pins
+bank landings            each M4.W.3 marker of     ``bank_landings.tcl``        ``bad_bank_landings.tcl``,     the lane's final database, the
+                         the top on a bank                                      ``bad_bank_landings_drc.py``,  banks' LEF pins, the top's final
+                         landing, and no M4                                     ``bad_bank_landings/``         database and ``drc/violations.txt``
+                         landing of an even
+                         multiple of the minimum
                          width off a bank's
                          supply pin (DRC, M4.W.3)
 =======================  ========================  ===========================  =============================  ===================================
@@ -153,8 +156,33 @@ height is an even multiple of the 24 nm minimum width. This check stands in
 for the top's DRC on those landings. It reads every grid via of the lane's
 final database whose M4 landing has such a height, and fails unless each lies
 inside one of a bank's M4 supply pins on the same net, where the drawn layout
-merges it into the pin. Its bad case copies one of the banks' grid vias
-20 um toward the lane's middle.
+merges it into the pin.
+
+The check then reads the top's markers from ``drc/violations.txt`` in the
+top's run folder, and places every landing into the top as each lane instance
+is placed and oriented in the top's final database. Each M4.W.3 marker must be
+a vertical edge of one of those landings, or part of one, within 0.5 nm. A
+marker of any other cause fails the check and is listed with its box, so the
+pending M4.W.3 row covers only the landings. The log gives the markers read,
+those on a landing in each lane and those off every landing. Markers of other
+rules are counted and left to sign-off. A missing marker file or database, or
+a line that is not a rule name followed by a box in um, fails the check. A
+file without M4.W.3 markers passes with a note, since nothing is then left
+uncovered, and the pending row has nothing under it.
+
+Sign-off's DRC checks only a sample of the top's windows, so a landing
+outside them is judged by the pin test alone. Without a top database, for example
+before the top is routed, you can run the script with ``LANE_PLACEMENT`` in
+place of ``TOP_DB``: a table with one lane a line, giving its name, the
+lower-left corner of its outline in um and its orientation.
+
+The check has three bad cases. The first copies one of the banks' grid vias
+20 um toward the lane's middle. The second adds one M4.W.3 marker in the top's
+south strip to a copy of the top's markers. The third writes markers on both
+edges of every 50th bank landing of each lane, placed by
+``bad_bank_landings/lanes.tsv`` with OpenDB's own transform, and the same
+marker in the south strip, and runs the check on that table. The second and
+third must fail on that one marker alone.
 
 Latency by sink class
 ---------------------

@@ -117,10 +117,12 @@ $(CHECKS)/lane_utilization.status: scripts/checks/lane_utilization.tcl $(call re
 
 # Check the grid's landings on the lane's banks
 # Sign-off's DRC of the top does not draw the banks inside the lanes'
-# layout, so this check stands in for it there.
-$(CHECKS)/bank_landings.status: scripts/checks/bank_landings.tcl $(call rerun_on,$(LANE_RUN)/layout/final.odb)
+# layout, so this check matches each of its M4.W.3 markers to a landing.
+BANK_LANDING_INPUTS := $(LANE_RUN)/layout/final.odb $(TOP_RUN)/layout/final.odb $(TOP_RUN)/drc/violations.txt
+
+$(CHECKS)/bank_landings.status: scripts/checks/bank_landings.tcl $(call rerun_on,$(BANK_LANDING_INPUTS))
 	$(call run_check,bank landings,$(basename $@),LANE_DB=$(LANE_RUN)/layout/final.odb BANK_MASTER=fakeregfile_128x64 \
-		$(OPENROAD) $<)
+		TOP_DB=$(TOP_RUN)/layout/final.odb MARKERS=$(TOP_RUN)/drc/violations.txt $(OPENROAD) $<)
 
 # Run the bad cases
 # Each check must fail on its bad input, and for the planted reason.
@@ -165,5 +167,15 @@ signoff-bad-cases: $(SLOW_SESSION)/status
 		--sinks $(SLOW_SESSION)/clock_sinks.tsv $(BAD)/latency_table_FF.tsv --out $(BAD)/latency_table.rst,has no sink)
 	LANE_DB=$(LANE_RUN)/layout/final.odb BAD_DB=$(BAD)/bank_landings.odb $(OPENROAD) tests/cases/bad_bank_landings.tcl
 	$(call bad_case,bank_landings,LANE_DB=$(BAD)/bank_landings.odb BANK_MASTER=fakeregfile_128x64 \
+		TOP_DB=$(TOP_RUN)/layout/final.odb MARKERS=$(TOP_RUN)/drc/violations.txt \
 		$(OPENROAD) scripts/checks/bank_landings.tcl,not on a bank pin)
+	$(PYTHON) tests/cases/bad_bank_landings_drc.py --markers $(TOP_RUN)/drc/violations.txt --out $(BAD)/bank_landings_drc.txt
+	$(call bad_case,bank_landings_drc,LANE_DB=$(LANE_RUN)/layout/final.odb BANK_MASTER=fakeregfile_128x64 \
+		TOP_DB=$(TOP_RUN)/layout/final.odb MARKERS=$(BAD)/bank_landings_drc.txt \
+		$(OPENROAD) scripts/checks/bank_landings.tcl,: 1 of [0-9]* M4.W.3 markers lie off every bank landing (first at (20.0 20.0) (20.0 20.096)))
+	LANE_DB=$(LANE_RUN)/layout/final.odb LANE_PLACEMENT=tests/cases/bad_bank_landings/lanes.tsv \
+		BAD_MARKERS=$(BAD)/bank_landings_case.txt $(OPENROAD) tests/cases/bad_bank_landings/markers.tcl
+	$(call bad_case,bank_landings_case,LANE_DB=$(LANE_RUN)/layout/final.odb BANK_MASTER=fakeregfile_128x64 \
+		LANE_PLACEMENT=tests/cases/bad_bank_landings/lanes.tsv MARKERS=$(BAD)/bank_landings_case.txt \
+		$(OPENROAD) scripts/checks/bank_landings.tcl,: 1 of [0-9]* M4.W.3 markers lie off every bank landing (first at (20.0 20.0) (20.0 20.096)))
 	@echo "Every own check failed on its bad case"

@@ -249,9 +249,16 @@ the gates untimed unless you read the gate cells without that condition.
 Pending
 -------
 
+The views, pins and figures in this guide are those of lane run 32 and top
+run 44. Those runs were built from the RTL before the reset registers of
+commit 989b55b, which adds one register to each lane and one to the top, so
+they are not views of the present design; the top has not yet been built on
+it. The reset behaviour described here and in the interface specification
+is that of the present RTL.
+
 This item stands open in sign-off (lane run 32, top run 44); every own
-check passes. The lane is signed off; the top's sign-off ends SIGNOFF OPEN
-on this item alone.
+check passes. The lane of run 32 is signed off; the top's sign-off ends
+SIGNOFF OPEN on this item alone.
 
 ===============================  ============================  ==================================
 item                             figure                        cause
@@ -259,7 +266,9 @@ item                             figure                        cause
 top DRC                          973 M4.W.3 markers in the     the lane grid's M4 landings on the
                                  sampled windows               banks' supply pins, which sign-off
                                                                does not draw at the top; each lies
-                                                               inside a pin of its own net
+                                                               inside a pin of its own net, and
+                                                               the own check now matches each
+                                                               marker to a landing
 ===============================  ============================  ==================================
 
 The block is not signed off. The SRAM timing in the views rests on the

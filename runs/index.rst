@@ -56,6 +56,7 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 42   top    GDS, sign-off       +21.2        0         +13.2     0         0        33,912       5,615
 43   top    GDS, sign-off       +17.4        0         +11.1     0         0        33,900       5,612
 44   top    GDS, sign-off       +27.5        0         +11.1     0         0        33,900       5,612
+45   lane   GDS, sign-off       +142.2       0         +5.4      0         0        30,279       4,244
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -150,7 +151,10 @@ through the stage that takes out unloaded clock buffers (commit b732a4d),
 the wide-spacing stage and the finish (``top_routed_tenth.rst``). Run 44 is
 run 43's routed database carried on from that stage through a second
 threshold swap after the clock stages (commit 78bc90c), the wide-spacing
-stage and the finish (``top_routed_eleventh.rst``).
+stage and the finish (``top_routed_eleventh.rst``). Run 45 is the lane
+built again from its synthesis on the RTL of commit 989b55b, with the flow
+of commit b73fc9f, in a new build folder, and run 46 the top on its views
+(``lane_reset_register.rst``).
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -212,6 +216,8 @@ Records
   routed database (run 43)
 - ``top_routed_eleventh.rst``, Top: a second threshold swap after the
   clock stages, and the lanes' views at 0 ps clock slew (run 44)
+- ``lane_reset_register.rst``, Both levels: the registered resets (lane run
+  45, top run 46)
 
 Mutants
 -------

@@ -1,19 +1,19 @@
 name,figure,value
 hfe_lane,bench_cycles,16546
-hfe_lane,cell_area_um2,4238.03
+hfe_lane,cell_area_um2,4243.64
 hfe_lane,core_area_um2,9506.68
 hfe_lane,die_area_um2,9958.2
-hfe_lane,excepted_endpoints,442
+hfe_lane,excepted_endpoints,288
 hfe_lane,exceptions,12
-hfe_lane,hold_slack_ns,0.005275
+hfe_lane,hold_slack_ns,0.00632
 hfe_lane,lane_aspect,0.507129
 hfe_lane,max_delays_ns,4.38889
 hfe_lane,period_ns,0.88889
-hfe_lane,power_mw,35.4269
-hfe_lane,setup_slack_ns,0.135779
-hfe_lane,synth_cells,25928
-hfe_lane,timed_endpoints,21479
-hfe_lane,wire_length_um,141499
+hfe_lane,power_mw,35.4545
+hfe_lane,setup_slack_ns,0.142224
+hfe_lane,synth_cells,25930
+hfe_lane,timed_endpoints,21483
+hfe_lane,wire_length_um,142243
 hfe_top,bench_cycles,100954
 hfe_top,bench_fifo_full_fraction,0.2168
 hfe_top,bench_readout_cycles,43795

@@ -17,6 +17,29 @@ Runs and their records are in `runs/`.
 
 ## State
 
+The RTL now registers each reset synchronizer's output in its own domain
+before any logic sees it (`reg_reset` at the top, `evt_reset` in each
+lane), so that every register of a domain takes an asynchronous reset
+assertion on one edge. The benches' `test=reset_split` runs fail on the RTL
+before that change and pass on it. The layout of this RTL is open:
+
+- Lane run 45 is the lane built again from its synthesis on this RTL
+  (flow of commit b73fc9f), with the core outline kept (68.904 x
+  137.970 um), through the routed SRAM clock offset stage, finish, GDS and
+  views (`runs/lane_reset_register.rst`). Its sign-off with `--record` on
+  commit 1b77928 ended SIGNOFF FAIL with 28 groups passed (setup +142.2 ps
+  at SS, hold +6.3 ps, DRC, LVS, crossings, the bench, mutants and
+  gate-level simulation among them) and one failed: `rebuilt`, since the
+  skew schedule needs the routed top.
+- Top run 46, on lane run 45's views, reached detailed routing with setup
+  +35.7 ps and hold +6.9 ps at global routing and no overflow; it had not
+  finished when this was written. The top's figures below, the hand-off
+  views and the integration guide are still those of top run 44 and lane
+  run 32, built before the change, so they do not describe the present
+  RTL.
+
+The rest of this section describes those earlier runs.
+
 Figures are from the runs named in `runs/index.rst`. Runs 9 and 10 (scan
 flops and chains, placed) were made from commit aa1d953. In the main build
 folder, `make` built lane run 32 through the routed SRAM clock offset stage
@@ -77,10 +100,12 @@ wires together.
 | mutants caught | 26 of 30 and 14 of 20 | lane 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20, survivors listed in `runs/index.rst` | `make ci` |
 
 Closed: RTL of every unit at full size; bit-true model; both testbenches pass
-with the hazard, reset, review, worst-readout and reset-during-readout cases; coverage and mutants
-at both levels in CI; both levels synthesized, scan-stitched, placed,
+with the hazard, reset, review, worst-readout and reset-during-readout cases,
+and the reset split benches pass; coverage and mutants at both levels in CI
+(the figures above are of the present RTL, commit 989b55b). On the earlier
+RTL, both levels were synthesized, scan-stitched, placed,
 clock-tree built, routed and streamed to GDS at 888.9 ps on their designed
-floorplans. The lane is signed off: lane run 32 gave SIGNOFF PASS with
+floorplans, and lane run 32 was signed off: it gave SIGNOFF PASS with
 `--record` on commit 7cb86db and with `--release` on the same build, and
 with `--record` again on the build of commit c630770 and on commit
 44f4a83, the same layout. In top run 44 (`runs/top_routed_eleventh.rst`)
@@ -101,7 +126,11 @@ and the integration guide (`doc/integration.rst`) are built from run 44
 (its pin placement, grid and
 chain lengths are those of runs 37 and 39, on the same floorplan).
 
-Open: the top is not signed off. Its sign-off run ends SIGNOFF OPEN, not
+Open: the present RTL (commit 989b55b) is signed off at neither level. Lane
+run 45 fails only the skew schedule comparison, which waits for the top;
+top run 46 has not finished, and its sign-off, own checks, skew schedule
+and views are still to be made. The rest of this paragraph describes run 44
+on the earlier RTL. The top is not signed off. Its sign-off run ends SIGNOFF OPEN, not
 PASS, on the `tool:` item alone: sign-off's DRC at the top does not draw
 the lanes' SRAM banks as their LEF pins, and finds 973 M4.W.3 markers on
 the lane grid's landings on the banks' supply pins (own check
@@ -118,9 +147,12 @@ coverage and mutants pass again after it:
 | commit | change | report that gave the reason |
 |---|---|---|
 | df1eb22 | the readout arbiter registers the selected entry one cycle after its choice, so that the 16-way slot multiplexer ends at a register | top run 20's sign-off: setup -144.9 ps at SS on the slot select through the entry multiplexer into the slope unit |
+| 989b55b | a register of each domain takes the event and register-port reset synchronizers' outputs before any logic sees them (`evt_reset` in the lane, `reg_reset` at the top) | the reset split benches (`make sim-reset-split`): on the earlier RTL the lane issued an event twice and the register port wrote a value that the master never sent |
 
-The change touches only the top, so the lane's outline stands, and the top's
-floorplan stage gives the same outline. The outlines that the lane's 52%
+The first change touches only the top, so the lane's outline stands, and
+the top's floorplan stage gives the same outline. Since the second, which
+adds one register to the lane, the lane's core is set to the outline below
+rather than sized from its synthesis, which would give the same outline. The outlines that the lane's 52%
 starting utilization gives at this RTL are:
 
 | level | core | die |
@@ -128,8 +160,8 @@ starting utilization gives at this RTL are:
 | `hfe_lane` | 68.904 x 137.970 um | 71.064 x 140.130 um |
 | `hfe_top` | 627.480 x 209.250 um | 630.072 x 211.950 um |
 
-The floorplan stage derives both from the frozen RTL's synthesis, so they
-stay fixed while the RTL is frozen.
+The floorplan stage derived both from the frozen RTL's synthesis; the
+lane's is now fixed in its settings and the top's follows from it.
 
 The lane came 8.8% over its first estimate of 24,000 cells at PIXELS = 64.
 The nearest setting would be PIXELS = 48, at an estimated 23,860 cells, but
@@ -196,7 +228,13 @@ Other open items:
   The lane grid's M4 landings on the banks' supply pins then break
   M4.W.3. Every landing lies inside a supply pin of its own net (own check
   `bank_landings`), and the lane's own DRC windows never fell on a bank in
-  three draws, so the lane's run does not judge them either.
+  three draws, so the lane's run does not judge them either. Since commit
+  1b77928 the own check also matches each of the top's M4.W.3 markers to a
+  landing as its lane is placed in the top, and fails on any other, so that
+  the pending row covers only the landings. It has run only on made cases
+  (`tests/cases/bad_bank_landings`), not yet on a top run's markers, and
+  sign-off's DRC samples the top's windows, so a landing outside them is
+  judged by the pin test alone.
 - The routed repair holds the blocks' tree as special wires through its
   incremental routing, and the router keeps neither the corner spacing to
   the held vias nor the wide spacing at a trunk wire's end. Two later
@@ -264,13 +302,15 @@ what `signoff` does not, and none repeats a check of `signoff`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, coverage and mutants of both levels, the lane through global placement with the flow checks, the early sign-off runs and the floorplan check |
+| `make ci` | the test command: lock, design and bench checks, coverage and mutants of both levels, the reset split benches, the lane through global placement with the flow checks, the early sign-off runs and the floorplan check |
 | `make lane-place`, `make top-place` | synthesis, floorplan, power grid and placement of a level; each stage writes a database under `build/` and reruns only when its inputs' content changes |
 | `make lane-final`, `make lane-views`, `make top-final` | clock tree, SRAM clock offsets, repair, routing, the SRAM clock offsets again on the routed wires, the top's routed repair, fill and GDS of a level, and the lane's LEF and Liberty views for the top, one corner per session |
 | `make skew-schedule` | the skew schedule from the routed databases, into `build/skew_schedule.rst` (`SKEW_SCHEDULE=doc/skew_schedule.rst` writes the committed copy, which sign-off compares with the built one) |
 | `make views` | each level's GDS, LEF, netlist, Liberty and SPEF of each corner and SDC of each mode, under `build/views/` |
 | `make signoff` | `signoff run` on both levels, then the project's own checks (flat timing in sta, insertion delay, skew, offsets, hold-buffer area, SLVT share, lane utilization, clock slew, lane input slew, bank landings), the skew schedule and the scan shift and four-state simulations on the final netlists |
 | `make signoff-bad-cases`, `make gatesim-bad-cases` | each own check and simulation on its bad input, where it must fail |
+| `make sim-reset-split`, `make sim-reset-split-bad` | the reset split benches of the lane and the register port (in `make ci`), and the same on the RTL with the reset synchronizers' outputs unregistered, where both must fail |
+| `make probe-lane-timing` | RTL simulation of the lane at nominal clocks and twenty clock phases, which measures the acceptance, bank-operation and sweep figures of the interface specification; it judges nothing |
 | `make model` | the model's self-test and throughput estimate |
 
 The build folder `build/` may be a link to a cache folder.

@@ -102,7 +102,8 @@ wires together.
 Closed: RTL of every unit at full size; bit-true model; both testbenches pass
 with the hazard, reset, review, worst-readout and reset-during-readout cases,
 and the reset split benches pass; coverage and mutants at both levels in CI
-(the figures above are of the present RTL, commit 989b55b). On the earlier
+(the coverage and mutant figures above are of the present RTL, commit
+989b55b). On the earlier
 RTL, both levels were synthesized, scan-stitched, placed,
 clock-tree built, routed and streamed to GDS at 888.9 ps on their designed
 floorplans, and lane run 32 was signed off: it gave SIGNOFF PASS with

@@ -94,7 +94,7 @@ wires together.
 | Liberty slew limits | none over | lane: none (sign-off); top runs 41 to 44: none at any corner (sign-off; run 39: lane 0's `scan_en` pin at TT and FF), and none inside the lanes in flat timing (own check; run 39: 38 pins of lane 0's `scan_en`) | runs 32, 44 |
 | DRC | clean | lane clean in its sampled windows (runs 25, 32); top runs 41 to 44: the routing check passes (no marker) and the DRC group finds only 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place); run 39 also had 2 M3.S.6 corner-spacing markers beside the held blocks' tree | runs 32, 44 |
 | scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate; on lane run 32 and top runs 41 to 44 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 44 |
-| updates per core cycle at saturation | 1.6 at least | 1.737 (top bench, `test=saturation`) | `make ci` |
+| updates per core cycle at saturation | 1.6 at least | 1.743 (top bench, `test=saturation`, on commit 989b55b) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |
 | coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |
 | mutants caught | 26 of 30 and 14 of 20 | lane 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20, survivors listed in `runs/index.rst` | `make ci` |

@@ -164,8 +164,9 @@ edge 2, where writes stop and the flush starts. At nominal clocks the FIFO
 holds at most two entries, and the read side has taken every entry up to
 the sample of edge 0 at least two core cycles (1.78 ns) before it starts
 flushing, with both slots of every sample in one bank (``make
-probe-lane-timing``). Every sample up to edge 0 is therefore processed,
-even when a synchronizer resolves a cycle late. The sample of edge 1, the
+probe-lane-timing``). No sample taken before the fall is discarded, even
+when a synchronizer resolves a cycle late: every sample up to edge 0 is
+processed. The sample of edge 1, the
 first edge after the fall, and every later sample until the acceptance
 above are ignored.
 

@@ -12,10 +12,16 @@
 # track): the insertion delay check missed 600 ps by 7.8 ps.
 #
 # This stage reads the last routed repair's database and takes each net
-# of the repeated trunk whose route has more than two M2 to M3 cuts a pin
-# (a route that leaves its pins and stays up has at most two). It gives
-# each such net guides for one M6 run in the load's row of cells, with an
-# M5 riser in the driver's column and the via stacks down at the pins,
+# of the repeated trunk whose route has an M2 to M3 cut more than 2.7 um
+# (half the straps' pitch) from each of its pins: a route that leaves its
+# pins and stays up has its cuts only where it reaches down to a pin. (In
+# run 46 the third net had 6 such cuts, all within 1.8 um of its load's
+# pin, with its 77 um run on one clear M4 track; an earlier count of two
+# cuts a pin took it, and its routing again came out no better.) It gives
+# each such net guides for one M6 run in the load's or the driver's row
+# of cells, whichever carries less M6 wire of other nets along the run,
+# with an M5 riser in the other end's column and the via stacks down at
+# the pins,
 # where no grid via stands in the way (M6 carries the grid only on its
 # straps, 5.4 um apart), takes its wire off and routes it again in
 # detail with the keep-out strips beside the trunk's other wide wires.
@@ -93,6 +99,37 @@ proc route_profile {net} {
   return [list $cuts $lengths]
 }
 
+# Wire of a layer inside a box, in um, over every net's route
+proc layer_wire_in_box {block layer box} {
+  set length 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    while {[$itr getNextPath $path]} {
+      set path_shape [odb::dbWirePathShape]
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne $layer} {
+          continue
+        }
+        set x0 [expr {max([$shape xMin], [$box xMin])}]
+        set x1 [expr {min([$shape xMax], [$box xMax])}]
+        set y0 [expr {max([$shape yMin], [$box yMin])}]
+        set y1 [expr {min([$shape yMax], [$box yMax])}]
+        if {$x0 < $x1 && $y0 < $y1} {
+          incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+        }
+      }
+    }
+  }
+  return [expr {double($length) / [$block getDbUnitsPerMicron]}]
+}
+
 proc profile_text {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   lassign [route_profile $net] cuts lengths
@@ -101,13 +138,58 @@ proc profile_text {net} {
     lappend parts [format "%s %.1f um" $layer [expr {double([dict get $lengths $layer]) / $dbu}]]
   }
   set m2_cuts [expr {[dict exists $cuts M2] ? [dict get $cuts M2] : 0}]
-  return "[join $parts {, }]; $m2_cuts M2 to M3 cuts"
+  return "[join $parts {, }]; $m2_cuts M2 to M3 cuts, [hop_cuts $net] of them away from the pins"
+}
+
+# M2 to M3 cuts more than 2.7 um from each of the net's pins
+proc hop_cuts {net} {
+  set block [ord::get_db_block]
+  set reach [expr {2.7 * [$block getDbUnitsPerMicron]}]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [iterm_center $iterm]
+  }
+  set count 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set itr [odb::dbWirePathItr]
+  $itr begin $wire
+  set path [odb::dbWirePath]
+  while {[$itr getNextPath $path]} {
+    set path_shape [odb::dbWirePathShape]
+    while {[$itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "M2"} {
+        continue
+      }
+      set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      set near 0
+      foreach pin $pins {
+        lassign $pin px py
+        if {hypot($x - $px, $y - $py) <= $reach} {
+          set near 1
+        }
+      }
+      if {!$near} {
+        incr count
+      }
+    }
+  }
+  return $count
 }
 
 proc hops {net} {
-  lassign [route_profile $net] cuts
-  set m2_cuts [expr {[dict exists $cuts M2] ? [dict get $cuts M2] : 0}]
-  return [expr {$m2_cuts > 2 * [llength [$net getITerms]]}]
+  return [expr {[hop_cuts $net] > 0}]
 }
 
 set ::clock_tree_built 1
@@ -153,8 +235,24 @@ foreach net [$block getNets] {
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
-  # Up from each pin to M5, M5 from the driver's row to the load's, one
-  # M6 run in the load's row
+  # Up from each pin to M5, one M6 run in the row of the load or of the
+  # driver, whichever carries less M6 wire of other nets along the run
+  # (run 46: the load's row of the third net carried 348 um of M6 over
+  # its 77 um, about all its tracks, and the router took the net down to
+  # M2), and an M5 riser in the other end's column
+  set load_row_m6 [layer_wire_in_box $block M6 [guide_box $driver_column $load_row $load_column $load_row]]
+  set driver_row_m6 [layer_wire_in_box $block M6 [guide_box $driver_column $driver_row $load_column $driver_row]]
+  if {$load_row_m6 <= $driver_row_m6} {
+    set run_row $load_row
+    set riser_column $driver_column
+    set run_text "load's row"
+  } else {
+    set run_row $driver_row
+    set riser_column $load_column
+    set run_text "driver's row"
+  }
+  puts [format "Trunk net %s: M6 run in the %s (other nets' M6 wire along the run: %.1f um in the load's row, %.1f um in the driver's)" \
+    [$net getName] $run_text $load_row_m6 $driver_row_m6]
   foreach {column row} [list $driver_column $driver_row $load_column $load_row] {
     set box [guide_box $column $row $column $row]
     add_guide $net M1 M2 $box 1
@@ -162,10 +260,10 @@ foreach net [$block getNets] {
     add_guide $net M3 M4 $box
     add_guide $net M4 M5 $box
   }
-  add_guide $net M5 M5 [guide_box $driver_column $driver_row $driver_column $load_row]
-  add_guide $net M5 M6 [guide_box $driver_column $load_row $driver_column $load_row]
-  add_guide $net M6 M6 [guide_box $driver_column $load_row $load_column $load_row]
-  add_guide $net M5 M6 [guide_box $load_column $load_row $load_column $load_row]
+  add_guide $net M5 M5 [guide_box $riser_column $driver_row $riser_column $load_row]
+  add_guide $net M5 M6 [guide_box $driver_column $run_row $driver_column $run_row]
+  add_guide $net M6 M6 [guide_box $driver_column $run_row $load_column $run_row]
+  add_guide $net M5 M6 [guide_box $load_column $run_row $load_column $run_row]
   odb::dbWire_destroy [$net getWire]
   lappend rerouted $net
 }

@@ -1,0 +1,102 @@
+# Edits of the top's last routed stage, from the sign-off of top run 46
+#
+# The sign-off of top run 46 (commit 18e193c) failed on three items that
+# the flow's stages do not judge as sign-off does (one mode, both corners
+# in one session, and no clock-pin slew limit):
+#
+# - Clock slew at TT, 88.9 ps against 60 ps, at the clock pin of
+#   u_slope_unit/multiplicand_double[3]. The tree builder hung that
+#   register on a net of the column tree's third level
+#   (clknet_3_1__leaf_column_clock_3), beside four leaf buffers and a load
+#   cell, and the register sits 18 um from the driver at the end of a
+#   106 um route, 91 um of it on M2 and M3. The edit moves its clock pin to
+#   the net of the nearest leaf buffer on the same net (3.7 um away), where
+#   the other registers of that column hang, one buffer later.
+# - Hold at FF, -1.7 ps in both modes, into the scan input of
+#   u_slope_unit/accumulator_carry[12] from u_cal_store's
+#   register_read_data[16], whose clock comes 60 ps earlier.
+# - Hold at SS in shift mode, -4.2 ps, from u_register_port/access_done
+#   into the first stage of u_register_port/u_done_sync.
+#
+# Each hold pin gets one buffer in front of it. The stage routes the
+# changed nets as the routed repair does (flow/eco.tcl).
+
+set eco_clock_sinks {
+  {u_slope_unit/multiplicand_double\[3\]$_SDFF_PN0_}
+}
+set eco_hold_pins {
+  {u_slope_unit/accumulator_carry\[12\]$_SDFFE_PP0P_} SI
+  {u_register_port/u_done_sync.first_stage$_DFF_P_} D
+}
+set eco_hold_cell BUFx2_ASAP7_75t_R
+
+proc iterm_xy {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Returns the nets whose pins changed without a cell of theirs changing
+proc eco_edits {block} {
+  global eco_clock_sinks eco_hold_pins eco_hold_cell
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  # The buffers first: the timer's buffering stops on the parasitics
+  # state (EST-0104) once a pin has been moved in the database
+  set count 0
+  foreach {name pin} $eco_hold_pins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+      error "no pin $pin on $name"
+    }
+    set sta_pin [get_pins $name/$pin]
+    if {[llength $sta_pin] != 1} {
+      error "pin $pin of $name not found in the timer"
+    }
+    lassign [iterm_xy [$inst findITerm $pin]] x y
+    incr count
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $sta_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_signoff_hold_$count -net_name eco_signoff_hold_${count}_net
+    puts "Hold buffer eco_signoff_hold_$count ($eco_hold_cell) in front of $name/$pin"
+  }
+  foreach name $eco_clock_sinks {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "no register $name"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    lassign [iterm_xy $clock_pin] x y
+    set best {}
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf_leaf_* [$load getName]]} {
+        continue
+      }
+      lassign [iterm_xy $iterm] lx ly
+      set distance [expr {hypot($lx - $x, $ly - $y)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $load]
+      }
+    }
+    if {![llength $best]} {
+      error "no leaf buffer on the clock net [$net getName] of $name"
+    }
+    lassign $best distance leaf
+    set leaf_net ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set leaf_net [$iterm getNet]
+      }
+    }
+    if {$leaf_net eq "" || $leaf_net eq "NULL"} {
+      error "leaf buffer [$leaf getName] drives no net"
+    }
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+    puts [format "Clock pin of %s moved from %s to %s (leaf buffer %s, %.1f um away)" \
+      $name [$net getName] [$leaf_net getName] [$leaf getName] [expr {$distance / $dbu}]]
+    lappend nets $net $leaf_net
+  }
+  return $nets
+}

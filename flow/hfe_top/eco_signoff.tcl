@@ -17,6 +17,15 @@
 #   register_read_data[16], whose clock comes 60 ps earlier.
 # - Hold at SS in shift mode, -4.2 ps, from u_register_port/access_done
 #   into the first stage of u_register_port/u_done_sync.
+# - Liberty slew at FF, up to 325.1 ps against 320 ps, at 21 inputs of
+#   u_flux_stream on the net of place12511 (BUFx12, 103 loads, 120 um of
+#   wire over a box of 19 x 11 um, 106 um of it on M2 and M3). The slew is
+#   22.5 ps at the driver and grows along the wire to the loads at the
+#   box's south end (y under 5 um, the driver at 11.6 um). The flow's
+#   slew sizing, on its own extraction with both corners loaded, had read
+#   none over after sizing that driver. The edit gives the loads in the
+#   south half of the box (y at most 6 um) a buffer of their own, of the
+#   driver's cell, placed at their centre.
 #
 # Each hold pin gets one buffer in front of it. The stage routes the
 # changed nets as the routed repair does (flow/eco.tcl).
@@ -29,6 +38,10 @@ set eco_hold_pins {
   {u_register_port/u_done_sync.first_stage$_DFF_P_} D
 }
 set eco_hold_cell BUFx2_ASAP7_75t_R
+# Driver, and the highest load row (um) that goes to the new buffer
+set eco_load_splits {
+  u_flux_stream/place12511 6.0
+}
 
 proc iterm_xy {iterm} {
   set box [$iterm getBBox]
@@ -37,7 +50,7 @@ proc iterm_xy {iterm} {
 
 # Returns the nets whose pins changed without a cell of theirs changing
 proc eco_edits {block} {
-  global eco_clock_sinks eco_hold_pins eco_hold_cell
+  global eco_clock_sinks eco_hold_pins eco_hold_cell eco_load_splits
   set dbu [$block getDbUnitsPerMicron]
   set nets {}
   # The buffers first: the timer's buffering stops on the parasitics
@@ -58,6 +71,45 @@ proc eco_edits {block} {
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
       -buffer_name eco_signoff_hold_$count -net_name eco_signoff_hold_${count}_net
     puts "Hold buffer eco_signoff_hold_$count ($eco_hold_cell) in front of $name/$pin"
+  }
+  set count 0
+  foreach {name y_limit} $eco_load_splits {
+    set driver [$block findInst $name]
+    if {$driver eq "NULL"} {
+      error "no driver $name"
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    set pins {}
+    set loads 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      lassign [iterm_xy $iterm] x y
+      if {$y <= $y_limit * $dbu} {
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+      }
+    }
+    if {![llength $pins]} {
+      error "no load of [$net getName] at or below $y_limit um"
+    }
+    incr count
+    set cell [[$driver getMaster] getName]
+    set n [llength $pins]
+    insert_buffer -buffer_cell $cell -load_pins $pins \
+      -location [list [expr {double($sum_x) / $n / $dbu}] [expr {double($sum_y) / $n / $dbu}]] \
+      -buffer_name eco_signoff_split_$count -net_name eco_signoff_split_${count}_net
+    puts "Split buffer eco_signoff_split_$count ($cell) takes $n of the $loads loads of [$net getName] at or below $y_limit um"
   }
   foreach name $eco_clock_sinks {
     set inst [$block findInst $name]

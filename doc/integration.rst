@@ -8,10 +8,10 @@ power grid inside. You connect its signal pins on the north and south edges
 and its supply on M9, and you clock it from the tier's PLL at its south-west
 corner.
 
-The figures below come from the routed top of run 44 with the routed lane of
-run 32, read from the views that ``make views`` builds from them (build of
-commit b3161b3), unless a figure names run 42, 41, 39 or 37 (pins, grid,
-chains).
+The figures below come from the routed top of run 46 with the routed lane of
+run 45, read from the views that ``make views`` builds from them (build of
+commit cc36c08), unless a figure names another run (pins and grid: run 39,
+on run 37's floorplan, which run 46 keeps).
 The lane is signed off; the top is not, and its open items are listed at
 the end.
 
@@ -92,8 +92,8 @@ corner and the window into which your clock must fall, in its section Flux
 port clock reference. ``make views`` writes these figures again with the
 views.
 
-Inside the block, core_clk reaches the lanes' clock pins 336.7 to 342.8 ps
-after the corner pin at SS and 208.1 to 213.6 ps at FF (top runs 43 and 44). The skew
+Inside the block, core_clk reaches the lanes' clock pins 318.9 to 338.9 ps
+after the corner pin at SS and 194.4 to 210.2 ps at FF (top run 46). The skew
 schedule lists every SRAM clock pin's latency from the corner pin.
 
 Resets
@@ -165,20 +165,19 @@ clock gate and bypasses the reset synchronizers, and you shift at 100 MHz at
 most. Inputs and outputs each have 3 ns outside the block, counted from the
 reference register that the shift SDC names. Every scan flop passes its bit
 on inverted, so a chain of odd length returns the complement of what you
-shifted in. The lengths are those of the routed netlists (lane run 32, top
-run 37; runs 41 to 44's shift simulations pass through the same 45,790 flops in
-all). Each chain is stitched clock gate by clock
-gate, so that a hop between registers behind different gates is rare: 92
-in each lane and 24 at the top.
+shifted in. The lengths are those of the routed netlists (lane run 45, top
+run 46, whose shift simulation passes through all 36 chains, 45,799 flops). Each chain is stitched clock gate by clock
+gate, so that a hop between registers behind different gates is rare: 91
+in each lane and 27 at the top.
 
 ===================  ==========  ============================  ============
 chains               clock       flops                         inverts
 ===================  ==========  ============================  ============
 4l, 4l+1, 4l+2       core_clk    1,455, 1,455 and 1,456        the first two
 (lane l)
-4l+3 (lane l)        evt_clk     544, the last on core_clk     no
+4l+3 (lane l)        evt_clk     545, the last on core_clk     yes
 32, 33, 34           core_clk    2,141, 2,142 and 2,142        the first
-35                   reg_clk     85                            yes
+35                   reg_clk     86                            no
 ===================  ==========  ============================  ============
 
 In functional mode tie ``test_mode`` and ``scan_en`` to 0. The block is timed

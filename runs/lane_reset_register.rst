@@ -119,10 +119,133 @@ the same as before the change (lane 90; top 6, 8 and 103).
 Top run 46
 ----------
 
-The top was started from its synthesis on lane run 45's views at the same
-time. It reached detailed routing in 53 minutes: setup +50.9 ps after
-placement, +26.7 ps after the repair after CTS and +35.7 ps at global
-routing, hold +6.9 ps there, with no overflow. Its detailed routing was
-still running when this record was written; the stages it finishes stay in
-the build folder. Nothing of it is signed off, and the top's sign-off, own
-checks, skew schedule, views and pictures have not been made on this RTL.
+The top was built from its synthesis on lane run 45's views, with the flow
+of commit b73fc9f up to its threshold swap and of commit 4408e93 from the
+trunk stage on (the flow's figures; setup and hold with both corners
+loaded, in the functional mode):
+
+======================================  ==========  ==========  ===========
+stage                                   setup (ps)  hold (ps)   cells
+======================================  ==========  ==========  ===========
+placement                               +50.9       -11.1       29,181
+repair after CTS                        +26.7       +15.0       32,144
+global routing (no overflow)            +35.7       +6.9        33,111
+detailed routing (0 markers)            -8.4        -9.2        33,111
+SRAM clock offsets (no net rerouted)    -8.3        -9.2        33,111
+routed repair, shift mode               (shift)     (shift)     33,271
+routed repair, functional mode          +21.1       -0.6        33,813
+routed repair, setup round              +21.2       -0.6        33,821
+threshold swap (0 swaps)                +21.2       -0.6        33,821
+trunk stage (2 nets on M6)              +21.2       -0.6        33,821
+unloaded clock cells (12 removed)       +18.4       -2.3        33,809
+second threshold swap (50 swaps)        +25.3       -2.3        33,809
+wide-spacing stage (0 nets)             +25.3       -2.3        33,809
+final                                   +25.3       -2.3        33,809
+======================================  ==========  ==========  ===========
+
+Detailed routing took 75 minutes on 8 threads (0 markers at its end), the
+routed repair's three rounds 41, 45 and 25 minutes. The SRAM clock offset
+stage kept every wire: three of the four top SRAMs took BUFx24 in SLVT
+and the fourth stayed, worst pin 14.7 ps off the plan. The shift round
+ended at hold +0.1 ps in shift mode. The functional round found 55 slew
+misses on the routed wires, 53 of them on one net of ``u_flux_stream``;
+the setup round's sizing left none. The hold miss that the flow reads at
+the end, -2.3 ps at FF, is a scan link: ``u_cal_store/register_read_data[16]``
+into the SI pin of ``u_slope_unit/accumulator_carry[12]``, whose clock comes
+60 ps later (302.0 against 362.5 ps). The setup round's hold repair started
+from that endpoint at -0.6 ps, inserted one buffer and estimated +15.0 ps
+for the worst endpoint before routing; on the routed wires the endpoint
+read -0.6 ps again, and -2.3 ps after the unloaded-cell stage. Sign-off judges each mode and corner alone (below).
+
+The trunk stage stopped twice before it ran through:
+
+- With its earlier test (more than two M2 to M3 cuts a pin), it took the
+  third trunk net as well as the first two. That net had 6 cuts, all
+  within 1.8 um of its load's pin, and its 77 um run lay on one clear M4
+  track. Its M6 run in the load's row met that row's M6, 342 um of other
+  nets' wire along the 77 um run, and the router took the net down to M2
+  (36.8 um of M2, 54 cuts). The stage stopped on it.
+- With the M6 run in the less crowded of the driver's and the load's row
+  (the driver's: 72 um of other M6 wire), the net came out on M6 (67.3 um)
+  with 8 cuts near its pins, and the stage stopped again.
+- The test now counts only cuts more than 2.7 um (half the straps' pitch)
+  from each of the net's pins. It takes the first two nets (18 and 28
+  such cuts) and leaves the third and fourth (none). Both came out on M6
+  (76.7 and 76.6 um, 2 cuts each, none away from the pins), with no
+  router marker and no other clock net changed.
+
+The unloaded-cell stage removed the same twelve buffers as in run 43
+(``root_split_core_clock``, its chain of seven and four column feeders),
+and the wide-spacing stage found no net too near a trunk wire.
+
+The routed trunk now reaches the lanes' pins at 318.9 to 338.9 ps at SS
+(run 44: 336.7 to 342.8 ps); lanes 6 and 7 come about 19 ps before lanes 0
+to 3 (the skew schedule, commit 18e193c). Every one of the 68 SRAM clock
+pins lies within 20 ps of its planned offset, and no loop half has
+negative slack.
+
+Sign-off of both levels (commit 18e193c)
+----------------------------------------
+
+With the skew schedule written from the routed top, the lane's sign-off
+with ``--record`` (signoff 1.6d, 4 jobs) ran again on lane run 45's
+unchanged layout:
+
+::
+
+  PASS  rebuilt      1 of 1 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS hfe_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures are those of the first run on this layout (setup +142.2 ps,
+hold +6.3 ps, 35.455 mW), and ``runs/signoff.csv`` is unchanged.
+
+The top's first sign-off with ``--record`` (8 jobs), on run 46 as the
+flow above left it, failed three groups:
+
+::
+
+  FAIL  electrical   11 of 13 items passed
+          fail slew/func/FF: 21 pins over; worst u_flux_stream/_0859_/A1 0.3251 ns (at most 0.32) ...
+  FAIL  slack        39 of 42 items passed
+          fail hold/func/FF: -0.001657 ns (at least 0), u_cal_store/register_read_data[16]$_DFFE_PP_/QN
+               to u_slope_unit/accumulator_carry[12]$_SDFFE_PP0P_/SI; 1 of 14380 endpoints miss
+          fail hold/shift/SS: -0.004219 ns (at least 0), u_register_port/access_done$_SDFFE_PP0P_/QN
+               to u_register_port/u_done_sync.first_stage$_DFF_P_/D; 1 of 13942 endpoints miss
+          fail hold/shift/FF: -0.001657 ns ... (the first path again)
+  FAIL  clocks       11 of 13 items passed
+          fail slew/func/TT: 88.873 ps (at most 60), u_slope_unit/multiplicand_double[3]$_SDFF_PN0_/CLK; 1 of 6515 pins over
+
+Every other group that had ended by then passed, among them equivalence,
+the bench, crossings, coverage, gate-level simulation, LVS, the grid,
+parasitics, corners, power, macros, constraints, mutants and IR drop.
+
+What each failure is, read from sign-off's reports and the database:
+
+- The clock pin at 88.9 ps hangs on ``clknet_3_1__leaf_column_clock_3``, a
+  net of the column tree's third level (BUFx12 driver, four leaf buffers,
+  a load cell and this one register). Its route is 106 um, 91 um of it on
+  M2 and M3, and it has been the same since detailed routing; the
+  register sits at its far end. No flow stage limits a register clock
+  pin's slew; sign-off does, at 60 ps at TT.
+- The 21 inputs over their slew limit at FF all hang on
+  ``u_flux_stream/net12511`` (``place12511``, BUFx12, 103 loads): 22.5 ps
+  at the driver and up to 325.1 ps at the loads at the box's south end,
+  along 120 um of wire (106 um of M2 and M3) in a box of 19 x 11 um. The
+  flow's slew sizing had sized that driver and read no pin over on its
+  own extraction with both corners loaded.
+- The hold misses are a scan link whose capture clock comes 60 ps after
+  its launch clock, and the register port's done flag into its
+  synchronizer's first stage in shift mode at SS, which no flow stage
+  times after the shift round.
+
+A routed stage of listed edits, ``eco_signoff`` (``flow/eco_edits.tcl``
+with the list ``flow/hfe_top/eco_signoff.tcl``, commits cec5320 and
+cc36c08), runs after the second threshold swap and before the
+wide-spacing stage. It puts one BUFx2 in front of each hold pin, gives the
+52 loads of ``net12511`` at or below y = 6 um a BUFx12 of their own at
+their centre, and moves the register's clock pin to the nearest leaf
+buffer's net on the same net (3.9 um away), and routes the changed nets as
+the routed repair does.

@@ -20,17 +20,17 @@ hfe_top,bench_readout_cycles,43795
 hfe_top,bench_traffic_end_ns,39625.6
 hfe_top,bench_traffic_start_ns,32188.3
 hfe_top,bench_updates_per_cycle,1.7431
-hfe_top,cell_area_um2,5612.15
+hfe_top,cell_area_um2,5608.93
 hfe_top,core_area_um2,131300
 hfe_top,die_area_um2,133544
-hfe_top,excepted_endpoints,562
+hfe_top,excepted_endpoints,470
 hfe_top,exceptions,14
-hfe_top,hold_slack_ns,0.007369
+hfe_top,hold_slack_ns,0.007336
 hfe_top,max_delays_ns,5.38889
 hfe_top,period_ns,0.88889
-hfe_top,power_mw,319.131
-hfe_top,setup_slack_ns,0.027542
-hfe_top,synth_cells,23796
-hfe_top,timed_endpoints,28620
+hfe_top,power_mw,319.327
+hfe_top,setup_slack_ns,0.025291
+hfe_top,synth_cells,23798
+hfe_top,timed_endpoints,28624
 hfe_top,top_aspect,2.97274
-hfe_top,wire_length_um,724428
+hfe_top,wire_length_um,720265

@@ -48,7 +48,26 @@ if {[file exists $level_routing]} {
 }
 global_route -start_incremental
 source $::env(ECO_EDITS)
+set eco_same_footprint {}
 set edited_nets [eco_edits $block]
+
+# A cell that an edit gave another master of the same footprint (a
+# threshold swap, listed in eco_same_footprint) keeps its place and its
+# wires, so it counts as unchanged below
+foreach name $eco_same_footprint {
+  set inst [$block findInst $name]
+  lassign [dict get $before $name] master x y
+  set old [[ord::get_db] findMaster $master]
+  set new [$inst getMaster]
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] || [$old getSite] ne [$new getSite]} {
+    error "$name went from $master to [$new getName], another footprint"
+  }
+  if {[list {*}[$inst getLocation]] ne [list $x $y]} {
+    error "$name moved in its swap"
+  }
+  dict set before $name [list [$new getName] $x $y]
+  puts "$name swapped from $master to [$new getName] in place, wires kept"
+}
 
 # Put new cells inside a region into its group, since the detailed
 # placer keeps every other cell out of a region

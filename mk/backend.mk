@@ -311,8 +311,12 @@ $(TOP)/eco_vt_late.odb: $(TOP)/eco_vt_late.key
 # The edits that the top's sign-off asked for and the flow's stages do
 # not make (flow/eco_edits.tcl with the list flow/hfe_top/eco_signoff.tcl):
 # in run 46 a register clock pin over the clock slew limit at TT, moved to
-# a leaf buffer's net, and two hold misses of under 5 ps that sign-off
-# reads one mode and corner at a time, each mended by one buffer.
+# a leaf buffer's net, two hold misses of under 5 ps that sign-off reads
+# one mode and corner at a time, each mended by one buffer, 21 pins over
+# their slew limit at FF on one net, split, and for the own clock skew
+# check a register on the column tree's second level, moved to a leaf
+# buffer's net, and the trunk buffer of lanes 6 and 7 swapped to RVT in
+# place.
 $(TOP)/eco_signoff.key: $(TOP)/eco_vt_late.odb FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_vt_late.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl \
 		flow/eco_edits.tcl flow/hfe_top/eco_signoff.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl \

@@ -27,11 +27,37 @@
 #   south half of the box (y at most 6 um) a buffer of their own, of the
 #   driver's cell, placed at their centre.
 #
-# Each hold pin gets one buffer in front of it. The stage routes the
-# changed nets as the routed repair does (flow/eco.tcl).
+# Each hold pin gets one buffer in front of it.
+#
+# The own clock skew check on run 46 read 122.4 ps through the hierarchy
+# (limit 100) at SS in flat timing, for two causes:
+#
+# - u_readout_arbiter/sum_credit[7] hangs on a net of the column tree's
+#   second level (clknet_2_3__leaf_column_clock_6, beside six leaf
+#   buffers and a load cell), and its clock came at 456.5 ps, 31.5 ps
+#   before any other register of the top (488.0 ps). Its clock pin goes
+#   to the nearest leaf buffer's net, as above.
+# - The routed trunk reached lanes 6 and 7 at 318.9 and 319.0 ps, 11.4 to
+#   20.0 ps before the other lanes (330.4 to 338.9 ps), so their earliest
+#   registers came at 472.5 ps. Their pins alone hang on
+#   block_clock_core_clock_1_1 (BUFx12f in SLVT). The RVT cell of the same
+#   footprint is 20.4 ps slower at SS on that net (27.0 against 47.4 ps,
+#   rising), and its wires stay as they are. Timed on run 46's final
+#   database with one corner loaded, the swap took the worst setup through
+#   lanes 6 and 7 from +133.4 and +117.3 to +112.0 and +95.9 ps at SS,
+#   and the worst hold into their inputs at FF from +46.7 and +41.5 to
+#   +37.4 and +33.0 ps.
+#
+# The stage routes the changed nets as the routed repair does
+# (flow/eco.tcl).
 
 set eco_clock_sinks {
   {u_slope_unit/multiplicand_double\[3\]$_SDFF_PN0_}
+  {u_readout_arbiter/sum_credit\[7\]$_SDFF_PP0_}
+}
+# Cells given another threshold voltage of their footprint, wires kept
+set eco_vt_swaps {
+  block_clock_core_clock_1_1 BUFx12f_ASAP7_75t_R
 }
 set eco_hold_pins {
   {u_slope_unit/accumulator_carry\[12\]$_SDFFE_PP0P_} SI
@@ -50,7 +76,7 @@ proc iterm_xy {iterm} {
 
 # Returns the nets whose pins changed without a cell of theirs changing
 proc eco_edits {block} {
-  global eco_clock_sinks eco_hold_pins eco_hold_cell eco_load_splits
+  global eco_clock_sinks eco_hold_pins eco_hold_cell eco_load_splits eco_vt_swaps eco_same_footprint
   set dbu [$block getDbUnitsPerMicron]
   set nets {}
   # The buffers first: the timer's buffering stops on the parasitics
@@ -149,6 +175,13 @@ proc eco_edits {block} {
     puts [format "Clock pin of %s moved from %s to %s (leaf buffer %s, %.1f um away)" \
       $name [$net getName] [$leaf_net getName] [$leaf getName] [expr {$distance / $dbu}]]
     lappend nets $net $leaf_net
+  }
+  foreach {name cell} $eco_vt_swaps {
+    if {[$block findInst $name] eq "NULL"} {
+      error "no cell $name"
+    }
+    replace_cell $name $cell
+    lappend eco_same_footprint $name
   }
   return $nets
 }

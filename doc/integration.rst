@@ -8,10 +8,10 @@ power grid inside. You connect its signal pins on the north and south edges
 and its supply on M9, and you clock it from the tier's PLL at its south-west
 corner.
 
-The figures below come from the routed top of run 46 with the routed lane of
+The figures below come from the routed top of run 47 with the routed lane of
 run 45, read from the views that ``make views`` builds from them (build of
-commit cc36c08), unless a figure names another run (pins and grid: run 39,
-on run 37's floorplan, which run 46 keeps).
+commit e959c79), unless a figure names another run (pins and grid: run 39,
+on run 37's floorplan, which run 47 keeps).
 The lane is signed off; the top is not, and its open items are listed at
 the end.
 
@@ -92,8 +92,8 @@ corner and the window into which your clock must fall, in its section Flux
 port clock reference. ``make views`` writes these figures again with the
 views.
 
-Inside the block, core_clk reaches the lanes' clock pins 318.9 to 338.9 ps
-after the corner pin at SS and 194.4 to 210.2 ps at FF (top run 46). The skew
+Inside the block, core_clk reaches the lanes' clock pins 331.8 to 340.8 ps
+after the corner pin at SS and 201.7 to 210.2 ps at FF (top run 47). The skew
 schedule lists every SRAM clock pin's latency from the corner pin.
 
 Resets

@@ -425,7 +425,7 @@ are even clocked.
 
 The register master does the same against ``reg_clk`` for the register
 port's 4.5 ns budgets. The table gives the latency from the clock pin at
-each corner, from the routed clock tree of top run 46 with extracted wires,
+each corner, from the routed clock tree of top run 47 with extracted wires,
 one session a corner, and the window into which your clock must fall. Your
 clock may arrive early by at most the smaller of the outputs' setup slack
 and the inputs' hold slack, and late by at most the smaller of the outputs'
@@ -435,9 +435,9 @@ hold slack and the inputs' setup slack.
 ports      corner  latency (ps)  early by at    late by at    your clock's
                                  most (ps)      most (ps)     latency (ps)
 =========  ======  ============  =============  ============  =============
-flux       SS      501.1         87.3           34.0          413.8 to 535.1
-flux       TT      397.5         50.2           56.0          347.3 to 453.5
-flux       FF      340.9         25.4           39.5          315.5 to 380.4
+flux       SS      501.8         84.8           33.1          417.0 to 534.9
+flux       TT      398.2         48.0           58.0          350.2 to 456.2
+flux       FF      341.6         25.5           39.3          316.1 to 380.9
 register   SS      516.0         58.7           153.1         457.3 to 669.1
 register   TT      381.4         32.5           101.8         348.9 to 483.2
 register   FF      301.7         16.4           71.9          285.3 to 373.6
@@ -445,7 +445,7 @@ register   FF      301.7         16.4           71.9          285.3 to 373.6
 
 Every window contains the block's own latency. The narrowest margins are
 the register port's input hold at FF (16.4 ps) and the flux port's input
-hold at FF (25.4 ps); at SS the flux port may come late by 34.0 ps at most,
+hold at FF (25.5 ps); at SS the flux port may come late by 33.1 ps at most,
 the input setup of ``flux_ready``. The delivered SDC names the reference register of
 each clock, the register that the constraints take at the mean clock
 arrival. It differs between corners.

@@ -249,3 +249,110 @@ wide-spacing stage. It puts one BUFx2 in front of each hold pin, gives the
 their centre, and moves the register's clock pin to the nearest leaf
 buffer's net on the same net (3.9 um away), and routes the changed nets as
 the routed repair does.
+
+Top run 46's second sign-off (commit cc36c08)
+---------------------------------------------
+
+The edits stage's openroad session ended on heap corruption at its exit
+(``corrupted size vs. prev_size in fastbins``) after it had written its
+database and extracted wires. Those files were kept, the stage's second
+session had no net to route, and ``make top-final`` went on from the
+wide-spacing stage (flow figures at the end: setup +25.3 ps, hold
++10.6 ps, 33,812 cells). The top's second sign-off with ``--record``
+(10 jobs) on that build:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  clocks       13 of 13 items passed
+  ERROR routing      5 of 6 items passed
+          error rules: openroad exited with 1: [ERROR DRT-1011] Access odb::Point not found for iterm block_trunk_core_clock_2/A
+  OPEN  drc          3 of 4 items passed
+          fail rule/M4.W.3: 973 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+  SIGNOFF FAIL hfe_top (not signed off): 29 passed; failed: routing; open: drc
+
+The four edits had mended what they were for: setup +25.3 ps at SS, hold
++7.3 ps at SS in shift mode and +9.1 ps at FF, no pin over its slew limit,
+no clock pin over 60 ps at TT; 319.33 mW, IR drop 1.19% and 1.10%. A
+second routing run (``--only routing``, its own folder) stopped on the
+same pin.
+
+Read from the databases: in the edits stage's database ten pins of the
+blocks' trunk buffers (``block_trunk_core_clock_1`` and ``_2``,
+``block_clock_core_clock``, ``_0``, ``_0_0``, ``_0_1``, ``_1_0``,
+``_1_1``) named preferred access points that are not points of their own
+master pin; six of them named points of top-level ports on M5 at the die's
+north edge (``block_trunk_core_clock_2/A`` named one of ``evt_data[108]``).
+The detailed router writes every access point of the block anew, but it
+skips the pins of special nets, and the routed stages hold the blocks'
+tree as special nets through their routing. Those pins kept the ids of
+their old points, and the stage's new cells brought new points, so the
+ids came to name others. In the databases of the shift, functional and
+setup rounds and of the trunk, unloaded-cell and threshold stages no pin
+had a point without a master pin, though they hold the same nets. Run
+46's database was not mended by hand.
+
+The own checks on that build passed but one: clock skew, 122.4 ps
+through the hierarchy (limit 100) and 82.9 to 83.0 ps within each lane
+(limit 80). Run 44 read 86.2 and 77.5 ps. Read from the flat timing's
+clock sinks at SS:
+
+- Through the hierarchy, the earliest sink was
+  ``u_readout_arbiter/sum_credit[7]`` at 456.5 ps, 31.5 ps before any
+  other top register (488.0 ps): it hangs on a net of the column tree's
+  second level (``clknet_2_3__leaf_column_clock_6``) beside six leaf
+  buffers. Next came lanes 6 and 7's earliest registers at 472.5 ps,
+  since the trunk reached their pins at 318.9 and 319.0 ps against 330.4
+  to 338.9 ps for the others; their pins alone hang on
+  ``block_clock_core_clock_1_1``. The latest sink is lane 2's
+  ``u_trf/g_row[36].stored_time[2]`` at 578.9 ps.
+- Within each lane the spread is lane run 45's own tree: from
+  ``u_trf/g_row[59].stored_time[10]`` to ``u_trf/g_row[36].stored_time[3]``
+  in every lane. Mending it changes the lane and its views, on which
+  every top stage keys; that was not run.
+
+Bank landings, on the second sign-off's markers: 973 of 973 M4.W.3
+markers on a bank landing, 503 landings carrying one, none off.
+
+Top run 47
+----------
+
+Run 47 is run 46's routed database carried on from its second threshold
+swap through the edits stage of commit e959c79, the wide-spacing stage and
+finish. The stage's list adds two edits for the skew:
+``sum_credit[7]``'s clock pin moves to the nearest leaf buffer's net on
+its net (``clknet_leaf_22_column_clock_6``, 16.9 um away), and
+``block_clock_core_clock_1_1`` goes from BUFx12f in SLVT to RVT in place,
+with its wires kept (20.4 ps slower at SS on that net, read by
+``report_dcalc`` on run 46's final database). Timed there before the
+stage, one corner loaded at a time, the swap took the worst setup through
+lanes 6 and 7 from +133.4 and +117.3 ps to +112.0 and +95.9 ps at SS, and
+the worst hold into their inputs from +46.7 and +41.5 ps to +37.4 and
++33.0 ps at FF; ``sum_credit[7]``'s own paths had +602.7 ps of setup from
+it and +81.1 ps of hold into it at FF.
+
+The stage now takes the preferred access points off the held nets' pins
+before the route (25 pins), and stops if any pin's point is not a point
+of a master pin of its own name after it. That test reads 10 such pins in
+run 46's crashed stage's database and none in its threshold stage's.
+
+The detailed router took 28 minutes (152 markers after its first pass, 0
+after its ninth). The session ended normally, no net stood corner to
+corner with the held wires, no clock net was changed by the routing, and
+the wide-spacing stage found nothing.
+
+======================================  ==========  ==========  ===========
+stage                                   setup (ps)  hold (ps)   cells
+======================================  ==========  ==========  ===========
+second threshold swap (run 46)          +25.3       -2.3        33,809
+edits (6 edits, 0 markers)              +25.3       +8.8        33,812
+wide-spacing stage (0 nets)             +25.3       +8.8        33,812
+final                                   +25.3       +8.8        33,812
+======================================  ==========  ==========  ===========
+
+The skew schedule of run 47 (commit ad36b77) puts lanes 6
+and 7's pins at 340.8 and 340.7 ps at SS (201.8 and 201.7 ps at FF), all
+eight lanes within 9.0 ps (331.8 to 340.8 ps); every one of the 68 SRAM
+clock pins lies within 20 ps of its plan, and no loop half has negative
+slack.

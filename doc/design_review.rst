@@ -282,7 +282,8 @@ architecture plan and the specification only.
      - The limit is judged on the latest sink at SS with the derates, by
        the own check ``insertion_delay`` on flat timing.
      - own check ``insertion_delay`` (top run 41: 607.8 ps, fails; top
-       run 42: 589.9 ps, passes; top runs 43 and 44: 582.6 ps, pass)
+       run 42: 589.9 ps, passes; top runs 43 and 44: 582.6 ps, pass;
+       lane run 45 with top run 47: 579.2 ps, passes)
    * - D3
      - The lanes' bank offsets have no trunk inside a lane, and the plan
        does not say what feeds their buffers.

@@ -142,18 +142,18 @@ lane   M1 and M2 rails, M5 and M6 straps at 5.4 um, supply pins  M1 to M6
 
 The static IR drop limit of 3% a rail is shared between the levels, since
 their drops add. The two shares take all of it, counted from the bonding
-pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.1 mW at
-TT on the workload (top run 44 sign-off, as in run 43; 319.3 mW in runs 41 and 42).
+pads, so nothing is budgeted for the drop ahead of the pads. The block draws 319.3 mW at
+TT on the workload (top run 47 sign-off).
 
 =====  ======  ===============================  =================
 level  share   measured, VDD and VSS            run
 =====  ======  ===============================  =================
-lane   0.5%    0.32% and 0.31%                  lane run 32
-top    2.5%    1.19% and 1.10%                  top runs 41 to 44
+lane   0.5%    0.35% and 0.33%                  lane run 45
+top    2.5%    1.19% and 1.10%                  top run 47
 =====  ======  ===============================  =================
 
 Both levels meet their share. Adding each level's worst point, the block
-uses at most 1.51% of the 3% on VDD and 1.41% on VSS, counted from the
+uses at most 1.54% of the 3% on VDD and 1.43% on VSS, counted from the
 bonding pads.
 
 Test
@@ -166,7 +166,7 @@ most. Inputs and outputs each have 3 ns outside the block, counted from the
 reference register that the shift SDC names. Every scan flop passes its bit
 on inverted, so a chain of odd length returns the complement of what you
 shifted in. The lengths are those of the routed netlists (lane run 45, top
-run 46, whose shift simulation passes through all 36 chains, 45,799 flops). Each chain is stitched clock gate by clock
+run 47, whose shift simulation passes through all 36 chains, 45,799 flops). Each chain is stitched clock gate by clock
 gate, so that a hop between registers behind different gates is rare: 91
 in each lane and 27 at the top.
 
@@ -248,16 +248,12 @@ the gates untimed unless you read the gate cells without that condition.
 Pending
 -------
 
-The views, pins and figures in this guide are those of lane run 32 and top
-run 44. Those runs were built from the RTL before the reset registers of
-commit 989b55b, which adds one register to each lane and one to the top, so
-they are not views of the present design; the top has not yet been built on
-it. The reset behaviour described here and in the interface specification
-is that of the present RTL.
-
-This item stands open in sign-off (lane run 32, top run 44); every own
-check passes. The lane of run 32 is signed off; the top's sign-off ends
-SIGNOFF OPEN on this item alone.
+The views, pins and figures in this guide are those of lane run 45 and top
+run 47, built from the present RTL. The lane is signed off. The top's
+sign-off ends SIGNOFF OPEN on the item below alone, and the project's own
+skew check misses its limit inside each lane: 83.0 ps between the lane's
+registers, against 80 ps (91.7 ps through the whole block, against 100,
+passes).
 
 ===============================  ============================  ==================================
 item                             figure                        cause

@@ -57,6 +57,8 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 43   top    GDS, sign-off       +17.4        0         +11.1     0         0        33,900       5,612
 44   top    GDS, sign-off       +27.5        0         +11.1     0         0        33,900       5,612
 45   lane   GDS, sign-off       +142.2       0         +5.4      0         0        30,279       4,244
+46   top    GDS, sign-off       +25.3        0         +10.6     0         0        33,812       5,609
+47   top    GDS, sign-off       +25.3        0         +8.8      0         0        33,812       5,609
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -153,8 +155,11 @@ run 43's routed database carried on from that stage through a second
 threshold swap after the clock stages (commit 78bc90c), the wide-spacing
 stage and the finish (``top_routed_eleventh.rst``). Run 45 is the lane
 built again from its synthesis on the RTL of commit 989b55b, with the flow
-of commit b73fc9f, in a new build folder, and run 46 the top on its views
-(``lane_reset_register.rst``).
+of commit b73fc9f, in a new build folder, and run 46 the top on its views,
+carried to its GDS through a stage of listed edits (commits cec5320 and
+cc36c08). Run 47 is run 46's routed database carried on from its second
+threshold swap through that stage with a longer list (commit e959c79), the
+wide-spacing stage and the finish (``lane_reset_register.rst``).
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -217,7 +222,7 @@ Records
 - ``top_routed_eleventh.rst``, Top: a second threshold swap after the
   clock stages, and the lanes' views at 0 ps clock slew (run 44)
 - ``lane_reset_register.rst``, Both levels: the registered resets (lane run
-  45, top run 46)
+  45, top runs 46 and 47)
 
 Mutants
 -------

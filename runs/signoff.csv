@@ -28,9 +28,9 @@ hfe_top,exceptions,14
 hfe_top,hold_slack_ns,0.007336
 hfe_top,max_delays_ns,5.38889
 hfe_top,period_ns,0.88889
-hfe_top,power_mw,319.327
+hfe_top,power_mw,319.322
 hfe_top,setup_slack_ns,0.025291
 hfe_top,synth_cells,23798
 hfe_top,timed_endpoints,28624
 hfe_top,top_aspect,2.97274
-hfe_top,wire_length_um,720265
+hfe_top,wire_length_um,720269

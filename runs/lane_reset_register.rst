@@ -356,3 +356,38 @@ and 7's pins at 340.8 and 340.7 ps at SS (201.8 and 201.7 ps at FF), all
 eight lanes within 9.0 ps (331.8 to 340.8 ps); every one of the 68 SRAM
 clock pins lies within 20 ps of its plan, and no loop half has negative
 slack.
+
+Sign-off of lane run 45 and top run 47 (commit ad36b77)
+--------------------------------------------------------
+
+With the skew schedule of run 47 committed, both levels' sign-off ran
+with ``--record`` (signoff 1.6d; the top with 8 jobs, the lane with 4):
+
+::
+
+  SIGNOFF PASS hfe_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  PASS  routing      6 of 6 items passed, 3777 s
+  OPEN  drc          3 of 4 items passed, 5395 s
+          fail rule/M4.W.3: 973 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+  figures: ... power_mw=319.32 ... setup_slack_ns=0.025291 hold_slack_ns=0.007336 ...
+  SIGNOFF OPEN hfe_top (not signed off): 30 passed; open: drc; not applicable: frozen, antenna, record
+
+The top's routing check now passes. Setup is +25.3 ps at SS, hold +7.3 ps
+at SS in shift mode and +9.1 ps at FF in both modes, IR drop 1.19% on VDD
+and 1.10% on VSS. The drc group's markers are the same 973 M4.W.3 markers
+in 282 windows, all on bank landings (own check ``bank_landings``: 973 of
+973, 503 landings carrying one).
+
+The own checks (``make own-checks``) on that build: flat timing passes in
+both modes at every corner (setup +16.9 ps at SS on
+``u_lane0/u_scan/sum_valid`` into a cloned slot gate's enable, hold
++6.3 ps at FF inside lane 1, +7.3 ps at SS in shift mode); insertion
+delay 579.2 ps at lane 6's ``u_trf/g_row[36].stored_time[2]``; offsets
+within 18.3 ps; hold buffers 5.35%; SLVT 18.4%; lane utilization 52.39%
+to 56.93%; lane input slew and clock-path slew pass. Clock skew fails:
+91.7 ps through the hierarchy passes (run 46: 122.4 ps), but each lane
+reads 82.9 to 83.0 ps against 80. The clock-path slew check reads the
+slowest clock edge of the design at ``u_trf/g_row[36].u_row_gate.u_icg/CLK``
+in each lane (115.8 ps at TT, 120.1 ps at SS), the row whose registers are
+the latest sinks. The scan shift simulation passes through all 36 chains
+(45,799 flops) and the four-state runs pass on the final netlists.

@@ -9,7 +9,7 @@ one flux value, which is streamed to the ISP. The block is built as eight
 hardened lane partitions (`hfe_lane`, 64 pixels each) and the top
 (`hfe_top`), with 36 SRAM macros in all.
 
-![Routed top (runs 43 and 44, the same picture) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
+![Routed top (run 47, with lane run 45) with the eight lanes along the north side, fill left out](runs/pictures/hfe_top_final.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and the design review table is `doc/design_review.rst`.
@@ -17,83 +17,57 @@ Runs and their records are in `runs/`.
 
 ## State
 
-The RTL now registers each reset synchronizer's output in its own domain
-before any logic sees it (`reg_reset` at the top, `evt_reset` in each
-lane), so that every register of a domain takes an asynchronous reset
-assertion on one edge. The benches' `test=reset_split` runs fail on the RTL
-before that change and pass on it. The layout of this RTL is open:
+The RTL registers each reset synchronizer's output in its own domain before
+any logic sees it (`reg_reset` at the top, `evt_reset` in each lane), so
+that every register of a domain takes an asynchronous reset assertion on
+one edge (commit 989b55b). Both levels are laid out on this RTL and
+streamed to GDS (`runs/lane_reset_register.rst`):
 
-- Lane run 45 is the lane built again from its synthesis on this RTL
-  (flow of commit b73fc9f), with the core outline kept (68.904 x
-  137.970 um), through the routed SRAM clock offset stage, finish, GDS and
-  views (`runs/lane_reset_register.rst`). Its sign-off with `--record` on
-  commit 1b77928 ended SIGNOFF FAIL with 28 groups passed (setup +142.2 ps
-  at SS, hold +6.3 ps, DRC, LVS, crossings, the bench, mutants and
-  gate-level simulation among them) and one failed: `rebuilt`, since the
-  skew schedule needs the routed top.
-- Top run 46, on lane run 45's views, reached detailed routing with setup
-  +35.7 ps and hold +6.9 ps at global routing and no overflow; it had not
-  finished when this was written. The top's figures below, the hand-off
-  views and the integration guide are still those of top run 44 and lane
-  run 32, built before the change, so they do not describe the present
-  RTL.
+- Lane run 45: the lane from its synthesis, with the core outline kept
+  (68.904 x 137.970 um), on the flow of commit b73fc9f.
+- Top run 47: the top from its synthesis on lane run 45's views (run 46),
+  on the flow of commit b73fc9f up to its threshold swap and of commit
+  4408e93 from the trunk stage to the second threshold swap, carried on
+  from there through the stage of listed edits (`eco_signoff`) of commit
+  e959c79, the wide-spacing stage and finish. That stage makes the edits
+  that top run 46's first sign-off and own checks asked for: a register
+  clock pin over the clock slew limit and one on the column tree's second
+  level moved to leaf buffers, 21 inputs over their Liberty slew limit on
+  one net split onto a second buffer, two hold misses of 1.7 and 4.2 ps
+  each given a buffer, and lanes 6 and 7's trunk buffer swapped from SLVT
+  to RVT in place, which brings their clock pins 21.8 ps later.
 
-The rest of this section describes those earlier runs.
-
-Figures are from the runs named in `runs/index.rst`. Runs 9 and 10 (scan
-flops and chains, placed) were made from commit aa1d953. In the main build
-folder, `make` built lane run 32 through the routed SRAM clock offset stage
-(flow of commit 23a1362; from its routed database, which is lane run 25's
-built again with the same figures), its views again with a slew limit on
-every input pin (commit f7471c2), and top run 41 on those views: the top
-from its floorplan on the flow of commit a1ee9a3 (the corner region over
-lane 0's pins, SLVT root multiplexers, six root sizes for the column
-groups, hold buffers at the event ports, a corner round in the routed
-repair), carried to its GDS on the flow of commit 8b40a34 (the corner
-round's DRT-1231 retry and the wide-spacing stage;
-`runs/top_routed_eighth.rst`). Top run 42 is run 41's routed database
-carried on from its threshold swap through the trunk stage of commits
-54a5512 and c0d78a4, which routes the repeated clock trunk's two hopping
-nets again on M6, and the wide-spacing stage and finish again
-(`runs/top_routed_ninth.rst`). Top run 43 is run 42's routed database
-carried on from its trunk stage through the stage of commit b732a4d,
-which takes out twelve clock buffers that drove nothing, and the
-wide-spacing stage and finish again (`runs/top_routed_tenth.rst`). Top
-run 44 is run 43's routed database carried on from that stage through a
-second threshold swap after the clock stages (commit 78bc90c), and the
-wide-spacing stage and finish again (`runs/top_routed_eleventh.rst`). The
-skew schedule is from commit f70b473, on run 43's routed clock, which run
-44 did not change (`make skew-schedule` on run 44 wrote the same file).
-The top's whole sign-off run with `--record` ran on commit b3161b3 (run
-44), and the own checks, the simulations, the views and the pictures are
-from that build. The lane's whole sign-off run with
-`--record` was made on the build of commit c630770 and again, SIGNOFF
-PASS, on commit 44f4a83 (the same lane layout, 29 groups passed). Earlier runs are described in their records. `make ci` repeats
-the lane's placement on a clean checkout. SRAM timing rests on
-typical-only Liberty, and the top's sign-off timing rests on the lane's
-abstract; the flat timing check reads both levels' netlists and extracted
-wires together.
+Every figure below is from these two runs, unless it names another. The
+skew schedule (`doc/skew_schedule.rst`) is `make skew-schedule` on them
+(commit ad36b77). The sign-off runs with `--record`: the lane on commit
+ad36b77, SIGNOFF PASS (29 groups); the top on commit ad36b77, SIGNOFF OPEN
+(30 groups passed, drc open on its `tool:` item). The
+own checks, the scan shift and four-state simulations, the views and the
+pictures are from the same build. `make ci` repeats the lane's placement
+on a clean checkout. SRAM timing rests on typical-only Liberty, and the
+top's sign-off timing rests on the lane's abstract; the flat timing check
+reads both levels' netlists and extracted wires together.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup WNS at SS, lane, functional mode | 0 ps or better | +135.8 ps (sign-off) | runs 25, 32 |
-| routed hold, lane, every corner and mode | 0 ps or better | +5.3 ps (sign-off), both modes at every corner | runs 25, 32 |
-| routed setup WNS at SS, top, functional mode | 0 ps or better | +27.5 ps (sign-off; run 43: +17.4 ps); +27.5 ps in flat timing, on the same path (own check; run 43: +3.1 ps) | runs 43, 44 |
-| routed hold, top, every corner and mode | 0 ps or better | +7.4 ps at SS in shift mode, +8.0 ps at FF in both modes; passes in both modes at every corner (sign-off; runs 42 and 43: the same, run 39: +0.6 ps) | runs 43, 44 |
-| lane cells, PIXELS = 64 | about 26,100 placed (the measured size, see the specification's size section) | 26,107 placed (run 9); 30,234 routed, with 3,238 hold buffers (run 25) | runs 9, 25 |
-| top cells of its own | about 23,800 (the measured size) | 23,797 at the floorplan without the 432 port buffers (run 22); 33,900 routed, the 8 lanes and 4 SRAMs among them (runs 43 and 44) | runs 22, 44 |
-| lane utilization | 52% at the start | 52.4% at the floorplan, 56.9% routed (own check) | runs 25, 32 |
-| top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels 8.42 um | runs 39, 41 |
-| SLVT share | 35% of cells at most | 18.5% over all levels, the top's own 9.1% (own check) | runs 32, 44 |
-| hold-buffer area | under 10% of cell area, all levels | 5.31% over all levels (own check; 5.22% in run 39, 9.06% on runs 17 and 22) | runs 32, 44 |
-| core_clk insertion delay | 600 ps from the corner pin | 582.6 ps at the latest sink, a register of lane 2; none over (flat timing at SS; run 42: 589.9 ps, run 41: 607.8 ps with 344 over); the routed trunk reaches the lanes' pins at 336.7 to 342.8 ps (run 42: 344.0 to 350.1 ps), the lanes' registers reach a median of 539.7 ps, the top's slot registers 552.4 ps (latest 576.7 ps) and its other registers 545.3 ps (`latency-table`; the same in run 44, whose clock did not change) | own check, runs 32, 43 and 44 |
-| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | 86.2 ps through the hierarchy (run 39: 95.5 ps), 77.5 ps at most within a lane; the lanes' pins within 6.1 ps at SS (run 39: 9.1 ps) | own check, runs 32 and 44 |
-| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 12.6 ps, the top's `u_cal_window` SRAM; 11.4 ps in run 42; the same in run 44) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`); in run 38 one was off by 20.5 ps | own check, runs 32, 44 |
-| clock-pin slew at TT | 60 ps | lane 57.2 ps, none over (run 23); the lane and top runs 41 to 44 pass in sign-off (top 43.1 ps) | runs 23, 32, 44 |
-| static IR drop | 0.5% lane, 2.5% top | lane 0.32% VDD, 0.31% VSS (run 32); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (runs 41 to 44) | runs 32, 44 |
-| Liberty slew limits | none over | lane: none (sign-off); top runs 41 to 44: none at any corner (sign-off; run 39: lane 0's `scan_en` pin at TT and FF), and none inside the lanes in flat timing (own check; run 39: 38 pins of lane 0's `scan_en`) | runs 32, 44 |
-| DRC | clean | lane clean in its sampled windows (runs 25, 32); top runs 41 to 44: the routing check passes (no marker) and the DRC group finds only 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item, own check `bank_landings` in its place); run 39 also had 2 M3.S.6 corner-spacing markers beside the held blocks' tree | runs 32, 44 |
-| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 544 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 85 reg_clk, stitched by clock gate; on lane run 32 and top runs 41 to 44 the shift simulation through all 36 chains (45,790 flops) and the four-state runs pass | runs 32, 44 |
+| routed setup WNS at SS, lane, functional mode | 0 ps or better | +142.2 ps (sign-off) | run 45 |
+| routed hold, lane, every corner and mode | 0 ps or better | +6.3 ps (sign-off), both modes at every corner | run 45 |
+| routed setup WNS at SS, top, functional mode | 0 ps or better | +25.3 ps (sign-off); +16.9 ps in flat timing, from `u_lane0/u_scan/sum_valid` into a cloned slot gate's enable (own check) | run 47 |
+| routed hold, top, every corner and mode | 0 ps or better | +7.3 ps at SS in shift mode, +9.1 ps at FF in both modes (sign-off); flat timing +6.3 ps at FF in both modes, inside the lanes (own check) | run 47 |
+| lane cells, PIXELS = 64 | about 26,100 placed (the measured size, see the specification's size section) | 26,755 placed, 30,279 routed (run 45); 26,107 placed in run 9 on the frozen RTL | run 45 |
+| top cells of its own | about 23,800 (the measured size) | 29,181 placed with the port buffers and repair, 33,812 routed, the 8 lanes and 4 SRAMs among them (run 47); 23,797 at the floorplan without the 432 port buffers in run 22 | runs 22, 47 |
+| lane utilization | 52% at the start | 52.39% at the floorplan, 56.93% routed (own check) | run 45 |
+| top outline | about 3:1, channels of 10 um at most | 630.1 x 212.0 um (2.97:1), channels 8.42 um | run 47 |
+| SLVT share | 35% of cells at most | 18.4% over all levels; the lane 19.7%, the top's own 9.2% (own check) | runs 45, 47 |
+| hold-buffer area | under 10% of cell area, all levels | 5.35% over all levels; the lane 5.63%, the top's own 3.62% (own check) | runs 45, 47 |
+| core_clk insertion delay | 600 ps from the corner pin | 579.2 ps at the latest sink, a register of lane 6; none over (flat timing at SS); the routed trunk reaches the lanes' pins at 331.8 to 340.8 ps, the lanes' registers reach a median of 534.6 ps, the top's slot registers 544.4 ps (latest 575.0 ps) and its other registers 535.5 ps (`latency-table`) | own check, runs 45, 47 |
+| skew outside scheduled offsets | 100 ps flat, 80 ps in a lane | **missed in the lanes**: 83.0 ps within each lane (82.9 in lanes 1 and 5), from `u_trf/g_row[59].stored_time[10]` to `u_trf/g_row[36].stored_time[3]`; through the hierarchy 91.7 ps, which passes (run 46: 122.4 ps); the lanes' pins within 9.0 ps at SS (own check) | own check, runs 45, 47 |
+| scheduled SRAM offsets | within 20 ps of the plan | all 68 SRAM clock pins within 20 ps (worst error 18.3 ps) after the routed SRAM offset stage at both levels (`doc/skew_schedule.rst`) | own check, runs 45, 47 |
+| clock-pin slew at TT | 60 ps | none over at either level (sign-off's clocks group; run 46: 88.9 ps at one top register before the edits stage) | runs 45, 47 |
+| static IR drop | 0.5% lane, 2.5% top | lane 0.35% VDD, 0.33% VSS (sign-off); top 1.19% VDD, 1.10% VSS with 384 bonding points on each rail (sign-off) | runs 45, 47 |
+| Liberty slew limits | none over | none at either level at any corner (sign-off; run 46: 21 pins at FF on one top net before the edits stage), and none inside the lanes in flat timing (own check) | runs 45, 47 |
+| DRC | clean | lane clean in its sampled windows; top: the routing check passes (no marker), and the DRC group finds only 973 M4.W.3 markers in 282 of 1,408 windows, all on the lane grid's M4 to M5 via landings on the banks' supply pins, which sign-off's DRC does not draw at the top (a `tool:` item; own check `bank_landings` matches all 973 to landings) | runs 45, 47 |
+| scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 545 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 86 reg_clk, stitched by clock gate; the shift simulation through all 36 chains (45,799 flops) and the four-state runs pass on both levels' final netlists | runs 45, 47 |
 | updates per core cycle at saturation | 1.6 at least | 1.743 (top bench, `test=saturation`, on commit 989b55b) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |
 | coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |
@@ -102,42 +76,35 @@ wires together.
 Closed: RTL of every unit at full size; bit-true model; both testbenches pass
 with the hazard, reset, review, worst-readout and reset-during-readout cases,
 and the reset split benches pass; coverage and mutants at both levels in CI
-(the coverage and mutant figures above are of the present RTL, commit
-989b55b). On the earlier
-RTL, both levels were synthesized, scan-stitched, placed,
-clock-tree built, routed and streamed to GDS at 888.9 ps on their designed
-floorplans, and lane run 32 was signed off: it gave SIGNOFF PASS with
-`--record` on commit 7cb86db and with `--release` on the same build, and
-with `--record` again on the build of commit c630770 and on commit
-44f4a83, the same layout. In top run 44 (`runs/top_routed_eleventh.rst`)
-sign-off with `--record` ends SIGNOFF OPEN: 30 groups pass (setup
-+27.5 ps at SS, hold +7.4 ps at SS in shift mode and +8.0 ps at FF in
+(commit 989b55b). Lane run 45 is signed off: SIGNOFF PASS with `--record`
+on commit ad36b77 (29 groups passed). In top run 47 sign-off with
+`--record` on commit ad36b77 ends SIGNOFF OPEN: 30 groups pass
+(setup +25.3 ps at SS, hold +7.3 ps at SS in shift mode and +9.1 ps at FF in
 both modes, electrical with no pin over its slew limit, routing with no
-marker, clock slew, port skew, IR drop, LVS, the bench, equivalence,
-mutants and faults among them), and only the drc group's `tool:` item is
-open, as in runs 41 to 43. Every own check passes on run 44: insertion
-delay (582.6 ps at the latest sink, as in run 43), flat timing in
-both modes at every corner (setup +27.5 ps at SS, +3.1 ps in run 43;
-hold +5.3 ps at FF in both modes), the slew inside the lanes, skew through the hierarchy, the
-scheduled offsets (all 68 SRAM clock pins), the hold-buffer area (5.31%),
-the SLVT share, the lane utilization, the clock-path slew and the bank
-landings, and so do the scan shift simulation through all 36 chains and
-the four-state runs. The skew schedule, the hand-off views (`make views`)
-and the integration guide (`doc/integration.rst`) are built from run 44
-(its pin placement, grid and
-chain lengths are those of runs 37 and 39, on the same floorplan).
+marker, clock slew, port skew, IR drop, LVS, the bench, equivalence and
+mutants among them), and only the drc group's `tool:` item is open. The
+own checks pass but one: flat timing in both modes at every corner,
+insertion delay, the scheduled offsets, hold-buffer area, SLVT share, lane
+utilization, clock-path slew, lane input slew and bank landings pass, and
+so do the scan shift simulation through all 36 chains and the four-state
+runs. The skew schedule, the hand-off views (`make views`) and the
+integration guide (`doc/integration.rst`) are built from lane run 45 and
+top run 47.
 
-Open: the present RTL (commit 989b55b) is signed off at neither level. Lane
-run 45 fails only the skew schedule comparison, which waits for the top;
-top run 46 has not finished, and its sign-off, own checks, skew schedule
-and views are still to be made. The rest of this paragraph describes run 44
-on the earlier RTL. The top is not signed off. Its sign-off run ends SIGNOFF OPEN, not
-PASS, on the `tool:` item alone: sign-off's DRC at the top does not draw
-the lanes' SRAM banks as their LEF pins, and finds 973 M4.W.3 markers on
-the lane grid's landings on the banks' supply pins (own check
-`bank_landings` stands in and passes). See `signoff/pending`,
-`runs/top_routed_eleventh.rst` and `doc/design_review.rst`, fourth round.
-Nothing at the top is signed off.
+Open: the design is not signed off. The top's sign-off ends SIGNOFF OPEN,
+not PASS, on the `tool:` item alone: sign-off's DRC at the top does not
+draw the lanes' SRAM banks as their LEF pins, and finds 973 M4.W.3 markers
+on the lane grid's landings on the banks' supply pins (own check
+`bank_landings` stands in, and matches every marker to a landing). See
+`signoff/pending`, `runs/lane_reset_register.rst` and
+`doc/design_review.rst`, fourth round. The own skew check misses the
+80 ps limit within every lane, by 2.9 to 3.0 ps (83.0 ps; lane run 32:
+77.5 ps). The latest sinks are the registers of `u_trf/g_row[36]`, whose
+row clock gate's clock input has the slowest edge of any clock pin in
+the design (115.8 ps at TT, 120.1 ps at SS in flat timing); sign-off
+limits only register clock pins (60 ps). Mending it changes the lane's
+tree and its views, on which every top stage keys, so that both levels
+would be built again from the lane's clock tree; that was not run.
 
 ### RTL freeze
 
@@ -178,7 +145,7 @@ for size. Both stay within the locked size bars.
 
 Other open items:
 
-- Insertion delay passes with 17.4 ps to spare (582.6 ps at SS, runs 43 and 44)
+- Insertion delay passes with 20.8 ps to spare (579.2 ps at SS, runs 45 and 47)
   only because a routed stage repairs what global routing laid: the global
   router still puts the repeated trunk's first two nets on M4 among the
   top's cell rows, where they hop under the grid's via stacks on M2 and M3
@@ -215,9 +182,10 @@ Other open items:
   +3.1 ps where sign-off read +17.4 ps, on `u_lane2/sum_valid` into a
   cloned slot gate's enable. Since run 44 a second threshold swap after
   the clock stages swaps the cells on every path short of 25 ps on the
-  views (41 cells on 7 paths in run 44), and flat
-  timing reads +27.5 ps at SS, on the same top path as sign-off; flat
-  hold at FF is +5.3 ps, inside the lanes. Writing the views at the top's
+  views (41 cells on 7 paths in run 44). In run 47 flat timing reads
+  +16.9 ps at SS, again on `u_lane0/u_scan/sum_valid` into a cloned slot
+  gate's enable, where sign-off reads +25.3 ps at worst; flat hold at FF
+  is +6.3 ps, inside the lanes. Writing the views at the top's
   slew would take the cause away, but every top stage keys on the views,
   so the top would be built again from its floorplan; that was not run
   (`runs/top_routed_eleventh.rst`). The top's own views carry the same
@@ -232,10 +200,31 @@ Other open items:
   three draws, so the lane's run does not judge them either. Since commit
   1b77928 the own check also matches each of the top's M4.W.3 markers to a
   landing as its lane is placed in the top, and fails on any other, so that
-  the pending row covers only the landings. It has run only on made cases
-  (`tests/cases/bad_bank_landings`), not yet on a top run's markers, and
-  sign-off's DRC samples the top's windows, so a landing outside them is
-  judged by the pin test alone.
+  the pending row covers only the landings. It fails on the made cases
+  (`tests/cases/bad_bank_landings`) and passes on the markers of top run
+  46 (before and after its edits stage) and run 47, 973 of 973 on a
+  landing each time. Sign-off's DRC samples the top's windows, so a
+  landing outside them is judged by the pin test alone.
+- The routed stages hold the blocks' tree as special nets through their
+  detailed routing, and the router then writes every access point of the
+  block anew but leaves the held nets' pins naming their old ones. In top
+  run 46's edits stage those ids came to name other points (top-level
+  ports' among them), the session ended on heap corruption, and sign-off's
+  routing check stopped on them (DRT-1011). The edits stage
+  (`flow/eco_edits.tcl`) now takes those pins' points off before the route
+  and stops on any point not of its own pin afterwards. The routed repair
+  (`flow/eco.tcl`) has the same fault and no such test: mending it changes
+  the key of every routed repair stage, so that run 46 would be routed
+  again from its shift round; that was not run. No pin of its stages'
+  databases in run 46 names a point without a master pin (read from each).
+- Every routed stage of the top still runs in `make`, on every build; in
+  runs 46 and 47 some changed nothing: the first threshold swap made no
+  swap, the SRAM clock offset stage rerouted no net, and the wide-spacing
+  stage found no net too near a trunk wire. None was taken out.
+- The edits stage's list (`flow/hfe_top/eco_signoff.tcl`) names cells,
+  nets and pins of top run 46's routed database, from that run's sign-off
+  and own checks; on another run its names may not exist (the stage then
+  stops) or may not be the cells that need mending.
 - The routed repair holds the blocks' tree as special wires through its
   incremental routing, and the router keeps neither the corner spacing to
   the held vias nor the wide spacing at a trunk wire's end. Two later

@@ -465,12 +465,24 @@ if {[info exists delay_to_first_root]} {
 # tree builder put them, as sinks next to the registers. Their registers
 # come one gate delay late, about 40 ps at SS. Moving the gates up a level
 # loaded the upper nets with up to 96 gates (run 18).
+#
+# A level that sets gate_feed_span feeds its gates in groups by place,
+# each group from a feed buffer at its centre. Hung one by one with four
+# gates a tap at most, the lane's 64 timestamp-row gates overran the taps
+# near them: rows went to taps up to 110 um away, whose long wires slowed
+# every register under those taps by 36 ps, and the gate at their end
+# saw a 120 ps edge at SS. The lane's registers then spread over 83 ps
+# within a lane (lane run 45). A feed buffer puts each group's long wire
+# on its input, driven by a tree buffer, and drives its gates over a few
+# microns; the tap and the feed buffer's size are chosen by timing them.
 set taken {}
 set gate_roots $clock_root_nets
 if {[info exists gate_clone_sinks]} {
   set gate_roots {}
 }
-foreach root $gate_roots {
+
+# Ungated registers of a root and its gates' pins
+proc root_sinks {root} {
   lassign [walk_tree $root] nets sinks
   set register_latencies {}
   set gates {}
@@ -482,19 +494,166 @@ foreach root $gate_roots {
       lappend register_latencies [slow_latency [iterm_name $iterm]]
     }
   }
-  set target [median $register_latencies]
-  puts [format "Clock root %s: %d registers at a median of %.1f ps, %d gates" $root [llength $register_latencies] $target [llength $gates]]
-  foreach gate $gates {
-    set gate_inst [$gate getInst]
-    lassign [walk_tree [[[$gate_inst findITerm GCLK] getNet] getName]] gated_nets gated_sinks
-    set gated_latency [median [lmap iterm $gated_sinks {slow_latency [iterm_name $iterm]}]]
-    set branch_delay [expr {$gated_latency - [slow_latency [iterm_name $gate]]}]
-    set tap [choose_tap $nets [expr {$target - $branch_delay}] [center $gate_inst] taken]
-    set net [$gate getNet]
-    if {$tap ne $net} {
-      $gate disconnect
-      $gate connect $tap
+  return [list $nets $register_latencies $gates]
+}
+
+# Registers behind a list of gate pins
+proc gated_registers {gate_iterms} {
+  set pins {}
+  foreach gate $gate_iterms {
+    lassign [walk_tree [[[[$gate getInst] findITerm GCLK] getNet] getName]] gated_nets gated_sinks
+    foreach iterm $gated_sinks {
+      lappend pins [iterm_name $iterm]
     }
+  }
+  return $pins
+}
+
+if {![info exists gate_feed_span]} {
+  foreach root $gate_roots {
+    lassign [root_sinks $root] nets register_latencies gates
+    set target [median $register_latencies]
+    puts [format "Clock root %s: %d registers at a median of %.1f ps, %d gates" $root [llength $register_latencies] $target [llength $gates]]
+    foreach gate $gates {
+      set gate_inst [$gate getInst]
+      lassign [walk_tree [[[$gate_inst findITerm GCLK] getNet] getName]] gated_nets gated_sinks
+      set gated_latency [median [lmap iterm $gated_sinks {slow_latency [iterm_name $iterm]}]]
+      set branch_delay [expr {$gated_latency - [slow_latency [iterm_name $gate]]}]
+      set tap [choose_tap $nets [expr {$target - $branch_delay}] [center $gate_inst] taken]
+      set net [$gate getNet]
+      if {$tap ne $net} {
+        $gate disconnect
+        $gate connect $tap
+      }
+    }
+  }
+} else {
+  source $flow_dir/gate_balance.tcl
+  set span [expr {round($gate_feed_span * $dbu)}]
+  set feeds {}
+  foreach root $gate_roots {
+    lassign [root_sinks $root] nets register_latencies gates
+    puts [format "Clock root %s: %d registers at a median of %.1f ps, %d gates" $root [llength $register_latencies] \
+      [median $register_latencies] [llength $gates]]
+    if {![llength $gates]} {
+      continue
+    }
+    # Groups by place: no wider than the span, no more than the limit
+    set groups {}
+    foreach group [split_by_size $gates $span] {
+      if {[llength $group] > $gate_feed_limit} {
+        lappend groups {*}[split_group $group [expr {int(ceil(double([llength $group]) / $gate_feed_limit))}]]
+      } else {
+        lappend groups $group
+      }
+    }
+    set index 0
+    foreach group $groups {
+      set xs [lsort -integer [lmap iterm $group {lindex [center [$iterm getInst]] 0}]]
+      set ys [lsort -integer [lmap iterm $group {lindex [center [$iterm getInst]] 1}]]
+      set middle [expr {[llength $group] / 2}]
+      set feed [add_buffer [lindex $gate_feed_buffers 0] gate_feed_${root}_$index [lindex $xs $middle] [lindex $ys $middle]]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect [[$feed findITerm Y] getNet]
+      }
+      [$feed findITerm A] connect [$block findNet $root]
+      dict set feeds [$feed getName] [list $root [gated_registers $group]]
+      incr index
+    }
+    puts "Clock root $root: [llength $gates] gates behind $index feed buffers"
+  }
+
+  # Choose each feed buffer's tap and size
+  # Each pass takes the root's ungated median anew, since the feeds load
+  # the tree, and predicts each pair from the tap's latency, the feed's
+  # own delay (its input to its registers' median, taken at its present
+  # tap) and 1 ps for every 4 um of wire to the tap. The best predicted
+  # pairs of each feed are then timed in place, and the closest kept.
+  # A tap feeds at most gate_feed_taps feeds.
+  set own_delay {}
+  foreach size $gate_feed_buffers {
+    dict for {feed_name entry} $feeds {
+      [$block findInst $feed_name] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    dict for {feed_name entry} $feeds {
+      set registers [lindex $entry 1]
+      dict set own_delay $feed_name $size [expr {[median [lmap pin $registers {slow_latency $pin}]] - [slow_latency $feed_name/A]}]
+    }
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set root_state {}
+    foreach root $gate_roots {
+      lassign [root_sinks $root] nets register_latencies gates
+      set tap_nets {}
+      foreach entry $nets {
+        lassign $entry net latency x y
+        if {[$net getFirstOutput] eq "NULL" || [string match gate_feed_* [$net getName]]} {
+          continue
+        }
+        lappend tap_nets $entry
+      }
+      dict set root_state $root [list $tap_nets [median $register_latencies]]
+    }
+    set taken {}
+    dict for {feed_name entry} $feeds {
+      lassign $entry root registers
+      lassign [dict get $root_state $root] tap_nets target
+      set feed [$block findInst $feed_name]
+      set place [center $feed]
+      set pairs {}
+      foreach tap_entry $tap_nets {
+        lassign $tap_entry net latency x y
+        if {[dict exists $taken [$net getName]] && [dict get $taken [$net getName]] >= $gate_feed_taps} {
+          continue
+        }
+        set distance [expr {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu)}]
+        foreach size $gate_feed_buffers {
+          set predicted [expr {$latency + [dict get $own_delay $feed_name $size] + $distance / 4.0}]
+          lappend pairs [list $net $size [expr {abs($predicted - $target) + $distance / 4.0}]]
+        }
+      }
+      set pairs [lrange [lsort -real -index 2 $pairs] 0 [expr {$gate_feed_trials - 1}]]
+      set input [$feed findITerm A]
+      set best_error 1e9
+      foreach pair $pairs {
+        lassign $pair net size
+        $input disconnect
+        $input connect $net
+        $feed swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+        set error [expr {abs([median [lmap pin $registers {slow_latency $pin}]] - $target)}]
+        if {$error < $best_error} {
+          set best_error $error
+          set best_net $net
+          set best_size $size
+        }
+      }
+      $input disconnect
+      $input connect $best_net
+      $feed swapMaster [[ord::get_db] findMaster $best_size]
+      dict incr taken [$best_net getName]
+    }
+    estimate_parasitics -placement
+    dict for {feed_name entry} $feeds {
+      set feed [$block findInst $feed_name]
+      dict set own_delay $feed_name [[$feed getMaster] getName] \
+        [expr {[median [lmap pin [lindex $entry 1] {slow_latency $pin}]] - [slow_latency $feed_name/A]}]
+    }
+  }
+  foreach root $gate_roots {
+    lassign [root_sinks $root] nets register_latencies gates
+    puts [format "Clock root %s: ungated registers from %.1f to %.1f ps, median %.1f ps" $root \
+      [tcl::mathfunc::min {*}$register_latencies] [tcl::mathfunc::max {*}$register_latencies] [median $register_latencies]]
+  }
+  dict for {feed_name entry} $feeds {
+    lassign $entry root registers
+    set feed [$block findInst $feed_name]
+    set latencies [lmap pin $registers {slow_latency $pin}]
+    puts [format "Feed %s: %d registers from %.1f to %.1f ps, median %.1f ps, from %s through %s" $feed_name \
+      [llength $registers] [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] [median $latencies] \
+      [[[$feed findITerm A] getNet] getName] [[$feed getMaster] getName]]
   }
 }
 estimate_parasitics -placement

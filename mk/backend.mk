@@ -308,34 +308,20 @@ $(TOP)/eco_vt_late.odb: $(TOP)/eco_vt_late.key
 	$(TOP_ENV) ECO_FROM=eco_unloaded ECO_STAGE=eco_vt_late ECO_VT_MARGIN=$(ECO_VT_LATE_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(TOP)/logs/eco_vt_late.log
 
-# The edits that the top's sign-off asked for and the flow's stages do
-# not make (flow/eco_edits.tcl with the list flow/hfe_top/eco_signoff.tcl):
-# in run 46 a register clock pin over the clock slew limit at TT, moved to
-# a leaf buffer's net, two hold misses of under 5 ps that sign-off reads
-# one mode and corner at a time, each mended by one buffer, 21 pins over
-# their slew limit at FF on one net, split, and for the own clock skew
-# check a register on the column tree's second level, moved to a leaf
-# buffer's net, and the trunk buffer of lanes 6 and 7 swapped to RVT in
-# place.
-$(TOP)/eco_signoff.key: $(TOP)/eco_vt_late.odb FORCE
-	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_vt_late.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl \
-		flow/eco_edits.tcl flow/hfe_top/eco_signoff.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl \
-		flow/parasitics.tcl constraints/hfe_top.func.sdc
-
-$(TOP)/eco_signoff.odb: $(TOP)/eco_signoff.key
-	$(TOP_ENV) ECO_FROM=eco_vt_late ECO_STAGE=eco_signoff ECO_SDC=constraints/hfe_top.func.sdc ECO_EDITS=flow/hfe_top/eco_signoff.tcl \
-		$(OPENROAD) flow/eco_edits.tcl 2>&1 | tee $(TOP)/logs/eco_signoff.log
-	$(call corner_round,eco_signoff,constraints/hfe_top.func.sdc,)
-
+# The routed stage of listed edits (flow/eco_edits.tcl with a list of
+# the top's cells, nets and pins) is not part of the build: its list,
+# flow/hfe_top/eco_signoff.tcl, names objects of top run 46's database and
+# runs at commit da9c91e. A layout that sign-off finds short of a limit
+# that no stage repairs gets a list of its own.
 # The metal of other nets nearer than the wide spacing to the trunk's wide
 # wires is routed again (flow/wide_corner.tcl): run 41's functional
 # routed repair left one via stack 71 nm from a trunk wire's end.
-$(TOP)/eco_wide.key: $(TOP)/eco_signoff.odb FORCE
+$(TOP)/eco_wide.key: $(TOP)/eco_vt_late.odb FORCE
 	@$(KEY) $@ $< $(LANE_VIEWS) $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/wide_corner.tcl \
 		flow/trunk_keepout.tcl flow/hold_wires.tcl flow/parasitics.tcl constraints/hfe_top.func.sdc
 
 $(TOP)/eco_wide.odb: $(TOP)/eco_wide.key
-	$(TOP_ENV) ECO_FROM=eco_signoff ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
+	$(TOP_ENV) ECO_FROM=eco_vt_late ECO_STAGE=eco_wide $(OPENROAD) flow/wide_corner.tcl 2>&1 | tee $(TOP)/logs/eco_wide.log
 
 # Top fill, final views and layout stream with the lanes' layout
 top-final: $(TOP)/final.gds

@@ -24,3 +24,13 @@ set hold_margin 15.0
 set routing_adjustment 0.25
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set block_clock_pins {}
+# The clock gates hang on the tree in groups by place, each group at most
+# gate_feed_span um across (half perimeter) and gate_feed_limit gates,
+# behind a feed buffer of one of gate_feed_buffers. A tap feeds at most
+# gate_feed_taps feeds, and gate_feed_trials pairs of tap and size are
+# timed for each feed (clock_offsets.tcl).
+set gate_feed_span 20.0
+set gate_feed_limit 8
+set gate_feed_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set gate_feed_taps 4
+set gate_feed_trials 4

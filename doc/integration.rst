@@ -12,8 +12,11 @@ The figures below come from the routed top of run 47 with the routed lane of
 run 45, read from the views that ``make views`` builds from them (build of
 commit e959c79), unless a figure names another run (pins and grid: run 39,
 on run 37's floorplan, which run 47 keeps).
-The lane is signed off; the top is not, and its open items are listed at
-the end.
+Neither level is signed off: the lane's sign-off passes, but the
+project's own clock skew check fails inside each lane, and the top's
+sign-off is open. The open items are listed at the end. A lane with a new
+clock tree (run 48) is built, and the top on it is not yet; until it is,
+every figure here stays that of lane run 45 and top run 47.
 
 Pins
 ----
@@ -249,11 +252,14 @@ Pending
 -------
 
 The views, pins and figures in this guide are those of lane run 45 and top
-run 47, built from the present RTL. The lane is signed off. The top's
-sign-off ends SIGNOFF OPEN on the item below alone, and the project's own
-skew check misses its limit inside each lane: 83.0 ps between the lane's
+run 47, built from the present RTL. The lane's sign-off passes, the
+top's ends SIGNOFF OPEN on its DRC item below, and the project's own skew
+check misses its limit inside each lane: 83.0 ps between the lane's
 registers, against 80 ps (91.7 ps through the whole block, against 100,
-passes).
+passes). Since the project signs off a level only when its sign-off
+passes and every own check passes, neither level is signed off. Lane run
+48 hangs the lane's clock gates behind feed buffers and reads 45.4 ps
+alone; the block built on it has not been judged.
 
 ===============================  ============================  ==================================
 item                             figure                        cause
@@ -264,6 +270,10 @@ top DRC                          973 M4.W.3 markers in the     the lane grid's M
                                                                inside a pin of its own net, and
                                                                the own check now matches each
                                                                marker to a landing
+lane clock skew                  83.0 ps within each lane      lane run 45's clock gates hung on
+                                 against 80 ps (own check)     taps up to 110 um away; mended in
+                                                               lane run 48, not yet judged on the
+                                                               block
 ===============================  ============================  ==================================
 
 The block is not signed off. The SRAM timing in the views rests on the

@@ -59,6 +59,7 @@ run  level  stage reached       WNS (ps)     TNS (ps)  hold WNS  overflow  DRC  
 45   lane   GDS, sign-off       +142.2       0         +5.4      0         0        30,279       4,244
 46   top    GDS, sign-off       +25.3        0         +10.6     0         0        33,812       5,609
 47   top    GDS, sign-off       +25.3        0         +8.8      0         0        33,812       5,609
+48   lane   GDS                 +135.5       0         +3.7      0         0        30,172       4,238
 ===  =====  ==================  ===========  ========  ========  ========  =======  ===========  ============
 
 Run 1 is the lane's first synthesis and placement on the final floorplan
@@ -159,7 +160,11 @@ of commit b73fc9f, in a new build folder, and run 46 the top on its views,
 carried to its GDS through a stage of listed edits (commits cec5320 and
 cc36c08). Run 47 is run 46's routed database carried on from its second
 threshold swap through that stage with a longer list (commit e959c79), the
-wide-spacing stage and the finish (``lane_reset_register.rst``).
+wide-spacing stage and the finish (``lane_reset_register.rst``). Run 48
+is lane run 45's tree with the clock offsets stage that hangs the clock
+gates behind feed buffers (commit b5db03f), and every later lane stage;
+run 49 is the top from its floorplan on run 48's views
+(``lane_gate_feeds.rst``).
 
 The top's cell count includes the eight lane instances and the four SRAMs
 but not the cells inside the lanes.
@@ -223,6 +228,8 @@ Records
   clock stages, and the lanes' views at 0 ps clock slew (run 44)
 - ``lane_reset_register.rst``, Both levels: the registered resets (lane run
   45, top runs 46 and 47)
+- ``lane_gate_feeds.rst``, Lane clock gates behind feed buffers (lane run
+  48, top run 49)
 
 Mutants
 -------

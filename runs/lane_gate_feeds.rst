@@ -1,0 +1,111 @@
+Lane clock gates behind feed buffers (lane run 48, top run 49)
+==============================================================
+
+The own check ``clock_skew`` on top run 47 read 83.0 ps within each lane
+(82.9 ps in lanes 1 and 5) against the limit of 80 ps, from
+``u_trf/g_row[59].stored_time[10]`` to ``u_trf/g_row[36].stored_time[3]``.
+Lane run 32, before the reset repair, had read 77.5 ps. This record gives
+the cause read from lane run 45's databases, the change to the clock
+offsets stage (commit b5db03f) and lane run 48 built with it. Figures are
+the flow's own unless they name sign-off.
+
+Cause
+-----
+
+The lane's clock gates of the timestamp register file (64 rows, 20
+registers each) drive their registers directly, and the tree builder
+takes each gate as a sink. The clock offsets stage then moved each gate
+to the tree net whose latency, at the net's driver, was nearest the one
+that lands the gate's registers on the median of the ungated registers,
+with 1 ps of cost for every 4 um and four gates a net at most. Read from
+lane run 45's final database (``scratch`` sessions, SS alone, the lane's
+extracted wires):
+
+- The level-four nets near the register file took their four gates each,
+  and the remaining rows went to level-four nets at the lane's south end:
+  ``clknet_4_7_0_core_clk`` (driver at 46.5, 43.2 um) feeds rows 35, 36,
+  45 and 46 at x = 5 to 16 um, y = 113 um, about 110 um of wire, and
+  ``clknet_4_6_0``, ``_4_0_0`` and ``_4_4_0`` do the same for eleven more
+  rows. Those rows' gates see edges of 78 to 120 ps at SS (row 36's
+  120.1 ps) against 26 to 55 ps for the rest, and their registers come
+  last (252.9 ps).
+- The 65th gate found no level-four net free and went to a level-two net,
+  ``clknet_2_3_0_core_clk``: row 59's registers come first (169.9 ps),
+  20 ps before any other register.
+- The long wires load the level-four nets: the ungated registers' median
+  latency went from 205.9 ps after the tree to 242.1 ps after the stage,
+  so that the targets the stage had used no longer held.
+
+The lane alone, timed at SS on its own extracted wires with each SRAM
+clock pin taken at its planned offset, reads 169.9 to 252.9 ps, a spread
+of 83.0 ps, the flat check's figure.
+
+Change
+------
+
+A level that sets ``gate_feed_span`` (the lane: 20 um, at most eight
+gates, ``flow/hfe_lane/backend.tcl``) hangs its clock gates in groups by
+place behind a feed buffer at each group's centre. The stage measures
+each feed's own delay (its input to its registers' median) for BUFx4,
+BUFx8 and BUFx12, and then in three passes, with the ungated median taken
+anew each pass, predicts each pair of tree net and size and times the
+best four pairs in place, keeping the closest; a net feeds at most four
+feeds. The top clones its gates by place and does not use this part of
+the stage.
+
+Trials of the stage alone on lane run 45's tree (scratch folders, the
+stage's own timing on placement parasitics at SS):
+
+==============================  ==================  ====================
+stage version                   registers (ps)      spread (ps)
+==============================  ==================  ====================
+run 45's stage                  200.4 to 284.1      83.7
+feeds, two feeds a net          feeds 211 to 278    (not read in full)
+feeds, four feeds a net         234.3 to 274.5      40.3
+==============================  ==================  ====================
+
+With two feeds a net the level-two nets filled with single-gate feeds and
+the larger groups went to level-four nets (their registers at 274 to
+278 ps); four a net gave the result kept. The 65 core_clk gates stand
+behind 18 feeds and the 32 event-clock gates behind 4. The stage took
+about 45 minutes on 8 threads, most of it in the trials' timing updates.
+The tree stage's database came out byte for byte equal to run 45's, so
+the kept trial's database stands as run 48's clock offsets stage.
+
+Lane run 48
+-----------
+
+Lane run 48 is lane run 45's placement and tree with the stage above, and
+every later stage of the flow of commit b5db03f:
+
+==================================  ==========  ==========  ===========
+stage                               setup (ps)  hold (ps)   cells
+==================================  ==========  ==========  ===========
+clock offsets                       +138.8      -147.0      27,023
+repair after CTS                    +138.8      +14.3       29,445
+global routing                      +122.7      +4.4        30,172
+detailed routing (0 markers)        +134.4      +2.9        30,172
+SRAM clock offsets                  +135.5      +3.7        30,172
+==================================  ==========  ==========  ===========
+
+Detailed routing took 47 minutes on 8 threads (run 45: 21), 35 passes,
+the last fourteen on 3 to 32 markers, 0 at its end. The SRAM clock offset
+stage swapped the four banks' buffers in place (BUFx24 in SLVT, bank 3
+BUFx16f in SLVT) with no net rerouted; bank 3's pins stand 18.8 ps short
+of the planned 100 ps at SS, inside the 20 ps allowed, and the stage's
+own test reads at most 20.0 ps off the plan.
+
+The lane alone, timed as above on run 48's final database: registers from
+201.5 ps (``u_bank0/read_increment[3]``) to 246.9 ps
+(``u_scan/sum_x_high[5]``, behind the accumulate gate's own tree), a
+spread of 45.4 ps; the gated registers 205.7 to 235.2 ps, the ungated
+201.5 to 246.9 ps. The own check reads this spread from flat timing of
+both levels, which waits for the top built on run 48's views.
+
+Top run 49
+----------
+
+Top run 49 is the top from its floorplan on lane run 48's views, with the
+flow of commit b5db03f, in which the edits stage of top run 47 is no
+longer part of ``make``. It had not reached its end when this record was
+written; its figures and both levels' sign-off follow it.

@@ -37,7 +37,24 @@ streamed to GDS (`runs/lane_reset_register.rst`):
   each given a buffer, and lanes 6 and 7's trunk buffer swapped from SLVT
   to RVT in place, which brings their clock pins 21.8 ps later.
 
-Every figure below is from these two runs, unless it names another. The
+The lane's clock tree has changed since (commit b5db03f): lane run 45 hung
+its timestamp rows' clock gates on tree nets up to 110 um away, and the own
+skew check read 83.0 ps within each lane against 80. The clock offsets
+stage now hangs a lane's clock gates in groups by place behind feed
+buffers, each feed's tap and size chosen by timing them. Lane run 48 is
+built with it to GDS and views: timed alone at SS on its extracted wires,
+its registers spread over 45.4 ps (lane run 45, timed the same way:
+83.0 ps). Top run 49, from its floorplan on lane run 48's views, had not
+reached its end at this commit, so no figure of either level below comes
+from the present flow, and the own checks, the skew schedule and both
+levels' sign-off on lane run 48 are still to be run
+(`runs/lane_gate_feeds.rst`). The edits stage of top run 47
+(`flow/eco_edits.tcl` with the list `flow/hfe_top/eco_signoff.tcl`) is no
+longer part of `make`; its list names objects of top run 46's database and
+runs at commit da9c91e.
+
+Every figure below is from lane run 45 and top run 47, unless it names
+another. The
 skew schedule (`doc/skew_schedule.rst`) is `make skew-schedule` on them
 (commit ad36b77). The sign-off runs with `--record`: the lane on commit
 ad36b77, SIGNOFF PASS (29 groups); the top on commit ad36b77, SIGNOFF OPEN
@@ -76,8 +93,10 @@ reads both levels' netlists and extracted wires together.
 Closed: RTL of every unit at full size; bit-true model; both testbenches pass
 with the hazard, reset, review, worst-readout and reset-during-readout cases,
 and the reset split benches pass; coverage and mutants at both levels in CI
-(commit 989b55b). Lane run 45 is signed off: SIGNOFF PASS with `--record`
-on commit ad36b77 (29 groups passed). In top run 47 sign-off with
+(commit 989b55b). Lane run 45's sign-off ends SIGNOFF PASS with `--record`
+on commit ad36b77 (29 groups passed), but the project's own skew check
+fails inside it, so by the project's definition (SIGNOFF PASS at every
+level and every own check passing) the lane is not signed off. In top run 47 sign-off with
 `--record` on commit ad36b77 ends SIGNOFF OPEN: 30 groups pass
 (setup +25.3 ps at SS, hold +7.3 ps at SS in shift mode and +9.1 ps at FF in
 both modes, electrical with no pin over its slew limit, routing with no
@@ -99,12 +118,13 @@ on the lane grid's landings on the banks' supply pins (own check
 `signoff/pending`, `runs/lane_reset_register.rst` and
 `doc/design_review.rst`, fourth round. The own skew check misses the
 80 ps limit within every lane, by 2.9 to 3.0 ps (83.0 ps; lane run 32:
-77.5 ps). The latest sinks are the registers of `u_trf/g_row[36]`, whose
+77.5 ps), and stands in `signoff/pending` as `clock_skew_within_lane`. The latest sinks are the registers of `u_trf/g_row[36]`, whose
 row clock gate's clock input has the slowest edge of any clock pin in
 the design (115.8 ps at TT, 120.1 ps at SS in flat timing); sign-off
 limits only register clock pins (60 ps). Mending it changes the lane's
 tree and its views, on which every top stage keys, so that both levels
-would be built again from the lane's clock tree; that was not run.
+are built again from the lane's clock tree: lane run 48 is built, and top
+run 49 on it had not reached its end at this commit.
 
 ### RTL freeze
 
@@ -224,7 +244,12 @@ Other open items:
 - The edits stage's list (`flow/hfe_top/eco_signoff.tcl`) names cells,
   nets and pins of top run 46's routed database, from that run's sign-off
   and own checks; on another run its names may not exist (the stage then
-  stops) or may not be the cells that need mending.
+  stops) or may not be the cells that need mending. The stage is out of
+  `make` since commit b5db03f and runs at commit da9c91e; what its edits
+  mended in run 47 (a register clock pin over the clock slew limit, two
+  hold misses under 5 ps, 21 pins over their slew limit on one net, the
+  skew through the hierarchy) is not repaired by any stage, so top run 49
+  may show such misses again.
 - The routed repair holds the blocks' tree as special wires through its
   incremental routing, and the router keeps neither the corner spacing to
   the held vias nor the wide spacing at a trunk wire's end. Two later

@@ -102,6 +102,28 @@ spread of 45.4 ps; the gated registers 205.7 to 235.2 ps, the ungated
 201.5 to 246.9 ps. The own check reads this spread from flat timing of
 both levels, which waits for the top built on run 48's views.
 
+A working sign-off of lane run 48 (signoff 1.6d, 4 jobs, its own output
+folder, without ``--record``) on commit aa21942:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       13 of 13 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  figures: ... power_mw=35.488 ... setup_slack_ns=0.13551 hold_slack_ns=0.003569 ...
+  SIGNOFF PASS hfe_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup is +135.5 ps at SS (``u_issue/issue_pixel[1]`` into row 8's gate
+enable), hold +3.6 ps at FF in both modes, on a scan link
+(``u_bank0/increment_word[59]`` into the scan input of
+``u_trf/g_row[20].stored_time[16]``; run 45: +6.3 ps). Its ``rebuilt``
+item compared the committed skew schedule with the one in the build,
+both still of top run 47 on lane run 45, so it says nothing of run 48.
+Flat timing of top run 47 had read hold inside the lanes no worse than
+the lane alone; a lane hold margin of 3.6 ps leaves less room for the 4
+to 6 ps that flat timing can read worse inside a block.
+
 Top run 49
 ----------
 

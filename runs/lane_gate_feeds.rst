@@ -129,5 +129,19 @@ Top run 49
 
 Top run 49 is the top from its floorplan on lane run 48's views, with the
 flow of commit b5db03f, in which the edits stage of top run 47 is no
-longer part of ``make``. It had not reached its end when this record was
-written; its figures and both levels' sign-off follow it.
+longer part of ``make``. Its figures so far (the flow's, both corners
+loaded, functional mode):
+
+======================================  ==========  ==========  ===========
+stage                                   setup (ps)  hold (ps)   cells
+======================================  ==========  ==========  ===========
+placement                               +42.2       -11.9       29,071
+repair after CTS                        +19.5       +13.9       32,014
+global routing (no overflow)            +18.7       +11.0       32,999
+======================================  ==========  ==========  ===========
+
+(Run 46 on lane run 45's views: +50.9, +26.7 and +35.7 ps.) The trunk
+reaches the eight lanes' pins at 365.2 to 367.8 ps at SS on placement
+parasitics. Detailed routing was running when this record was written;
+the rest of the run, the skew schedule, the own checks and both levels'
+sign-off follow it.

@@ -138,10 +138,13 @@ stage                                   setup (ps)  hold (ps)   cells
 placement                               +42.2       -11.9       29,071
 repair after CTS                        +19.5       +13.9       32,014
 global routing (no overflow)            +18.7       +11.0       32,999
+detailed routing (0 markers)            -23.2       -6.9        32,999
 ======================================  ==========  ==========  ===========
 
 (Run 46 on lane run 45's views: +50.9, +26.7 and +35.7 ps.) The trunk
 reaches the eight lanes' pins at 365.2 to 367.8 ps at SS on placement
-parasitics. Detailed routing was running when this record was written;
-the rest of the run, the skew schedule, the own checks and both levels'
-sign-off follow it.
+parasitics. Detailed routing took 63 minutes on 8 threads (22 passes,
+0 markers at the end); run 46 read -8.4 and -9.2 ps there, which its
+routed repair stages mended. The SRAM clock offset stage was running when
+this record was written; the routed repair and later stages, the skew
+schedule, the own checks and both levels' sign-off follow it.

@@ -145,6 +145,9 @@ detailed routing (0 markers)            -23.2       -6.9        32,999
 reaches the eight lanes' pins at 365.2 to 367.8 ps at SS on placement
 parasitics. Detailed routing took 63 minutes on 8 threads (22 passes,
 0 markers at the end); run 46 read -8.4 and -9.2 ps there, which its
-routed repair stages mended. The SRAM clock offset stage was running when
-this record was written; the routed repair and later stages, the skew
-schedule, the own checks and both levels' sign-off follow it.
+routed repair stages mended. The SRAM clock offset stage then left its
+four top SRAMs within 12.1 ps of the plan (one buffer swapped to SLVT).
+The routed repair's shift round was running when the session's runs were
+stopped, so it and every later stage, the skew schedule, the own checks
+and both levels' sign-off follow from the SRAM clock offset stage's
+database.

@@ -221,12 +221,27 @@ define corner_round
 	exit 1
 endef
 
-$(TOP)/eco_shift.key: $(TOP)/sram_offsets.odb FORCE
-	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/sram_offsets.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl \
+# Registers that the tree builder left on a column tree's inner nets go
+# to the nearest leaf buffer's net (flow/eco_edits.tcl with the rule of
+# flow/branch_sinks.tcl), ahead of the routed repair, which then repairs
+# their paths: in run 49 two of them came 31.7 ps before any other
+# register of the top, and the skew through the hierarchy read 114.2 ps.
+$(TOP)/eco_sinks.key: $(TOP)/sram_offsets.odb FORCE
+	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/sram_offsets.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl \
+		flow/eco_edits.tcl flow/branch_sinks.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl \
+		flow/parasitics.tcl constraints/hfe_top.func.sdc
+
+$(TOP)/eco_sinks.odb: $(TOP)/eco_sinks.key
+	$(TOP_ENV) ECO_FROM=sram_offsets ECO_STAGE=eco_sinks ECO_SDC=constraints/hfe_top.func.sdc ECO_EDITS=flow/branch_sinks.tcl \
+		$(OPENROAD) flow/eco_edits.tcl 2>&1 | tee $(TOP)/logs/eco_sinks.log
+	$(call corner_round,eco_sinks,constraints/hfe_top.func.sdc,)
+
+$(TOP)/eco_shift.key: $(TOP)/eco_sinks.odb FORCE
+	@$(KEY) $@ $< $(LANE_VIEWS) $(TOP)/eco_sinks.spef $(COMMON_SCRIPTS) flow/hfe_top/config.tcl flow/hfe_top/backend.tcl flow/hfe_top/routing.tcl flow/eco.tcl flow/corner_round.tcl flow/trunk_keepout.tcl flow/hold_wires.tcl \
 		flow/parasitics.tcl constraints/hfe_top.shift.sdc "$(ECO_SHIFT_HOLD_MARGIN)" "$(ECO_SHIFT_CORNERS)" "$(ECO_SETUP_MARGIN)"
 
 $(TOP)/eco_shift.odb: $(TOP)/eco_shift.key
-	$(TOP_ENV) CORNERS="$(ECO_SHIFT_CORNERS)" ECO_FROM=sram_offsets ECO_STAGE=eco_shift ECO_MODE=shift ECO_SDC=constraints/hfe_top.shift.sdc \
+	$(TOP_ENV) CORNERS="$(ECO_SHIFT_CORNERS)" ECO_FROM=eco_sinks ECO_STAGE=eco_shift ECO_MODE=shift ECO_SDC=constraints/hfe_top.shift.sdc \
 		ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(TOP)/logs/eco_shift.log
 	$(call corner_round,eco_shift,constraints/hfe_top.shift.sdc,CORNERS="$(ECO_SHIFT_CORNERS)")
 
@@ -308,11 +323,11 @@ $(TOP)/eco_vt_late.odb: $(TOP)/eco_vt_late.key
 	$(TOP_ENV) ECO_FROM=eco_unloaded ECO_STAGE=eco_vt_late ECO_VT_MARGIN=$(ECO_VT_LATE_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		$(OPENROAD) flow/eco_vt.tcl 2>&1 | tee $(TOP)/logs/eco_vt_late.log
 
-# The routed stage of listed edits (flow/eco_edits.tcl with a list of
-# the top's cells, nets and pins) is not part of the build: its list,
-# flow/hfe_top/eco_signoff.tcl, names objects of top run 46's database and
-# runs at commit da9c91e. A layout that sign-off finds short of a limit
-# that no stage repairs gets a list of its own.
+# The routed edits stage (flow/eco_edits.tcl) runs above with a rule
+# (eco_sinks). Its list of top run 47, flow/hfe_top/eco_signoff.tcl, names
+# objects of top run 46's database, is not part of the build and runs at
+# commit da9c91e. A layout that sign-off finds short of a limit that no
+# stage repairs gets a rule or a list of its own.
 # The metal of other nets nearer than the wide spacing to the trunk's wide
 # wires is routed again (flow/wide_corner.tcl): run 41's functional
 # routed repair left one via stack 71 nm from a trunk wire's end.

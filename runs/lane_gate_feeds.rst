@@ -151,3 +151,79 @@ The routed repair's shift round was running when the session's runs were
 stopped, so it and every later stage, the skew schedule, the own checks
 and both levels' sign-off follow from the SRAM clock offset stage's
 database.
+
+Both runs built again
+---------------------
+
+The build folder was gone at the start of the next session, so both runs
+were built again from their synthesis on commit ff02240, on 8 threads.
+Lane run 48 gave the figures of the table above at every stage (placement
+26,755 cells; clock offsets +138.8 and -147.0 ps, 27,023 cells; 18 and 4
+feed buffers; through the SRAM clock offsets +135.5 and +3.7 ps, 30,172
+cells) and the same views, in 2 h 8 min to its views. The SRAM clock
+offset stage's log names two nets routed again (``clknet_0_core_clk`` and
+bank 3's buffer output), since bank 3's BUFx16f has other pins than the
+BUFx24 it replaces; the other three banks' swaps kept their wires. The
+scan shift simulation (4 chains, 4,911 flops) and the four-state run pass
+on its final netlist. A second working sign-off of it (4 jobs, own output
+folder, no ``--record``) gave the figures above (setup +135.5 ps, hold
++3.6 ps, 35.488 mW) and failed only its ``rebuilt`` item, since the build
+held no skew schedule yet.
+
+Top run 49 gave the figures of its table above again through the SRAM
+clock offset stage (placement +42.2 and -11.9 ps, 29,071 cells; detailed
+routing 0 markers, -23.2 and -6.9 ps), in 2 h 6 min from its floorplan.
+
+Preview of the top's routed clock
+---------------------------------
+
+Before the routed repair, the SRAM clock offset stage's database was read
+by a sign-off run of the timing groups alone (``-D layout=sram_offsets
+--only parasitics,slack,electrical,clocks,corners``, 4 jobs, its own
+output folder, no sign-off by its own terms) and flat timing of it with
+the lane's working sign-off, with the own checks of clock skew, insertion
+delay and scheduled offsets (build folder ``own_checks_pre``). Its
+figures are not the finished layout's:
+
+- The clocks group passes (no clock pin over 60 ps at TT); setup misses
+  by 23.2 ps at SS and hold by 6.3 ps at FF, as the flow reads before the
+  routed repair.
+- Within each lane the registers spread over 45.4 to 45.5 ps (limit
+  80 ps), from ``u_bank0/read_increment[3]`` to ``u_scan/sum_x_high[5]``,
+  as the lane alone.
+- Through the hierarchy 114.2 ps (limit 100 ps), from
+  ``u_flux_map/even_flux[4][31]`` (486.6 ps) to
+  ``u_lane0/u_scan/sum_x_high[5]`` (600.8 ps). That register and
+  ``u_frame_control/fit_last[27]`` (487.8 ps) come 31.7 ps before any
+  other register of the top (519.5 ps): both hang on level-two nets of
+  column 6's tree (``clknet_2_1__leaf_column_clock_6`` and
+  ``clknet_2_3__leaf_column_clock_6``, beside 8 and 5 leaf buffers), the
+  cause that run 46's edits list mended by name for
+  ``u_readout_arbiter/sum_credit[7]``. Three more registers hang on such
+  nets in columns 2 and 5.
+- Insertion delay: 10 sinks over 600 ps, the latest 600.8 ps in lane 0.
+  The lanes' latest registers stand at 600.8, 600.6, 599.8 and 598.3 ps
+  in lanes 0 to 3, 585.6 and 584.3 ps in lanes 4 and 5, and 576.1 and
+  575.9 ps in lanes 6 and 7; the top's latest at 599.6 ps (slot
+  registers). The repeated trunk's nets 0, 1 and 3 hop on M2 and M3
+  (18, 28 and 26 cuts away from their pins), which the trunk stage routes
+  again on M6 later in the flow; the blocks' tree nets of lanes 0 to 3
+  hop more than those of lanes 4 to 7 (``block_clock_core_clock_0_out``
+  56 cuts, its repeater's net 28, against 42 and 2 on the other side).
+- Scheduled SRAM offsets: all 68 pins within 18.8 ps of the plan (lane
+  bank 3 at 81.2 to 81.4 ps for 100).
+
+Registers on inner clock nets
+-----------------------------
+
+The routed edits stage (``flow/eco_edits.tcl``) now runs in ``make`` as
+``eco_sinks``, between the SRAM clock offset stage and the routed repair,
+with a rule (``flow/branch_sinks.tcl``) in place of a list: every register
+or latch whose clock pin hangs on a clock net that also feeds leaf
+buffers moves to the nearest of those leaf buffers' nets. The repair
+stages after it then see the moved clocks. On run 49 it moved five
+registers (4.2 to 16.8 um to their leaf buffer) and routed 9 nets again;
+on lane run 48's final database the same rule finds none. Top run 49 goes
+on from its SRAM clock offset stage with this stage, on the flow of the
+commit that adds it; the shift-mode round of the routed repair, which
+had run on the earlier flow, runs again after it.

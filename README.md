@@ -37,21 +37,21 @@ streamed to GDS (`runs/lane_reset_register.rst`):
   each given a buffer, and lanes 6 and 7's trunk buffer swapped from SLVT
   to RVT in place, which brings their clock pins 21.8 ps later.
 
-The lane's clock tree has changed since (commit b5db03f): lane run 45 hung
-its timestamp rows' clock gates on tree nets up to 110 um away, and the own
-skew check read 83.0 ps within each lane against 80. The clock offsets
-stage now hangs a lane's clock gates in groups by place behind feed
-buffers, each feed's tap and size chosen by timing them. Lane run 48 is
-built with it to GDS and views: timed alone at SS on its extracted wires,
-its registers spread over 45.4 ps (lane run 45, timed the same way:
-83.0 ps). Top run 49, from its floorplan on lane run 48's views, had not
-reached its end at this commit, so no figure of either level below comes
-from the present flow, and the own checks, the skew schedule and both
-levels' sign-off on lane run 48 are still to be run
-(`runs/lane_gate_feeds.rst`). The edits stage of top run 47
-(`flow/eco_edits.tcl` with the list `flow/hfe_top/eco_signoff.tcl`) is no
-longer part of `make`; its list names objects of top run 46's database and
-runs at commit da9c91e.
+The clock offsets stage has changed since (commit b5db03f): it hangs a
+lane's clock gates in groups by place behind feed buffers, each feed's tap
+and size chosen by timing them. Lane run 48 is built on it to GDS and
+views; timed alone at SS on its extracted wires, its registers spread over
+45.4 ps. Top run 49, on lane run 48's views, is routed and had reached
+its routed stage that moves registers off the column trees' inner clock
+nets (`flow/branch_sinks.tcl`, ahead of the routed repair) at this commit;
+it is not finished. Lane run 45 and top run 47 are therefore the last
+layouts finished at both levels, no figure below comes from the present
+flow, and the own checks, the skew schedule and both levels' sign-off on
+lane run 48 and top run 49 are still to be run (`runs/lane_gate_feeds.rst`).
+The routed edits stage (`flow/eco_edits.tcl`) now runs in `make` with that
+rule in place of a list; its list of top run 47
+(`flow/hfe_top/eco_signoff.tcl`) names objects of top run 46's database,
+is not part of `make` and runs at commit da9c91e.
 
 Every figure below is from lane run 45 and top run 47, unless it names
 another. The
@@ -117,14 +117,10 @@ on the lane grid's landings on the banks' supply pins (own check
 `bank_landings` stands in, and matches every marker to a landing). See
 `signoff/pending`, `runs/lane_reset_register.rst` and
 `doc/design_review.rst`, fourth round. The own skew check misses the
-80 ps limit within every lane, by 2.9 to 3.0 ps (83.0 ps; lane run 32:
-77.5 ps), and stands in `signoff/pending` as `clock_skew_within_lane`. The latest sinks are the registers of `u_trf/g_row[36]`, whose
-row clock gate's clock input has the slowest edge of any clock pin in
-the design (115.8 ps at TT, 120.1 ps at SS in flat timing); sign-off
-limits only register clock pins (60 ps). Mending it changes the lane's
-tree and its views, on which every top stage keys, so that both levels
-are built again from the lane's clock tree: lane run 48 is built, and top
-run 49 on it had not reached its end at this commit.
+80 ps limit within every lane on lane run 45 and top run 47: 83.0 ps
+(82.9 ps in lanes 1 and 5), and stands in `signoff/pending` as
+`clock_skew_within_lane`. Lane run 48 is built to mend it; the check reads
+flat timing of both levels, so it waits for top run 49's end.
 
 ### RTL freeze
 
@@ -241,15 +237,17 @@ Other open items:
   runs 46 and 47 some changed nothing: the first threshold swap made no
   swap, the SRAM clock offset stage rerouted no net, and the wide-spacing
   stage found no net too near a trunk wire. None was taken out.
-- The edits stage's list (`flow/hfe_top/eco_signoff.tcl`) names cells,
-  nets and pins of top run 46's routed database, from that run's sign-off
-  and own checks; on another run its names may not exist (the stage then
-  stops) or may not be the cells that need mending. The stage is out of
-  `make` since commit b5db03f and runs at commit da9c91e; what its edits
-  mended in run 47 (a register clock pin over the clock slew limit, two
-  hold misses under 5 ps, 21 pins over their slew limit on one net, the
-  skew through the hierarchy) is not repaired by any stage, so top run 49
-  may show such misses again.
+- The edits stage's list of top run 47 (`flow/hfe_top/eco_signoff.tcl`)
+  names cells, nets and pins of top run 46's routed database, from that
+  run's sign-off and own checks; on another run its names may not exist
+  (the stage then stops) or may not be the cells that need mending. The
+  list is out of `make` since commit b5db03f and runs at commit da9c91e.
+  Of what its edits mended in run 47, the registers on the column trees'
+  inner clock nets are now moved by rule (`flow/branch_sinks.tcl`); the
+  clock pin over the clock slew limit, the two hold misses under 5 ps, the
+  21 pins over their slew limit on one net and the lanes 6 and 7 trunk
+  buffer's swap are repaired by no stage by name, so top run 49 may show
+  such misses again.
 - The routed repair holds the blocks' tree as special wires through its
   incremental routing, and the router keeps neither the corner spacing to
   the held vias nor the wide spacing at a trunk wire's end. Two later

@@ -227,3 +227,19 @@ on lane run 48's final database the same rule finds none. Top run 49 goes
 on from its SRAM clock offset stage with this stage, on the flow of the
 commit that adds it; the shift-mode round of the routed repair, which
 had run on the earlier flow, runs again after it.
+
+The stage on run 49 (flow of commit 34bc1a4), both corners loaded,
+functional mode:
+
+======================================  ==========  ==========  ===========
+stage                                   setup (ps)  hold (ps)   cells
+======================================  ==========  ==========  ===========
+registers off inner clock nets          -23.3       -6.5        32,999
+the same after its corner round         -23.2       -6.5        32,999
+======================================  ==========  ==========  ===========
+
+Its first session took 25 minutes and named one net corner to corner
+with the held wires, which its corner round routed again (18 minutes).
+The routed repair's shift round was running when the session's runs
+ended, so it and every later stage, the skew schedule, the own checks and
+both levels' sign-off follow from this stage's database.

@@ -238,7 +238,7 @@ registers off inner clock nets          -23.3       -6.5        32,999
 the same after its corner round         -23.2       -6.5        32,999
 ======================================  ==========  ==========  ===========
 
-Its first session took 25 minutes and named one net corner to corner
+Its first session took about 28 minutes and named one net corner to corner
 with the held wires, which its corner round routed again (18 minutes).
 The routed repair's shift round was running when the session's runs
 ended, so it and every later stage, the skew schedule, the own checks and

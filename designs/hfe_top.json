@@ -34,7 +34,8 @@
       "+test=test_mode +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=stream +seed=7",
       "+test=readout +seed=8",
-      "+test=readout_reset +seed=9"
+      "+test=readout_reset +seed=9",
+      "+test=fit_range +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

@@ -905,3 +905,18 @@ reason = "scan flops are swapped in and the chains stitched after synthesis; the
 [[fault]]
 patch = "tests/cases/readout_pending_reset.patch"
 fails = "bench:run/test=readout_reset,seed=9"
+
+# A slope unit that sets its saturated quotient in the wrong divide phase, or not at all, must fail
+# the run with quotients past 2^32 - 1; one that drops the accumulator's first shift must fail the
+# run with Sx above 2^32.
+[[fault]]
+patch = "tests/cases/slope_saturation_phase.patch"
+fails = "bench:run/test=fit_range,seed=10"
+
+[[fault]]
+patch = "tests/cases/slope_saturation_value.patch"
+fails = "bench:run/test=fit_range,seed=10"
+
+[[fault]]
+patch = "tests/cases/slope_first_shift.patch"
+fails = "bench:run/test=fit_range,seed=10"

@@ -228,10 +228,12 @@ module hfe_top_tb;
   int cross_low [PIXELS];
   int cross_high [PIXELS];
 
-  // Fixed patterns: slot s of a lane repeats its pixel with alternating intervals
+  // Fixed patterns: slot s of a lane repeats its pixel with alternating intervals, with no limit
+  // while its pattern_left is -1, else for that many more events
   int pattern_pixel [LANES][2];
   int pattern_interval [LANES][2][2];
   int pattern_step [LANES][2];
+  int pattern_left [LANES][2];
   bit pattern_on [LANES];
 
   // Pixels with a written calibration, which alone get traffic
@@ -399,8 +401,11 @@ module hfe_top_tb;
     int pixel;
     int phase;
     logic [19:0] time_value;
-    if (!pattern_on[lane]) begin
+    if (!pattern_on[lane] || pattern_left[lane][slot] == 0) begin
       return '0;
+    end
+    if (pattern_left[lane][slot] > 0) begin
+      pattern_left[lane][slot]--;
     end
     pixel = pattern_pixel[lane][slot];
     phase = pattern_step[lane][slot];
@@ -2440,6 +2445,149 @@ module hfe_top_tb;
     end
   endtask
 
+  // Fits at both ends of the slope unit's range in one frame, with FLUX_SCALE at its largest and
+  // dark rates of zero so that no flux clamps at either end:
+  // - steep pixels (even lanes): about 3,000 counts in bin 1, then one count in bin 2 on slot 0's
+  //   pixel, whose quotient passes 2^32 - 1 and saturates, and two on slot 1's, whose quotient
+  //   stays just under 2^32 and takes every quotient bit from the divide;
+  // - wide pixels (odd lanes): about 3,350 counts in each of bins 29 and 31, which put Sx above
+  //   2^32, so that the multiplier's most significant digit of Sx is not zero.
+  // Each pixel's class is checked on its counts before the frame end.
+  task automatic test_fit_range();
+    frame_record frame;
+    int word;
+    int pixel;
+    int steep_saturated [$];
+    int steep_full [$];
+    int wide [$];
+    logic signed [127:0] denominator;
+    logic signed [127:0] numerator;
+    logic signed [127:0] quotient;
+    logic [127:0] sum_x;
+    longint started;
+    bit sending;
+    start_up();
+    check_reset_values();
+    events_off();
+    write_flux_scale(16'hFFFF);
+
+    // One word of each lane, its pixels given their windows, zero dark rates and their patterns
+    for (int lane = 0; lane < LANES; lane++) begin
+      word = 32 * lane + random_below(32);
+      for (int half = 0; half < 2; half++) begin
+        pixel = 2 * word + half;
+        calibration_first[pixel] = lane % 2 == 0 ? 5'd1 : 5'(random_range(12, 29));
+        calibration_last[pixel] = lane % 2 == 0 ? 5'd2 : 5'd31;
+        calibration_dark[pixel] = 16'd0;
+        calibrated[pixel] = 1'b1;
+      end
+      write_register(ADDRESS_CAL_WINDOW + 12'(word), window_word(word));
+      write_register(ADDRESS_CAL_DARK + 12'(word), dark_word(word));
+      for (int slot = 0; slot < 2; slot++) begin
+        pattern_step[lane][slot] = 0;
+        if (lane % 2 == 0) begin
+          pattern_pixel[lane][slot] = 2 * word + slot - 64 * lane;
+          pattern_interval[lane][slot][0] = int'(bin_interval(1));
+          pattern_interval[lane][slot][1] = int'(bin_interval(1));
+          pattern_left[lane][slot] = 3001;
+        end else begin
+          pattern_pixel[lane][slot] = 2 * word + 1 - 64 * lane;
+          pattern_interval[lane][slot][slot] = int'(bin_interval(31));
+          pattern_interval[lane][slot][1 - slot] = int'(bin_interval(29));
+          pattern_left[lane][slot] = 3351;
+        end
+      end
+      if (lane % 2 == 0) begin
+        steep_saturated.push_back(2 * word);
+        steep_full.push_back(2 * word + 1);
+      end else begin
+        wide.push_back(2 * word + 1);
+      end
+      pattern_on[lane] = 1'b1;
+      lane_mode[lane] = TRAFFIC_PATTERN;
+    end
+    refresh_active();
+    check_calibration_sample(2);
+    events_on();
+
+    // Fill, then give the steep pixels their counts in bin 2 while the other slots are idle
+    for (int round = 0; round < 2; round++) begin
+      started = core_cycle;
+      do begin
+        wait_cycles(200);
+        sending = 1'b0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (pattern_left[lane][0] != 0 || pattern_left[lane][1] != 0) begin
+            sending = 1'b1;
+          end
+        end
+        if (core_cycle - started > 20000) begin
+          fail("bench assumption: the pattern slots did not send their events in 20,000 cycles");
+        end
+      end while (sending);
+      if (round == 0) begin
+        for (int lane = 0; lane < LANES; lane += 2) begin
+          for (int slot = 0; slot < 2; slot++) begin
+            pattern_interval[lane][slot][0] = int'(bin_interval(2));
+            pattern_interval[lane][slot][1] = int'(bin_interval(2));
+            pattern_left[lane][slot] = slot + 1;
+          end
+        end
+      end
+    end
+    events_off();
+    for (int lane = 0; lane < LANES; lane++) begin
+      pattern_on[lane] = 1'b0;
+      pattern_left[lane] = '{-1, -1};
+    end
+    check_lost_events_zero();
+
+    // The class of each pixel from its own counts
+    foreach (steep_saturated[index]) begin
+      pixel = steep_saturated[index];
+      fit_terms(counts[pixel], int'(calibration_first[pixel]), int'(calibration_last[pixel]), denominator, numerator);
+      if (denominator == 0 || numerator >= 0 || ((-numerator) <<< 24) / denominator <= 128'sh0_FFFF_FFFF) begin
+        fail($sformatf("bench assumption: pixel %0d (%0d counts in bin 1, %0d in bin 2) has no saturating quotient",
+                       pixel, counts[pixel][1], counts[pixel][2]));
+      end
+      note($sformatf("pixel %0d: %0d counts in bin 1 and %0d in bin 2, quotient saturates, flux %08h expected",
+                     pixel, counts[pixel][1], counts[pixel][2],
+                     flux_of(counts[pixel], int'(calibration_first[pixel]), int'(calibration_last[pixel]), 16'd0, flux_scale)));
+    end
+    foreach (steep_full[index]) begin
+      pixel = steep_full[index];
+      fit_terms(counts[pixel], int'(calibration_first[pixel]), int'(calibration_last[pixel]), denominator, numerator);
+      quotient = denominator == 0 || numerator >= 0 ? 128'sd0 : ((-numerator) <<< 24) / denominator;
+      if (quotient < 128'sh0_8000_0000 || quotient > 128'sh0_FFFF_FFFE) begin
+        fail($sformatf("bench assumption: pixel %0d (%0d counts in bin 1, %0d in bin 2) has quotient %0h, outside [2^31, 2^32 - 2]",
+                       pixel, counts[pixel][1], counts[pixel][2], quotient));
+      end
+      note($sformatf("pixel %0d: %0d counts in bin 1 and %0d in bin 2, quotient %08h, flux %08h expected",
+                     pixel, counts[pixel][1], counts[pixel][2], quotient[31:0],
+                     flux_of(counts[pixel], int'(calibration_first[pixel]), int'(calibration_last[pixel]), 16'd0, flux_scale)));
+    end
+    foreach (wide[index]) begin
+      pixel = wide[index];
+      sum_x = 0;
+      for (int bin = int'(calibration_first[pixel]); bin <= int'(calibration_last[pixel]); bin++) begin
+        sum_x += 128'(counts[pixel][bin] > COUNTER_MAX ? COUNTER_MAX : counts[pixel][bin]) * 128'(center_of(bin));
+      end
+      if (sum_x < 128'h1_0000_0000 || flux_of(counts[pixel], int'(calibration_first[pixel]), int'(calibration_last[pixel]), 16'd0, flux_scale) == 0) begin
+        fail($sformatf("bench assumption: pixel %0d (%0d counts in bin 29, %0d in bin 31) has Sx %0d, below 2^32, or a flux of zero",
+                       pixel, counts[pixel][29], counts[pixel][31], sum_x));
+      end
+      note($sformatf("pixel %0d: %0d counts in bin 29 and %0d in bin 31, Sx %0d, flux %08h expected",
+                     pixel, counts[pixel][29], counts[pixel][31], sum_x,
+                     flux_of(counts[pixel], int'(calibration_first[pixel]), int'(calibration_last[pixel]), 16'd0, flux_scale)));
+    end
+
+    // One frame, streamed and checked
+    ready_permille = 1000;
+    frame_end_command(frame, 1'b0);
+    finish_stream();
+    expect_register(ADDRESS_FRAME_COUNT, 1, "FRAME_COUNT after the frame of full-range fits");
+  endtask
+
   // Main
 
   initial begin : watchdog
@@ -2467,6 +2615,7 @@ module hfe_top_tb;
       lane_bank[lane] = -1;
       lane_sent[lane] = 0;
       pattern_on[lane] = 1'b0;
+      pattern_left[lane] = '{-1, -1};
     end
     set_event_clocks(2000);
     for (int pixel = 0; pixel < PIXELS; pixel++) begin
@@ -2493,6 +2642,7 @@ module hfe_top_tb;
       "stream": test_stream();
       "readout": test_readout();
       "readout_reset": test_readout_reset();
+      "fit_range": test_fit_range();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

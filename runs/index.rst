@@ -265,3 +265,29 @@ top    ``u_lane1.u_fifo.flush_seen`` stuck at 1 in the flush   the acknowledge t
 
 The reasons in the right-hand column are argued from the RTL and were not
 proved.
+
+Three one-line faults of the slope unit passed every run of both benches
+and were outside the mutant draw: the saturated quotient set in divide
+phases 1 and 2 of step 1 instead of phase 0, the saturated quotient not
+set at all, and the accumulator not shifted after the product of ``Sx``
+with the top digit of ``Sx``. No earlier run streamed a saturated quotient
+whose flux did not clamp to zero after the dark rate. The saturation run's
+two full-scale pixels have ``Sx`` above 2^32, but their dark rates in that
+run (8,660 and 10,934) are above their flux before the dark rate (about
+350 at its ``FLUX_SCALE`` of 541), so both read zero with or without the
+shift fault, as printing their words in a copy of that run with the fault
+planted showed. The top bench's ``test=fit_range`` run gives, at
+``FLUX_SCALE`` 0xFFFF and dark rates of zero, four pixels with 3,000 counts
+in bin 1 and one in bin 2 (quotient saturated, flux 0xFFFEFFFF), four with
+two in bin 2 (quotient 0xF4955555), and four with about 3,350 counts in
+each of bins 29 and 31 (``Sx`` 4,610,916,352); it checks each pixel's
+class on its counts before the frame end. The three faults are patches in
+``tests/cases`` (``slope_saturation_phase``, ``slope_saturation_value``,
+``slope_first_shift``) that the top's sign-off fault check plants; each
+fails the run with four flux errors. ``signoff run signoff/hfe_top.toml
+--only lock,design,bench,coverage,mutants,faults`` on commit bb7759f
+passed every group: the bench's 9 runs (46 s together, over the 40 s that
+the sign-off's bench note asks for), coverage 99.8% of lines and 99.5% of
+branches, mutants 28 of 30 and 19 of 20 (the same draw and survivors as
+above), and the fault check 4 of 4, the readout arbiter's fault among
+them.

@@ -87,11 +87,12 @@ reads both levels' netlists and extracted wires together.
 | scan chains | 4 a lane, 4 of the top's own | lane 1,455/1,455/1,456 core_clk and 545 evt_clk (the last on core_clk); top 2,141/2,142/2,142 core_clk and 86 reg_clk, stitched by clock gate; the shift simulation through all 36 chains (45,799 flops) and the four-state runs pass on both levels' final netlists | runs 45, 47 |
 | updates per core cycle at saturation | 1.6 at least | 1.743 (top bench, `test=saturation`, on commit 989b55b) | `make ci` |
 | readout length | 66,000 core cycles at most | 43,795 in the workload run, 52,347 in the readout run with every window full and the longest divide (top bench) | `make ci` |
-| coverage of lines and branches | 90% each | lane 100% and 99.4%, top 99.6% and 99.3% | `make ci` |
-| mutants caught | 26 of 30 and 14 of 20 | lane 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20, survivors listed in `runs/index.rst` | `make ci` |
+| coverage of lines and branches | 90% each | lane 100% and 99.4%; top 99.8% and 99.5% (1,079 of 1,081 lines, 438 of 440 branches, on commit bb7759f) | `make ci` |
+| mutants caught | 26 of 30 and 14 of 20 | lane 30 of 30 and 19 of 20, top 28 of 30 and 19 of 20 (on commit bb7759f), survivors listed in `runs/index.rst`; the top's fault check catches its four planted faults (on commit bb7759f) | `make ci`; fault check in `make signoff` |
 
 Closed: RTL of every unit at full size; bit-true model; both testbenches pass
-with the hazard, reset, review, worst-readout and reset-during-readout cases,
+with the hazard, reset, review, worst-readout, reset-during-readout and
+full-range fit cases,
 and the reset split benches pass; coverage and mutants at both levels in CI
 (commit 989b55b). Lane run 45's sign-off ends SIGNOFF PASS with `--record`
 on commit ad36b77 (29 groups passed), but the project's own skew check
@@ -279,6 +280,14 @@ Other open items:
   hold constraints taken at a sharp input edge, so the top's sign-off does
   not see what a slow edge at a lane pin costs inside the lane; flat timing
   and `lane_input_slew` judge it.
+- No top bench run is built to give a pixel more than 65,535 counts in
+  its fit window (argued from the runs' traffic, not measured), so the
+  digit `Sc[20:16]` is zero in every run, and so are the slope unit's
+  products of `Sxx` and `Sxy` with it: a fault confined to them would pass
+  every run. Reaching it takes over 65,536 events of one pixel in a frame,
+  about 74,000 core cycles at one pixel's full rate in both slots. The
+  `test=fit_range` run gives a saturated quotient, one just under 2^32, and
+  `Sx` above 2^32, so that the top digit of `Sx` is not zero.
 - The top bench's `test=stream` run covers the stream's spare word only
   while the stream reads at most two words ahead. A change to the stream's
   timing needs that run's hold pattern checked again.

@@ -235,6 +235,10 @@ foreach net [$block getNets] {
 set held [hold_wires $block $names]
 puts "Holding the wires of [dict size $held] clock nets of the blocks' tree through the routing"
 
+# Take the preferred access points off the held nets' pins
+# (flow/hold_wires.tcl)
+clear_held_access_points $block $held
+
 # Route the changed nets
 # The router can stop on a pin without an access point (DRT-1231) on a
 # net whose wire was kept, as it did on run 22's limit repair. The wires
@@ -288,6 +292,9 @@ close $corner_file
 puts "[llength $corner_nets] nets stand corner to corner with the held wires"
 trunk_keepout_remove $keepout
 report_clock_reroutes $clock_lengths [clock_wire_lengths $block]
+
+# Every preferred access point must be of its own pin (flow/hold_wires.tcl)
+check_access_points $block
 
 write_db $out_dir/$eco_stage.odb
 read_extracted_parasitics $out_dir/$eco_stage.spef

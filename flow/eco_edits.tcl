@@ -174,24 +174,9 @@ foreach net [$block getNets] {
 set held [hold_wires $block $names]
 puts "Holding the wires of [dict size $held] clock nets of the blocks' tree through the routing"
 
-# Take the preferred access points off the pins of the held nets
-# The detailed router writes every access point of the block anew, but
-# not the pins of special nets, which keep the ids of their old points.
-# In run 46's stage of edits, whose new cells brought new points, those
-# ids then named points of top-level ports (the trunk buffers' pins got
-# points on M5 at the die's edge), the session ended on heap corruption,
-# and sign-off's routing check stopped on them (DRT-1011). Without a
-# point of its own, a pin's access is found afresh by the next router.
-set cleared_pins 0
-dict for {name entry} $held {
-  foreach iterm [[$block findNet $name] getITerms] {
-    if {[llength [$iterm getPrefAccessPoints]]} {
-      $iterm clearPrefAccessPoints
-      incr cleared_pins
-    }
-  }
-}
-puts "Preferred access points taken off $cleared_pins pins of the held nets"
+# Take the preferred access points off the held nets' pins
+# (flow/hold_wires.tcl)
+clear_held_access_points $block $held
 
 # Route the changed nets
 # The router can stop on a pin without an access point (DRT-1231) on a
@@ -247,24 +232,8 @@ puts "[llength $corner_nets] nets stand corner to corner with the held wires"
 trunk_keepout_remove $keepout
 report_clock_reroutes $clock_lengths [clock_wire_lengths $block]
 
-# Every preferred access point must be a point of a master pin of its
-# own pin's name (a threshold swap keeps the old master's points, which
-# the router matches)
-set stray {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    foreach point [$iterm getPrefAccessPoints] {
-      set mpin [$point getMPin]
-      if {$mpin eq "NULL" || [[$mpin getMTerm] getName] ne [[$iterm getMTerm] getName]} {
-        lappend stray "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-}
-if {[llength $stray]} {
-  error "[llength $stray] preferred access points are not of their own pin: [lrange $stray 0 9]"
-}
-puts "Every preferred access point is of its own pin"
+# Every preferred access point must be of its own pin (flow/hold_wires.tcl)
+check_access_points $block
 
 write_db $out_dir/$eco_stage.odb
 read_extracted_parasitics $out_dir/$eco_stage.spef

@@ -146,6 +146,49 @@ proc release_wires {block held} {
   }
 }
 
+# Take the preferred access points off the pins of the held nets
+# The detailed router writes every access point of the block anew, but
+# not the pins of special nets, which keep the ids of their old points.
+# In run 46's stage of edits, whose new cells brought new points, those
+# ids then named points of top-level ports (the trunk buffers' pins got
+# points on M5 at the die's edge), the session ended on heap corruption,
+# and sign-off's routing check stopped on them (DRT-1011). Without a
+# point of its own, a pin's access is found afresh by the next router.
+# Called after hold_wires and before the route.
+proc clear_held_access_points {block held} {
+  set cleared_pins 0
+  dict for {name entry} $held {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[llength [$iterm getPrefAccessPoints]]} {
+        $iterm clearPrefAccessPoints
+        incr cleared_pins
+      }
+    }
+  }
+  puts "Preferred access points taken off $cleared_pins pins of the held nets"
+}
+
+# Every preferred access point must be a point of a master pin of its
+# own pin's name (a threshold swap keeps the old master's points, which
+# the router matches); the stage stops on any other
+proc check_access_points {block} {
+  set stray {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      foreach point [$iterm getPrefAccessPoints] {
+        set mpin [$point getMPin]
+        if {$mpin eq "NULL" || [[$mpin getMTerm] getName] ne [[$iterm getMTerm] getName]} {
+          lappend stray "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {[llength $stray]} {
+    error "[llength $stray] preferred access points are not of their own pin: [lrange $stray 0 9]"
+  }
+  puts "Every preferred access point is of its own pin"
+}
+
 # The metal of a net's wire as boxes {layer x0 y0 x1 y1}, with each via's
 # metal on the layers above and below its cut
 proc wire_metal_boxes {net} {

@@ -227,13 +227,13 @@ Other open items:
   block anew but leaves the held nets' pins naming their old ones. In top
   run 46's edits stage those ids came to name other points (top-level
   ports' among them), the session ended on heap corruption, and sign-off's
-  routing check stopped on them (DRT-1011). The edits stage
-  (`flow/eco_edits.tcl`) now takes those pins' points off before the route
-  and stops on any point not of its own pin afterwards. The routed repair
-  (`flow/eco.tcl`) has the same fault and no such test: mending it changes
-  the key of every routed repair stage, so that run 46 would be routed
-  again from its shift round; that was not run. No pin of its stages'
-  databases in run 46 names a point without a master pin (read from each).
+  routing check stopped on them (DRT-1011). Both stages that hold the tree,
+  the edits stage (`flow/eco_edits.tcl`) and the routed repair
+  (`flow/eco.tcl`), now take those pins' points off before the route and
+  stop on any point not of its own pin afterwards (`flow/hold_wires.tcl`);
+  the test read 10 such pins in run 46's crashed stage's database. The
+  routed repair has had the test since top run 49's routed repair, which
+  has not finished.
 - Every routed stage of the top still runs in `make`, on every build; in
   runs 46 and 47 some changed nothing: the first threshold swap made no
   swap, the SRAM clock offset stage rerouted no net, and the wide-spacing

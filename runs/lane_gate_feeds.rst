@@ -243,3 +243,32 @@ with the held wires, which its corner round routed again (18 minutes).
 The routed repair's shift round was running when the session's runs
 ended, so it and every later stage, the skew schedule, the own checks and
 both levels' sign-off follow from this stage's database.
+
+Third build of both runs
+------------------------
+
+The build folder was gone again at the start of a later session, so both
+runs were built once more from their synthesis, on commit ffaf946 (whose
+one change to the flow is that the routed repair takes the preferred
+access points off the held nets' pins and tests them after its route, as
+the edits stage does), on 8 threads. Lane run 48 gave the same figures at
+every stage (clock offsets +138.8 and -147.0 ps, 27,023 cells; detailed
+routing +134.4 and +2.9 ps; SRAM clock offsets +135.5 and +3.7 ps, 30,172
+cells) in 2 h 10 min to its views. Top run 49 gave the same figures through
+the SRAM clock offset stage (placement +42.2 and -11.9 ps, 29,071 cells;
+detailed routing -23.2 and -6.9 ps, 0 markers), in 1 h 39 min from its
+floorplan, and its ``eco_sinks`` stage moved the same five registers
+(-23.2 and -6.5 ps after its corner round), in 46 minutes. That stage took
+the preferred access points off 32 pins of the held nets and found every
+point of its own pin after its route.
+
+The routed repair's shift round then ran on it (flow of commit ffaf946,
+the fast corner alone, shift mode): 54 hold buffers, then its route with
+the points taken off 32 held pins, every point of its own pin after it,
+one clock net rerouted (``clknet_3_2__leaf_reg_clock``, 16.19 um for
+16.24), no net corner to corner with the held wires; hold +11.3 ps and
+33,228 cells, in 32 minutes. The functional round was running when the
+session's runs ended, so it and every later stage, the skew schedule, the
+own checks and both levels' sign-off follow from the shift round's
+database.
+

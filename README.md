@@ -41,10 +41,12 @@ The clock offsets stage has changed since (commit b5db03f): it hangs a
 lane's clock gates in groups by place behind feed buffers, each feed's tap
 and size chosen by timing them. Lane run 48 is built on it to GDS and
 views; timed alone at SS on its extracted wires, its registers spread over
-45.4 ps. Top run 49, on lane run 48's views, is routed and had run
+45.4 ps. Top run 49, on lane run 48's views, is routed and has run
 through its routed stage that moves registers off the column trees' inner
-clock nets (`flow/branch_sinks.tcl`, ahead of the routed repair) at this
-commit; its routed repair had not run, and it is not finished. Lane run 45 and top run 47 are therefore the last
+clock nets (`flow/branch_sinks.tcl`, ahead of the routed repair) and the
+shift-mode round of its routed repair (hold +11.3 ps at FF in shift mode,
+the flow's own timing) on commit ffaf946; the functional rounds and every
+later stage have not run, and it is not finished. Lane run 45 and top run 47 are therefore the last
 layouts finished at both levels, no figure below comes from the present
 flow, and the own checks, the skew schedule and both levels' sign-off on
 lane run 48 and top run 49 are still to be run (`runs/lane_gate_feeds.rst`).

@@ -267,8 +267,13 @@ the fast corner alone, shift mode): 54 hold buffers, then its route with
 the points taken off 32 held pins, every point of its own pin after it,
 one clock net rerouted (``clknet_3_2__leaf_reg_clock``, 16.19 um for
 16.24), no net corner to corner with the held wires; hold +11.3 ps and
-33,228 cells, in 32 minutes. The functional round was running when the
-session's runs ended, so it and every later stage, the skew schedule, the
-own checks and both levels' sign-off follow from the shift round's
+33,228 cells, in 32 minutes. The functional round followed (both corners
+loaded): 293 hold buffers and 22 cells resized, then its route, every
+point of its own pin after it, 13 of 1,069 clock nets changed by the
+routing, and 2 nets corner to corner with the held wires routed again by
+its corner round; setup +20.8 ps and hold +10.3 ps, 33,714 cells, in
+37 minutes. The second functional round was running when the session's
+runs ended, so it and every later stage, the skew schedule, the own checks
+and both levels' sign-off follow from the first functional round's
 database.
 

@@ -44,9 +44,10 @@ views; timed alone at SS on its extracted wires, its registers spread over
 45.4 ps. Top run 49, on lane run 48's views, is routed and has run
 through its routed stage that moves registers off the column trees' inner
 clock nets (`flow/branch_sinks.tcl`, ahead of the routed repair) and the
-shift-mode round of its routed repair (hold +11.3 ps at FF in shift mode,
-the flow's own timing) on commit ffaf946; the functional rounds and every
-later stage have not run, and it is not finished. Lane run 45 and top run 47 are therefore the last
+shift-mode and first functional rounds of its routed repair (the flow's
+own timing: setup +20.8 ps, hold +10.3 ps) on commit ffaf946; the second
+functional round and every later stage have not run, and it is not
+finished. Lane run 45 and top run 47 are therefore the last
 layouts finished at both levels, no figure below comes from the present
 flow, and the own checks, the skew schedule and both levels' sign-off on
 lane run 48 and top run 49 are still to be run (`runs/lane_gate_feeds.rst`).
